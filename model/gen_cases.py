@@ -481,6 +481,11 @@ def filter_case():
     def random_texel():
         return rng.getrandbits(32)
 
+    def random_texels(missing):
+        """Random words, with 0 for the missing taps of a vector with several missing bits."""
+        several = missing not in (0, 1, 2, 4, 8)
+        return [0 if several and (missing >> i) & 1 else random_texel() for i in range(4)]
+
     # Full scale, zero and fraction extremes
     for frac_x in (0, 1, 127, 128, 255):
         for frac_y in (0, 1, 128, 255):
@@ -500,15 +505,15 @@ def filter_case():
         for _ in range(40):
             add([random_texel() for _ in range(4)], rng.randrange(256), rng.randrange(256), missing)
 
-    # Several or no missing bits: texels used as read
+    # No or several missing bits; a missing tap is not read and counts as 0
     for missing in range(16):
         for _ in range(12):
-            add([random_texel() for _ in range(4)], rng.randrange(256), rng.randrange(256), missing)
+            add(random_texels(missing), rng.randrange(256), rng.randrange(256), missing)
 
     # Random texels and fractions
     for _ in range(600):
         missing = rng.choice((0, 0, 0, 0, 1, 2, 4, 8, 3, 15))
-        add([random_texel() for _ in range(4)], rng.randrange(256), rng.randrange(256), missing)
+        add(random_texels(missing), rng.randrange(256), rng.randrange(256), missing)
 
     write_lines("filter.flt.hex", 41, [filter_word(*vector) for vector in vectors])
     write_lines("filter.res.hex", 16, [filter_sample(*vector) for vector in vectors])

@@ -332,6 +332,15 @@ class TexelStore:
         return self.srams[sram][word]
 
 
+def grant_texels(store, gnt_slot, missing):
+    """Texels of a grant in tap order; a missing tap is not read and enters the filter as 0."""
+    return [0 if (missing >> index) & 1 else store.read(slot) for index, slot in enumerate(unpack_slots(gnt_slot))]
+
+
+def grant_result(store, gnt_slot, frac_x, frac_y, missing):
+    return filter_sample(grant_texels(store, gnt_slot, missing), frac_x, frac_y, missing)
+
+
 # Filter
 
 def corner_average(a, b, c):
@@ -428,6 +437,14 @@ def selftest_cases():
     case("slots with a missing tap", read_slots([0x000, 0x020, 0x000, 0x000], 0b0010, 8), 1)
     case("slots without the missing tap", read_slots([0x000, 0x020, 0x000, 0x000], 0, 8), 2)
     case("grant latency with one replay", grant_to_result_latency(2), 11)
+    case("SRAM and word of line 5, texel (2, 3)", sram_of(make_slot(5, 3, 2)), (6, 11))
+    store = TexelStore()
+    store.fill(5, 3, 0x44444444333333332222222211111111)
+    case("fill then read texel (2, 3)", store.read(make_slot(5, 3, 2)), 0x33333333)
+    case("fill then read texel (3, 2)", store.read(make_slot(5, 2, 3)), 0x22222222)
+    slots = make_slot(5, 2, 2) | (make_slot(5, 2, 3) << 11) | (make_slot(5, 3, 2) << 22) | (make_slot(5, 3, 3) << 33)
+    case("grant with tap 3 missing", grant_texels(store, slots, 8), [0x11111111, 0x22222222, 0x33333333, 0])
+    case("grant result, tap 3 missing", grant_result(store, slots, 0, 0, 8), 0x1111111111111111)
     return cases
 
 
