@@ -6,7 +6,6 @@ import sys
 from cube import check_tables, opposite_face, seam_move, tap_remap
 
 MAX_LOG2_SIZE = 10
-DESCRIPTORS = 16
 
 
 # FP32 input
@@ -76,9 +75,9 @@ def project(component, ma, log2_size):
     product = mantissa * reciprocal(mantissa_ma)
     if sign:
         product = -product
+
+    # |sc| <= |ma| and L <= 10 keep the shift at -30 or below
     shift = log2_size + 7 + exponent - exponent_ma - 47
-    if shift >= 0:
-        return centre + (product << shift)
     return centre + (product >> -shift)
 
 
@@ -177,9 +176,9 @@ def quad_level(samples, descriptor):
     """
     width = 256 << descriptor[0]
     squares = [0, 0]
-    for slot, partner in enumerate((1, 2)):
+    for pair, partner in enumerate((1, 2)):
         if 0 in samples and partner in samples:
-            squares[slot] = pair_square(samples[0], samples[partner], width)
+            squares[pair] = pair_square(samples[0], samples[partner], width)
     return select_level(max(squares), descriptor)
 
 
