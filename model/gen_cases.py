@@ -99,13 +99,31 @@ def quad_points(centre, dx, dy):
     return [(s0 + i * dx[0] + j * dy[0], t0 + i * dx[1] + j * dy[1]) for j in (0, 1) for i in (0, 1)]
 
 
+def random_turn(rng):
+    """Cosine and sine of a random angle.
+
+    Only correctly rounded float operations are used here and in log_uniform, so the
+    inputs come out the same with any maths library.
+    """
+    while True:
+        a, b = rng.uniform(-1, 1), rng.uniform(-1, 1)
+        radius = math.sqrt(a * a + b * b)
+        if 0.1 < radius <= 1:
+            return a / radius, b / radius
+
+
+def log_uniform(rng, low, high):
+    """About evenly spread in log2 between 2^low and 2^high (integer bounds)."""
+    return math.ldexp(1.0 + rng.random(), rng.randint(low, high - 1))
+
+
 def random_steps(rng, texels, log2_size):
     """Pixel steps dx, dy of about the given texel length, in [-1, 1] face units, randomly turned and stretched."""
     length = 2.0 * texels / (1 << log2_size)
-    angle = rng.uniform(0, 2 * math.pi)
+    cosine, sine = random_turn(rng)
     stretch = rng.uniform(1.0, 2.0)
-    dx = (length * math.cos(angle), length * math.sin(angle))
-    dy = (-length * stretch * math.sin(angle), length * stretch * math.cos(angle))
+    dx = (length * cosine, length * sine)
+    dy = (-length * stretch * sine, length * stretch * cosine)
     if rng.random() < 0.5:
         dx, dy = dy, dx
     return dx, dy
@@ -143,8 +161,8 @@ def workload_case():
         log2_size = registers[index] & 0xF
         face = rng.randrange(6)
         centre = random_centre(rng, rng.random() < 0.45)
-        dx, dy = random_steps(rng, 2.0 ** rng.uniform(-1.5, log2_size + 1.0), log2_size)
-        magnitude = 10.0 ** rng.uniform(-3, 3)
+        dx, dy = random_steps(rng, log_uniform(rng, -2, log2_size + 1), log2_size)
+        magnitude = log_uniform(rng, -10, 10)
         for position, (s, t) in enumerate(quad_points(centre, dx, dy)):
             x, y, z = plane_direction(face, s, t, magnitude)
             requests.append((position, index, x, y, z))
@@ -265,7 +283,7 @@ def sizes_case():
         log2_size = registers[index] & 0xF
         face = rng.randrange(6)
         centre = random_centre(rng, rng.random() < 0.5)
-        dx, dy = random_steps(rng, 2.0 ** rng.uniform(-3, log2_size + 2), log2_size)
+        dx, dy = random_steps(rng, log_uniform(rng, -3, log2_size + 2), log2_size)
         for position, (s, t) in enumerate(quad_points(centre, dx, dy)):
             requests.append((position, index, *plane_direction(face, s, t)))
     write_address_case("sizes", registers, requests)
@@ -432,7 +450,7 @@ def malformed_case():
         face = rng.randrange(6)
         log2_size = 6
         centre = random_centre(rng, rng.random() < 0.5)
-        dx, dy = random_steps(rng, 2.0 ** rng.uniform(-1, 4), log2_size)
+        dx, dy = random_steps(rng, log_uniform(rng, -1, 4), log2_size)
         points = quad_points(centre, dx, dy)
         for position in sequence:
             index = rng.randrange(6)
@@ -461,7 +479,7 @@ def midstream_case():
         index = rng.randrange(5)
         face = rng.randrange(6)
         centre = random_centre(rng, rng.random() < 0.3)
-        dx, dy = random_steps(rng, 2.0 ** rng.uniform(-1, 5), 6)
+        dx, dy = random_steps(rng, log_uniform(rng, -1, 5), 6)
         indices = [index] * 4
         if number % 10 == 9:
             indices = [index, (index + 1) % 5, index, (index + 2) % 5]
