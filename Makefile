@@ -1,0 +1,60 @@
+# Strawberry-TMU: synthesis, floorplan and placement
+
+include flow/config.mk
+include tools/tools.mk
+
+export SYNTH_DIR ?= build/synth
+export FLOW_DIR ?= build/flow
+export NETLIST = $(SYNTH_DIR)/tmu.v
+CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
+
+.PHONY: synth floorplan place def picture check-floorplan early FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/floorplan.odb
+place: $(FLOW_DIR)/place.odb
+def: $(FLOW_DIR)/placed.def
+picture: $(FLOW_DIR)/placed.png
+
+# Content stamps
+# A stage is redone when the content of its inputs or settings changes, whatever the dates of the files. The
+# stamp keeps its date while its content stays the same.
+stamp = @mkdir -p $(@D); { sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';) } > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),BANKS DONT_USE SYNTH_EFFORT THREADS)
+
+$(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+	  $(CONSTRAINTS),LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_GAP SRAM_HALO \
+	  TAP_STRIP TAP_DISTANCE ROW_MIN_WIDTH HOLD_BUFFERS_PER_SRAM_INPUT FLOPS_PER_SCAN_ENABLE_BUFFER \
+	  FLOPS_PER_CLOCK_BUFFER)
+
+$(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/report.tcl,PLACE_DENSITY \
+	  SCAN_CHAINS_CLK SCAN_CHAINS_PCLK)
+
+# Synthesis
+$(NETLIST): $(SYNTH_DIR)/synth.sha
+	$(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# Floorplan, with the scan swap
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
+	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+	cat $(FLOW_DIR)/reports/outline.rpt
+
+# Placement, with the scan chains stitched after the first global placement
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/placed.def &: $(FLOW_DIR)/place.sha
+	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	cat $(FLOW_DIR)/reports/place_summary.rpt
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	$(LAYOUT) scripts/check_floorplan.tcl
+
+early: $(FLOW_DIR)/placed.def
+	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def

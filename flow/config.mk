@@ -1,0 +1,41 @@
+# Flow settings by stage, read by the Makefile and passed to the scripts through the environment
+
+export DESIGN = tmu
+export BANKS ?= 8
+export THREADS = 8
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+export SDC_FILE = constraints/func.sdc
+export SHIFT_SDC_FILE = constraints/shift.sdc
+
+# Synthesis at the slow corner. Only flops with a scan twin (DFFHQNx1-3) and the synchronizers' DFFASRHQNx1 are
+# left, all LVT; latches, negative-edge flops, scan flops and the platform's thin cells are out.
+export SYNTH_EFFORT = medium
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG* DFF*_75t_R DFF*_75t_SL
+
+# Layout keeps the thin cells and latches out, lets the clock gates and scan flops be sized in LVT
+export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* DFF*_75t_R DFF*_75t_SL SDF*_75t_R \
+    SDF*_75t_SL ICG*_75t_R ICG*_75t_SL ICG*DC_*
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT = 1.45
+export CORE_MARGIN = 2.16
+export SRAM_CHANNEL = 6.048
+export SRAM_GAP = 1.08
+export SRAM_HALO = 1.08
+export TAP_STRIP = 21.6
+export TAP_DISTANCE = 25
+export ROW_MIN_WIDTH = 14
+export HOLD_BUFFERS_PER_SRAM_INPUT = 5
+export FLOPS_PER_SCAN_ENABLE_BUFFER = 20
+export FLOPS_PER_CLOCK_BUFFER = 16
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS_CLK = 16
+export SCAN_CHAINS_PCLK = 1

@@ -1,0 +1,37 @@
+# Pins by edge, from the data flow: the front end to the west, the cache controller to the north, APB, resets,
+# scan and the clock spine to the south
+
+proc ports_named {args} {
+    set found {}
+    foreach bterm [[block] getBTerms] {
+        foreach pattern $args {
+            if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName]; break }
+        }
+    }
+    return $found
+}
+
+set die [[block] getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set middle [expr {$die_height / 2}]
+
+# West: results in the upper half, requests in the lower
+set_io_pin_constraint -region left:[expr {$middle + 2}]-[expr {$die_height - 4}] -pin_names [ports_named res_*]
+set_io_pin_constraint -region left:4-[expr {$middle - 2}] -pin_names [ports_named req_*]
+
+# North: grant and fill over the SRAM row, taps at the east end beyond it
+set_io_pin_constraint -region top:[expr {$row_west}]-[expr {$row_east}] -pin_names [ports_named gnt_* fill_*]
+set_io_pin_constraint -region top:[expr {$row_east + 1}]-[expr {$die_width - 4}] -pin_names [ports_named tap_*]
+
+# South: APB and its reset at the west end, scan and the core reset in the middle, clk at the east corner
+set south_third [expr {$die_width / 3}]
+set_io_pin_constraint -region bottom:4-$south_third \
+    -pin_names [concat [ports_named apb_* pclk presetn] [list {scan_in[16]} {scan_out[16]}]]
+set core_scan {}
+for {set chain 0} {$chain < 16} {incr chain} { lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]" }
+set_io_pin_constraint -region bottom:$south_third-[expr {$die_width - 12}] \
+    -pin_names [concat [ports_named rst_n scan_en] $core_scan]
+set_io_pin_constraint -region bottom:[expr {$die_width - 6}]-[expr {$die_width - 2}] -pin_names clk
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,74 @@
+# Reports of a stage: timing at the slow and fast corners, area, utilization and cells by unit
+
+proc cell_area {} {
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc macro_area {} {
+    set area 0.0
+    foreach inst [instances_of fakeram7_256x32] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Cells by unit, from the hierarchical names that synthesis keeps
+proc unit_counts {} {
+    set counts {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^(u_[a-z_]+)[./](u_[a-z_]+)[./]} $name -> unit part]} {
+            dict incr counts $unit.$part
+            dict incr counts $unit
+        } elseif {[regexp {^(u_[a-z_]+)[./]} $name -> unit]} {
+            dict incr counts $unit
+        } else {
+            dict incr counts (top)
+        }
+    }
+    return $counts
+}
+
+proc report_stage {stage} {
+    set reports $::build/reports
+    set core [[block] getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set setup [sta::worst_slack -max -corner slow]
+    set tns [sta::total_negative_slack -max -corner slow]
+    set hold [sta::worst_slack -min -corner fast]
+    set cells [llength [[block] getInsts]]
+    set area [cell_area]
+    set slvt 0
+    foreach inst [[block] getInsts] {
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+    }
+
+    set summary [open $reports/${stage}_summary.rpt w]
+    puts $summary [format "stage %s: setup WNS %.1f ps, TNS %.1f ps (slow, ideal clocks); hold WNS %.1f ps (fast)" \
+        $stage $setup $tns $hold]
+    puts $summary [format "cells %d (SLVT %.1f%%), cell area %.1f um2, utilization %.1f%% (cells, taps and SRAMs)" \
+        $cells [expr {100.0 * $slvt / $cells}] $area [expr {100.0 * ($area + [macro_area]) / $core_area}]]
+    close $summary
+
+    with_output_to_variable paths { report_checks -path_delay max -corner slow -group_path_count 20 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 }
+    set file [open $reports/${stage}_setup.rpt w]; puts $file $paths; close $file
+    with_output_to_variable ends { report_checks -path_delay max -corner slow -group_path_count 300 \
+        -format end -digits 1 }
+    set file [open $reports/${stage}_setup_ends.rpt w]; puts $file $ends; close $file
+    with_output_to_variable paths { report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 }
+    set file [open $reports/${stage}_hold.rpt w]; puts $file $paths; close $file
+    with_output_to_variable checks { check_setup -verbose }
+    set file [open $reports/${stage}_check_setup.rpt w]; puts $file $checks; close $file
+
+    set file [open $reports/${stage}_units.rpt w]
+    dict for {unit count} [lsort -stride 2 -index 0 [unit_counts]] { puts $file [format "%-32s %6d" $unit $count] }
+    close $file
+}

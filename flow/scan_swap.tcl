@@ -1,0 +1,28 @@
+# Scan flops: each DFFHQNx1-3 becomes the SDFHx of its drive, under its own name, with SE on scan_en. SI stays
+# open until the chains are stitched by location.
+
+set scan_enable [[[block] findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [instances_of DFFHQNx*_ASAP7_75t_L] {
+    regexp {DFFHQNx([0-9]+)_} [[$inst getMaster] getName] -> drive
+    set name [$inst getName]
+    set connections {}
+    foreach pin {CLK D QN} {
+        lappend connections $pin [[$inst findITerm $pin] getNet]
+    }
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create [block] [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L] $name]
+    foreach {pin net} $connections {
+        if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    if {$status ne "NONE"} {
+        $scan setLocation {*}$location
+        $scan setPlacementStatus $status
+    }
+    incr swapped
+}
+global_connect
+puts "scan swap: $swapped flops"

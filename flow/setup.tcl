@@ -1,0 +1,60 @@
+# Libraries and settings that every stage reads
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_DIR)
+file mkdir $build/reports
+set_thread_count $::env(THREADS)
+
+# Slow corner for setup, fast for hold
+proc read_libraries {} {
+    set nldm $::platform/lib/NLDM
+    define_corners slow fast
+    foreach {corner kit} {slow SS fast FF} {
+        foreach vt {LVT SLVT RVT} {
+            read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
+            read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz
+            read_liberty -corner $corner $nldm/asap7sc7p5t_SIMPLE_${vt}_${kit}_nldm_211120.lib.gz
+            read_liberty -corner $corner $nldm/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz
+            read_liberty -corner $corner $nldm/asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz
+        }
+        read_liberty -corner $corner $nldm/fakeram7_256x32.lib
+    }
+}
+
+proc read_lefs {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L SL R} {
+        read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $::platform/lef/fakeram7_256x32.lef
+}
+
+# Wire values of the kit, with M8 and M9 added for the power grid's drop
+proc set_wire_values {} {
+    source $::platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
+proc set_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc block {} { ord::get_db_block }
+
+proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
+
+proc dbu {microns} { expr {round($microns * [[block] getDbUnitsPerMicron])} }
+
+proc instances_of {pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
