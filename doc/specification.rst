@@ -1,0 +1,1072 @@
+Strawberry-TMU specification
+============================
+
+Strawberry-TMU is the cube-map addressing and bilinear filter unit of one texture unit. For each
+shader sample it takes an FP32 direction, finds the cube face and the texel position on that face,
+picks one mip level for the sample's 2x2 quad and sends the sample's four bilinear taps to the cache
+controller. Once the controller has made the texels resident, it returns a grant, and the unit reads
+the four texels from its own 8 KB texel store and blends them into a 64-bit RGBA result. The unit
+filters one sample per cycle, so a quad takes four cycles. It is closed as one flat ASAP7 hard macro
+at 1.0 GHz and placed 256 times on the GPU (64 shader clusters with four texture units each), so its
+area and leakage count 256 times over.
+
+The unit has two pipelines that meet only through the cache controller::
+
+    front end                         cache controller
+       |                             ^      |        |
+       | req_*                  tap_*|      | gnt_*  | fill_*
+       v                             |      v        v
+    address pipeline ----------------+   filter pipeline
+    face select, reciprocal,             slot arbiter, texel store,
+    projection, quad LOD,                read crossbar, filter,
+    taps and seams                       result FIFO
+                                                |
+                                                v res_*
+                                            front end
+
+The address pipeline runs from the sample request to the tap request, the filter pipeline from the
+grant to the result. We keep no state for a sample between its tap request and its grant, because
+the controller hands back everything the filter needs: the store slot of each tap, the weights and
+the corner flags. The ports, handshakes, latency definition, reset behaviour and the rules that bind
+the neighbours are in ``doc/interface.rst``. What the texture-processor integrator needs is
+collected in ``doc/integration.rst``.
+
+Our sampler follows the usual organisation described in *A trip through the Graphics Pipeline
+2011*, part 4 (texture samplers). Face selection, projection and the conversion to fixed-point texel
+coordinates with fraction bits are in its section "Anatomy of a texture request", and the small
+texel cache that holds decoded texels is in its section "Texture cache". The bilinear weights are
+those of *Core Optimizations of an Embedded 2D Graphics Engine: Rasterization and Texture
+Mapping*, section 3.3 (bilinear filtering).
+
+
+Address pipeline
+----------------
+
+A sample goes through these stages. The cycle column counts from the cycle in which the request
+is accepted (cycle 0), for the first sample of a quad whose four requests arrive back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - stage
+     - cycles
+     - ends in
+     - work
+   * - request
+     - 1
+     - 1
+     - capture, quad framing, descriptor read (the whole entry in one cycle)
+   * - face select
+     - 1
+     - 2
+     - flush, magnitude keys, major axis, face, sc, tc, ma
+   * - reciprocal
+     - 5
+     - 7
+     - exact truncated 24-bit reciprocal of the major axis mantissa
+   * - projection
+     - 3
+     - 10
+     - two 24x24 multiplies, alignment, U and V at level 0
+   * - quad wait
+     - 1 + 3
+     - 14
+     - write into the sample FIFO, then wait for position 3
+   * - quad LOD
+     - 6
+     - 20
+     - seam move, differences, squares, larger length, half log2, bias, clamp, level
+   * - tap generator
+     - 3
+     - 23
+     - shift to the level, x0, y0, fractions, edge test, seam remap, corner flag
+   * - tap output
+     - 1
+     - 24
+     - two-entry skid buffer driving ``tap_*``
+
+Each sample of a whole quad sent back to back therefore reaches the tap port 24 cycles after its
+request, against the limit of 26. We keep the two spare cycles for timing fixes. The exact latency
+rules for other arrival patterns are in ``doc/interface.rst``.
+
+Projected samples wait in a 16-entry sample FIFO while their quad's positions go through the LOD
+stages, and they leave it one per cycle once the quad's level is known. In steady flow the FIFO
+holds 3 + 6 + 1 = 10 samples, and no order of positions raises that above 16. The FIFO therefore
+does not hold up the stages ahead of it, and the only thing that stops the address pipeline is
+backpressure from ``tap_ready``.
+
+Quad framing
+~~~~~~~~~~~~
+
+``req_quad`` gives the position of a sample inside its quad: 0 top left, 1 top right, 2 bottom left
+and 3 bottom right. The front end sends each quad whole, positions 0 to 3 in order, even where some
+of its pixels lie outside the primitive. The request stage still frames quads on its own, so that
+any order gives one tap request per accepted request, in request order.
+
+A new quad opens on the first request after a core reset, on the request after a position 3, and on
+any request whose position is not above the previous request's position. A quad closes on position
+3, or when the next request opens a new quad. An open quad therefore waits for its next request.
+Each position has a present bit, and a position that was not sent is absent. For example, the
+positions 0, 1, 1, 2, 3 form the quads {0, 1} and {1, 2, 3}, and the second quad has no position 0.
+
+The first request of a quad reads descriptor entry ``req_desc`` once. That entry and that index
+serve all samples of the quad, and ``req_desc`` of the later requests is ignored. An APB write
+therefore cannot split a quad, and each quad uses the old or the new entry whole. In the rest of
+this document L is the quad's ``log2_size`` (a value above 10 is used as 10), and ``S = 2^L * 256``
+is the face width in units of the projected coordinates.
+
+Face select
+~~~~~~~~~~~
+
+An FP32 component has sign s, biased exponent E and fraction f. A component with E = 0 (zero or
+denormal) is flushed to zero. Its magnitude key is bits [30:0] of the word, or 0 after flushing, and
+keys are compared as unsigned integers.
+
+A direction is invalid when any component has E = 255 (infinity or NaN), or when all three keys are
+zero. An invalid sample is placed on face 0 (+X) at the exact face centre, ``U = V = 2^(L+7)``, and
+from then on it is treated like any other sample of face 0, in the quad LOD too.
+
+For a valid direction the major axis is x if ``|x| >= |y|`` and ``|x| >= |z|``, else y if ``|y| >=
+|z|``, else z. Ties therefore go to x, then y. The face number is 2 times the axis (x 0, y 1, z 2)
+plus the sign bit of the major component. ma is the major component, and sc and tc come from this
+table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - face
+     - number
+     - sc
+     - tc
+   * - +X
+     - 0
+     - -z
+     - -y
+   * - -X
+     - 1
+     - +z
+     - -y
+   * - +Y
+     - 2
+     - +x
+     - +z
+   * - -Y
+     - 3
+     - +x
+     - -z
+   * - +Z
+     - 4
+     - +x
+     - -y
+   * - -Z
+     - 5
+     - -x
+     - -y
+
+Reciprocal and projection
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``M_ma = {1, f_ma}`` is the 24-bit mantissa of ma. The reciprocal stages compute
+
+::
+
+    R = floor((2^47 - 1) / M_ma)
+
+exactly, a 24-bit value in [2^23, 2^24 - 1]. The projection treats sc and tc alike. For sc with
+mantissa ``M_sc`` (0 when sc is flushed), biased exponent ``E_sc`` and sign sigma (+1 or -1):
+
+::
+
+    P = M_sc * R                      48-bit product
+    k = L + 7 + E_sc - E_ma - 47
+    U = floor(2^(L+7) + sigma * P * 2^k)
+
+``P * 2^k`` is not rounded, so the reciprocal and the final floor are the only truncations. U is the
+texel coordinate at level 0 with 8 fraction bits (texel coordinate U / 256). It is 18 bits wide and
+``0 <= U < 2^(L+8)``, because ``|sc| <= |ma|`` and the truncated reciprocal keeps ``P * 2^k`` below
+``2^(L+7)``. V is computed from tc in the same way. Because floor rounds towards minus infinity, a
+negative sc too small to move U by a whole step still gives ``U = 2^(L+7) - 1``, one step below the
+centre, while a zero sc gives the centre.
+
+Worked example. Take the direction (0.998046875, -0.25, 1.0) with a 1024 face (L = 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - step
+     - value
+   * - words x, y, z
+     - 0x3F7F8000, 0xBE800000, 0x3F800000
+   * - keys
+     - 0x3F7F8000, 0x3E800000, 0x3F800000, so the major axis is z
+   * - face
+     - 4 (+Z), sc = +x = 0.998046875, tc = -y = +0.25, ma = 1.0
+   * - reciprocal
+     - M_ma = 0x800000, R = 0xFFFFFF
+   * - U
+     - M_sc = 0xFF8000, E_sc = 126, E_ma = 127, k = -31, P = 0xFF7FFF008000, P * 2^k = 130815.992,
+       U = floor(131072 + 130815.992) = 261887 (0x3FEFF)
+   * - V
+     - M_tc = 0x800000, E_tc = 125, k = -32, P * 2^k = 32767.998, V = 163839 (0x27FFF)
+   * - texel coordinates at level 0
+     - 1022.996, 639.996
+
+Exact division would give U = 261888. The truncated reciprocal (0xFFFFFF in place of 2^24) puts U
+one step lower, and the model reproduces this bit for bit.
+
+Quad LOD
+~~~~~~~~
+
+The quad LOD uses the projected (face, U, V) of positions 0, 1 and 2. Position 3 takes no part. The
+x pair is positions 0 and 1, the y pair positions 0 and 2. Positions 1 and 2 are first brought into
+position 0's face frame. A sample on position 0's face is used as is. A sample on an adjacent face
+is unfolded across the common edge into position 0's plane with the seam move table below, which is
+exact in integers. A sample on the opposite face is not moved. Each pair then gives a squared length
+Q:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - pair
+     - Q
+   * - both present, same or adjacent faces
+     - ``du^2 + dv^2``, exact, with du and dv the differences in position 0's frame
+   * - both present, opposite faces
+     - ``S^2``, one face width
+   * - a position absent
+     - 0
+
+Two points on opposite faces are always at least one face width apart, so an opposite pair counts as
+that distance, and the quad takes the coarse level it needs. The level follows from
+``N = max(Qx, Qy)``, an integer of up to 42 bits:
+
+::
+
+    if N = 0:   level = lo
+    e          = floor(log2 N)                     position of the leading one
+    f3         = the three bits of N below the leading one (bits e-1 to e-3, 0 where e < 3)
+    lambda     = 8*e + f3 - 128                    1/16 level, signed
+    lambda_b   = lambda + bias                     bias sign-extended, 1/16 level
+    hi         = min(max_level, L)
+    lo         = min(min_level, hi)
+    lambda_c   = min(max(lambda_b, 16*lo), 16*hi)
+    level      = (lambda_c + 8) >> 4               nearest level, ties up
+
+N is in units of 1/65536 square texel, so lambda is half of log2 N with a three-bit piecewise-linear
+mantissa, less the 8 levels that the 16 fraction bits of N stand for. An opposite pair gives
+``lambda = 16*L``, the level whose size is one texel.
+
+Worked example across a seam. A 1024 face (L = 10) with min_level 0, max_level 10 and bias 0, and a
+quad that straddles the edge between +Z and +X:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 12 22 22
+
+   * - position
+     - direction (x, y, z)
+     - face
+     - U
+     - V
+   * - 0
+     - (0.998046875, -0.25, 1.0)
+     - 4 (+Z)
+     - 261887
+     - 163839
+   * - 1
+     - (1.0, -0.25, 0.9990234375)
+     - 0 (+X)
+     - 128
+     - 163839
+   * - 2
+     - (0.998046875, -0.251953125, 1.0)
+     - 4 (+Z)
+     - 261887
+     - 164095
+   * - 3
+     - (1.0, -0.251953125, 0.9990234375)
+     - 0 (+X)
+     - 128
+     - 164095
+
+Position 1 lies on +X, which meets +Z at +Z's +s edge, so the seam move gives ``U' = U + S = 128 +
+262144 = 262272`` and ``V' = V = 163839``. The x pair then has du = 385 and dv = 0 (1.50 texels), so
+Qx = 148225. The y pair is on one face with du = 0 and dv = 256 (one texel), so Qy = 65536. N =
+148225 = 0b100100001100000001 has its leading one at e = 17 and f3 = 0b001, so lambda = 136 + 1 -
+128 = 9 (0.5625 level, against 0.589 for the exact value). The level is (9 + 8) >> 4 = 1. Without
+the seam move the x difference would be -261759 and the quad would take level 10, and with the x
+pair left out it would take level 0.
+
+Tap generation
+~~~~~~~~~~~~~~
+
+At level lv the level has ``n = 2^(L - lv)`` texels along each edge. For each sample:
+
+::
+
+    u  = U >> lv,  v = V >> lv                 still 8 fraction bits, truncated
+    x0 = (u - 128) >> 8                        arithmetic shift, so x0 is in [-1, n - 1]
+    frac_x = (u - 128) & 255
+    x1 = x0 + 1                                y0, frac_y and y1 alike
+
+The taps are (x0, y0), (x1, y0), (x0, y1) and (x1, y1), in that order. A tap with ``0 <= x < n`` and
+``0 <= y < n`` is inside and keeps the sample's face. A tap past one edge only moves to the adjacent
+face with the tap remap table below, and the texel centre maps to a texel centre. A tap past two
+edges at once is the corner tap. Its missing bit is set, it keeps the sample's face, and x and y are
+clamped to [0, n - 1]. A sample has at most one corner tap, and its weights are still sent. The tap
+request carries ``tap_level = lv``, ``tap_frac_x = frac_x``, ``tap_frac_y = frac_y`` and the quad's
+descriptor index in ``tap_desc``.
+
+In the worked example the quad takes level 1, so n = 512. Position 1 has u = 64 and v = 81919, so
+x0 = -1 with frac_x = 192, and y0 = 319 with frac_y = 127. Its taps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - texel on +X
+     - where it lands
+   * - 0
+     - (-1, 319)
+     - past the -s edge, face 4 (+Z), texel (511, 319)
+   * - 1
+     - (0, 319)
+     - inside, face 0, texel (0, 319)
+   * - 2
+     - (-1, 320)
+     - past the -s edge, face 4 (+Z), texel (511, 320)
+   * - 3
+     - (0, 320)
+     - inside, face 0, texel (0, 320)
+
+The tap request is ``tap_face = 0x104``, ``tap_x = 0x001FF001FF``, ``tap_y = 0x501404FD3F``,
+``tap_level = 1``, ``tap_frac_x = 0xC0``, ``tap_frac_y = 0x7F`` and ``tap_missing = 0``.
+
+Cube seams
+~~~~~~~~~~
+
+Face f has outward normal n_f (its major axis with its sign) and the in-face axes a_f and b_f of the
+face table, so that ``sc = p . a_f`` and ``tc = p . b_f`` for a point p on the face. We take p on
+the unit cube (``p . n_f = 1``), so the face coordinates ``s = p . a_f`` and ``t = p . b_f`` run
+from -1 to 1, and ``U = (s + 1) * S / 2``, ``V = (t + 1) * S / 2``. A point p of an adjacent face g
+is unfolded into face f's plane by ``s' = 2 - p . n_f`` when ``n_g = +a_f``, or ``s' = p . n_f - 2``
+when ``n_g = -a_f``, with ``t' = p . b_f``. Across the -t and +t edges the roles of s and t swap.
+The tap remap is the inverse map, applied to the tap's texel centre (x + 1/2, y + 1/2).
+
+The tables below follow from that geometry. The model derives them in exact integer arithmetic,
+checks each entry by a round trip through 3D points, and prints them, and the RTL holds the printed
+tables. The edges of a face are -s (the U = 0 side, x < 0), +s (the U = S side, x >= n), -t (y < 0)
+and +t (y >= n).
+
+.. list-table:: Adjacent face across each edge
+   :header-rows: 1
+
+   * - face
+     - -s
+     - +s
+     - -t
+     - +t
+   * - 0 +X
+     - 4
+     - 5
+     - 2
+     - 3
+   * - 1 -X
+     - 5
+     - 4
+     - 2
+     - 3
+   * - 2 +Y
+     - 1
+     - 0
+     - 5
+     - 4
+   * - 3 -Y
+     - 1
+     - 0
+     - 4
+     - 5
+   * - 4 +Z
+     - 1
+     - 0
+     - 2
+     - 3
+   * - 5 -Z
+     - 0
+     - 1
+     - 2
+     - 3
+
+The seam move takes (U, V) of a sample on the adjacent face g across edge e of position 0's face f
+into f's frame, as (U', V'). U' and V' are signed and lie in [-S, 2S), so 20 bits cover L = 10.
+
+.. list-table:: Seam move (U', V') for the quad LOD
+   :header-rows: 1
+
+   * - f
+     - across -s
+     - across +s
+     - across -t
+     - across +t
+   * - 0 +X
+     - (U - S, V)
+     - (U + S, V)
+     - (S - V, U - S)
+     - (V, 2S - U)
+   * - 1 -X
+     - (U - S, V)
+     - (U + S, V)
+     - (V, -U)
+     - (S - V, U + S)
+   * - 2 +Y
+     - (-V, U)
+     - (V + S, S - U)
+     - (S - U, -V)
+     - (U, V + S)
+   * - 3 -Y
+     - (V - S, S - U)
+     - (2S - V, U)
+     - (U, V - S)
+     - (S - U, 2S - V)
+   * - 4 +Z
+     - (U - S, V)
+     - (U + S, V)
+     - (U, V - S)
+     - (U, V + S)
+   * - 5 -Z
+     - (U - S, V)
+     - (U + S, V)
+     - (S - U, -V)
+     - (S - U, 2S - V)
+
+The tap remap takes a tap just past edge e of face f, at a level with n texels per edge, to the
+adjacent face of the first table. The coordinate that runs along the edge is x for the -t and +t
+edges and y for the -s and +s edges.
+
+.. list-table:: Tap remap (x, y) on the adjacent face
+   :header-rows: 1
+
+   * - f
+     - past -s (x = -1)
+     - past +s (x = n)
+     - past -t (y = -1)
+     - past +t (y = n)
+   * - 0 +X
+     - (n - 1, y)
+     - (0, y)
+     - (n - 1, n - 1 - x)
+     - (n - 1, x)
+   * - 1 -X
+     - (n - 1, y)
+     - (0, y)
+     - (0, x)
+     - (0, n - 1 - x)
+   * - 2 +Y
+     - (y, 0)
+     - (n - 1 - y, 0)
+     - (n - 1 - x, 0)
+     - (x, 0)
+   * - 3 -Y
+     - (n - 1 - y, n - 1)
+     - (y, n - 1)
+     - (x, n - 1)
+     - (n - 1 - x, n - 1)
+   * - 4 +Z
+     - (n - 1, y)
+     - (0, y)
+     - (x, n - 1)
+     - (x, 0)
+   * - 5 -Z
+     - (n - 1, y)
+     - (0, y)
+     - (n - 1 - x, 0)
+     - (n - 1 - x, n - 1)
+
+Backpressure
+~~~~~~~~~~~~
+
+``tap_ready`` low holds tap requests in the two-entry skid buffer at the tap port. The stall is a
+registered copy of the skid's full flag, so it is on in each cycle in which the skid holds two
+requests. It freezes all stages behind the request stage, the sample FIFO and the LOD stages
+together, and ``req_ready``, a flop of its own, follows it. Each stage's data registers sit behind a
+clock gate enabled by the stage's incoming valid and the absence of stall. The registers that hold
+level, face and descriptor fields are duplicated for each of the four tap lanes, because they fan
+out to all lanes and all bank addresses.
+
+
+Filter pipeline and texel store
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - stage
+     - cycles
+     - work
+   * - grant and fill skid
+     - 1
+     - input registers for both ports
+   * - slot arbiter
+     - 1
+     - one fill or one read slot per cycle, bank conflicts and replays, bank addresses registered at
+       the SRAMs
+   * - SRAM read or write
+     - 1
+     - eight 256x32 single-port SRAMs
+   * - read crossbar
+     - 1
+     - eight banks to four tap lanes, registered
+   * - corner substitute
+     - 2
+     - missing texel from the other three, bilinear weights in parallel
+   * - blend
+     - 3
+     - four products per channel, sum, rounding to 16-bit UNORM
+   * - result FIFO
+     - 1
+     - 16 entries, the head register drives ``res_*``
+
+The stages add up to the 10 cycles of the grant-to-result latency, which a grant's own bank
+collisions lengthen as ``doc/interface.rst`` states. The filter pipeline never stalls, because a
+grant is only accepted when its result has a place in the result FIFO.
+
+Texel store
+~~~~~~~~~~~
+
+The store holds 128 lines of 4x4 RGBA8 texels, one texel per 32-bit word, 8 KB in all, in eight
+256x32 single-port SRAMs. Texels arrive already decoded, since the controller decodes texture
+formats on fill. A store slot is ``{line[6:0], y[1:0], x[1:0]}``, the line and the texel's position
+inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - BANKS
+     - bank of a slot (read port)
+     - SRAM and word
+   * - 8 (planned)
+     - ``{line[0], y[0], x[0]}``, one SRAM
+     - SRAM ``{line[0], y[0], x[0]}``, word ``{line[6:1], y[1], x[1]}``
+   * - 4
+     - ``{y[0], x[0]}``, the two SRAMs that differ in line[0], which share one address
+     - as for 8 banks
+
+The four taps of a sample that does not cross a seam always differ in x[0] or y[0], so they fall in
+four different banks. ``BANKS`` moves only the crossbar, the address multiplexers and the replay
+rate (about 1% of the cells). The eight SRAMs, and what each holds, stay the same.
+
+A fill writes the 2x2 block ``fill_block`` of line ``fill_line``. Texel (i, j) of the block (i, j in
+{0, 1}) is the texel at x = 2*block[0] + i, y = 2*block[1] + j of the line. It goes to SRAM
+``{line[0], j, i}`` at word ``{line[6:1], block[1], block[0]}``, so one fill writes four SRAMs at
+once.
+
+Slot arbiter, collisions and replays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store makes one access per cycle, either a fill or one read slot of a grant. Accesses happen in
+the order in which their transfers were accepted, and a fill and a grant accepted in the same cycle
+go fill first. The outcomes where a fill and a grant meet on one line are tabled in
+``doc/interface.rst``.
+
+A tap whose missing bit is set is not read and takes part in no collision. Taps with equal slots
+share one read. Taps in the same bank with different slots collide, which happens only across seams,
+and so for all samples at a level of one texel. A grant needs
+
+::
+
+    slots = max over banks of (number of distinct slots of the read taps in that bank),  at least 1
+
+read slots, 1 to 3. The conflict count is worked out from ``gnt_slot`` at the pin, and ``gnt_ready``
+stays low for the grant's ``slots - 1`` replay slots, so a grant does not wait behind another
+grant's replays.
+
+Example. At the 1x1 level each sample reads texel (0, 0) of three lines, and its fourth tap is the
+corner. With lines 4, 6 and 9 and BANKS = 8, lines 4 and 6 both use bank 0 with words 8 and 12, and
+line 9 uses bank 4. The grant needs two slots and its result leaves 11 cycles after the grant. With
+BANKS = 4 all three taps use bank 0, the grant needs three slots, and the result leaves after 12
+cycles.
+
+Filter
+~~~~~~
+
+The filter works on each of the four channels of the texel words (R in bits [7:0], G [15:8], B
+[23:16], A [31:24]) in the same way. c0 to c3 are the tap texels' 8-bit values, ``fx = gnt_frac_x``
+and ``fy = gnt_frac_y``.
+
+::
+
+    if a single missing bit is set:
+        that tap's value = floor((2*(a + b + c) + 3) / 6),  a, b, c the other three taps
+    else:
+        read taps as read, missing taps as 0
+    wx0 = 256 - fx,  wx1 = fx,  wy0 = 256 - fy,  wy1 = fy
+    sum = wx0*wy0*c0 + wx1*wy0*c1 + wx0*wy1*c2 + wx1*wy1*c3      at most 65536 * 255
+    out = (sum * 257 + 32768) >> 16                            16-bit UNORM, round half up
+
+The corner value is the average of the other three rounded to nearest. The average of three integers
+has a fraction of 0, 1/3 or 2/3, so no tie arises. A missing tap is not read, so where a grant has
+two or more missing bits (which the address pipeline does not produce) the missing taps count as 0.
+Scaling by 257 maps 255 to 65535. ``res_rgba`` is ``{A, B, G, R}``, R in bits [15:0], and results
+leave in grant order.
+
+Worked example with ``fx = 64`` (0.25) and ``fy = 128`` (0.5), so the weights are 192 x 128, 64 x
+128, 192 x 128 and 64 x 128:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - c0, c1, c2, c3
+     - sum
+     - out
+   * - R
+     - 10, 20, 30, 40
+     - 1474560 (22.5 x 65536)
+     - 5783 (0x1697)
+   * - G
+     - 0, 0, 255, 255
+     - 8355840
+     - 32768 (0x8000)
+   * - B
+     - 255, 255, 0, 0
+     - 8355840
+     - 32768 (0x8000)
+   * - A
+     - 255, 255, 255, 255
+     - 16711680
+     - 65535 (0xFFFF)
+
+The texel words are 0xFFFF000A, 0xFFFF0014, 0xFF00FF1E and 0xFF00FF28, and ``res_rgba`` is
+0xFFFF800080001697. In the R channel 22.5 x 257 = 5782.5 rounds up to 5783. If tap 3 were the
+corner, its R value would become floor((2 x 60 + 3) / 6) = 20 and R would give 5140.
+
+Result FIFO
+~~~~~~~~~~~
+
+The result FIFO has 16 entries, and its head register drives ``res_valid`` and ``res_rgba``. Each
+accepted grant holds one entry from its acceptance until its result is transferred, whether the
+result is still in the pipeline or already in the FIFO. ``gnt_ready`` is low while all 16 are held,
+so with ``res_ready`` low the unit accepts 16 grants and then waits. Fills need no entry.
+
+
+Special inputs and range ends
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - input
+     - outcome
+   * - a zero component (+0 or -0)
+     - key 0. As sc or tc it gives U or V at the face centre, ``2^(L+7)``, whatever its sign.
+   * - a denormal component
+     - flushed to zero, as above. The sign of a flushed component has no effect.
+   * - all components zero or denormal
+     - invalid, placed on face 0 at the centre, ``U = V = 2^(L+7)``
+   * - an infinite or NaN component, in any position
+     - invalid, placed on face 0 at the centre
+   * - invalid samples in a quad
+     - they take part in the quad LOD as face-0 samples at the centre
+   * - ``|x| = |y|``, or ``|y| = |z| > |x|``
+     - the major axis is x, or y
+   * - (1, 1, 1)
+     - face 0, sc = tc = -1, ``U = V = 0``, the corner texel of the face
+   * - ``sc = +|ma|`` (a minor component equal to the major one)
+     - ``U = 2^(L+8) - 1``. U cannot reach ``2^(L+8)``.
+   * - a small negative sc
+     - ``U = 2^(L+7) - 1``, one step below the centre (floor rounds towards minus infinity)
+   * - U = 0, a coordinate on the -s edge itself
+     - at level 0, x0 = -1 with frac_x = 128, so the edge texels of both faces get equal weights
+   * - ``U = 2^(L+8) - 1``, on the +s side
+     - at level 0, x0 = n - 1 with frac_x = 127, and x1 = n lies on the adjacent face
+   * - face size 1 (L = 0), or any level with n = 1
+     - U in [0, 256), so one tap is inside, two lie past one edge each, and one is the corner.
+       Each sample has one missing tap, and its three read taps are texel (0, 0) of three lines.
+   * - face size 1024 (L = 10)
+     - U and V use all 18 bits, tap x and y all 10, and the LOD can reach level 10
+   * - position 0 absent from a quad
+     - no pair exists, N = 0 and the level is lo
+   * - a pair on opposite faces
+     - Q = S^2, lambda = 16*L before bias and clamp
+   * - bias at -128 (-8.0) or +127 (+7.9375)
+     - added as is, then clamped
+   * - lambda_c = 16k + 8, a tie between levels
+     - level k + 1
+   * - max_level above L
+     - hi = L
+   * - min_level above max_level (or above L)
+     - lo = hi, so the quad always takes level hi
+   * - ``log2_size`` 11 to 15
+     - stored and read back as written, used as 10
+   * - max_level 0
+     - all quads take level 0
+   * - a grant with two or more missing bits
+     - no substitution, missing taps count as 0, and a grant with all four missing gives 0
+   * - all taps of a grant in one slot
+     - one read slot
+
+
+Clocks, resets and test
+-----------------------
+
+The core clock ``clk`` runs at 1.0 GHz and the APB clock ``pclk`` at 100 MHz, asynchronous to it. In
+the scan shift mode both run at 10 ns. Apart from the reset of the descriptor table, the two domains
+meet only in the APB handshake. A four-phase request and acknowledge, each through a ``tmu_sync``
+two-flop synchronizer, carries an APB transfer into the core domain and back. The holding register
+and the core's read copy are stable while the handshake signal that guards them is synchronized.
+
+Both resets are asynchronous and active low at the pins. Each ``tmu_reset_sync`` has three
+flip-flops with asynchronous clear followed by two plain flip-flops on the same clock. Its output
+therefore changes only just after a clock edge, in both directions, and the logic behind it takes it
+as a plain synchronous reset. A reset that falls close to an edge can thus not reach the ready
+flops, the valid bits or the SRAM enables as an asynchronous event. The three cleared stages make
+even the shortest pulse reset the logic at three successive clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - synchronizer
+     - input, clock
+     - resets
+   * - ``u_core_reset``
+     - ``rst_n``, ``clk``
+     - both pipelines, the skids, both FIFOs, all valid bits and ready flops, the quad framing and
+       the result credits
+   * - ``u_apb_reset``
+     - ``presetn``, ``pclk``
+     - the APB slave, its holding register and the request flop
+   * - ``u_desc_reset``
+     - the output of ``u_apb_reset``, ``clk``
+     - the descriptor table and the core half of the handshake
+
+A core reset keeps the SRAM contents, the descriptor table and any APB transfer. The descriptor
+table belongs to the APB reset, because it is configuration, and because a short core reset in the
+middle of a handshake would otherwise leave the APB side waiting for an acknowledge that never
+comes. The core half of the handshake takes its reset from the pclk side's synchronized reset, not
+from ``presetn``, so it stays in reset until the pclk request flop has been cleared and cannot
+repeat an old request afterwards. Only the fifteen flops of the three synchronizers have an
+asynchronous clear. Control flops take the synchronized reset synchronously, and datapath flops take
+none. The exact cycles in which each port stops and starts accepting around each reset are in
+``doc/interface.rst``.
+
+Clock gates, synchronizers and SRAMs sit behind wrappers: ``tmu_clock_gate`` on ICGx1_ASAP7_75t_L,
+``tmu_sync``, ``tmu_reset_sync`` and ``tmu_sram`` on fakeram7_256x32. The SRAM returns read data in
+the cycle after ``ce_in``. Clock gates take ``scan_en`` on their test enable, so all gated clocks
+run during shift. Valid and control flops are not gated.
+
+The block has full scan in 17 chains, chains 0 to 15 on ``clk`` and chain 16 on ``pclk``. The flops
+are swapped for scan flops after the floorplan and the chains are stitched by location after the
+first global placement. No chain ends on the first stage of a synchronizer. Until stitching,
+``scan_out`` is tied low in the RTL.
+
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.45:1, wider than tall, at 54% starting utilization, and it is
+fixed at RTL freeze. We size it from the scan-swapped netlist plus what the flow is known to add.
+The table below is the derivation with the first estimates, and the same arithmetic with the first
+synthesis's figures fixes the outline.
+
+.. list-table:: Outline (estimates until the first synthesis)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - count
+     - um2
+   * - standard cells, first estimate
+     - 48,000 cells
+     - 7,500
+   * - scan swap, DFFHQNx1 (0.292 um2) to SDFHx1 (0.365 um2)
+     - about 6,000 flops
+     - 440
+   * - hold buffers on the SRAM inputs (HB1xp67, 0.058 um2)
+     - about 1,700
+     - 100
+   * - scan-enable buffers and clock buffers
+     - about 900
+     - 90
+   * - standard cells in all
+     - about 50,600 cells
+     - 8,130
+   * - eight SRAMs, 8.36 x 42 um each (LEF)
+     - 8
+     - 2,809
+   * - placed area
+     -
+     - 10,940
+   * - core area at 54%
+     -
+     - 20,260
+   * - core at 1.45:1
+     -
+     - about 171 x 118 um
+
+The SRAMs (8.36 by 42 um, pins on one long side, on M4) stand in a row along the east part of the
+north edge, flush with the core edge, in four facing pairs with a pin channel between the two of
+each pair and keep-outs around them. The row is about 67 um of SRAM plus the channels and gaps,
+about 90 um in all (an estimate that the floorplan script settles). Grant and fill pins sit on the
+north edge over the SRAMs and the tap pins at its east end. The read crossbar sits at the row's west
+end, and the filter and result FIFO fill the northwest block, between the row and the result pins on
+the upper half of the west edge. The slot arbiter and bank address multiplexers use the band under
+the row. The address pipeline fills the south half, from the request pins on the lower west edge
+eastwards, with its tap skid under the tap pins. The APB slave and descriptor table sit near the
+south edge at the west end, close to the request stage that reads the table.
+
+.. list-table:: Regions (estimates, resized from the first synthesis's per-unit areas)
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - region
+     - size
+     - holds
+   * - SRAM row, northeast
+     - about 90 x 44 um
+     - eight SRAMs, channels, keep-outs
+   * - northwest block
+     - about 81 x 59 um, 4,800 um2
+     - crossbar, filter, result FIFO (about 1,750 um2 of cells, 3,240 um2 at 54%)
+   * - band under the SRAM row
+     - about 90 x 15 um, 1,350 um2
+     - slot arbiter, bank address and write multiplexers
+   * - south half
+     - about 171 x 59 um, 10,100 um2
+     - address pipeline, APB slave, descriptor table
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - edge
+     - interfaces
+     - pins
+     - pitch available
+   * - west
+     - request (104), result (66)
+     - 170
+     - 0.69 um over 118 um
+   * - north
+     - tap (122), grant (66), fill (139)
+     - 327
+     - 0.28 um over the east 90 um
+   * - south
+     - APB (77), resets, ``pclk``, scan (38)
+     - 115
+     - 1.5 um over 171 um
+   * - southeast corner
+     - ``clk``
+     - 1
+     -
+
+West pins use the horizontal layers M4 and M6 (pitches 48 and 64 nm), north and south pins the
+vertical layers M5 and M7 (48 and 64 nm), so each edge has room many times over. Signals route on
+M1 to M7, and the SRAMs block M1 to M4 only, so the grant and fill wires reach the row over the
+SRAMs on M5 to M7. M8 and M9 carry the power mesh.
+
+
+Clock tree
+----------
+
+The clock enters at the southeast corner, where the texture processor's clock spine passes, about
+171 + 118 = 289 um of Manhattan distance from the northwest loads. The tree builder builds and
+balances the whole tree from the pin, through the clock gates, with the upper levels on M7 and the
+SRAM clock pins hung on the register tree. The gates are sized ICGs with a built subtree under each.
+An ICGx1 drives only about eight flops within the 60 ps clock slew limit, so the gates are sized or
+buffered rather than left bare.
+
+.. list-table:: Insertion delay at SS (estimates, measured from the first clock tree on)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - delay
+   * - trunk, southeast pin to the northwest quarter, repeated M7
+     - about 110 ps
+   * - clock gate
+     - about 45 ps
+   * - three buffer levels and leaf wires
+     - about 120 ps
+   * - total
+     - about 275 ps, against 350 ps
+   * - skew, whole tree
+     - below 80 ps, target 50 ps
+
+M7 has 12.5 ohm/um and 0.147 fF/um, so 289 um of unbuffered M7 alone has an Elmore delay of about 77
+ps before any driver, and repeaters bring the trunk to about 110 ps. That is almost a third of the
+insertion budget, so we measure the trunk's share from the first placement on and hold it to about
+110 ps. Skew comes from balancing the near southeast loads against the far ones and from the
+gated branches. We aim at 50 ps and keep 30 ps of the 80 ps limit as margin. Registers on port paths
+must also lie within 30 ps of the mean clock arrival, because the port budgets count from that mean.
+
+
+Timing budgets
+--------------
+
+The port budgets count from the mean clock arrival at the registers, and each port has a flop
+right behind or in front of it. What is left inside the block is the period less the outside delay,
+the 30 ps setup uncertainty and up to 30 ps of port-register skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 52
+
+   * - ports
+     - outside
+     - left inside
+     - deepest path inside
+   * - ``req_*``, ``res_*``
+     - 450 ps
+     - 490 ps
+     - ``req_desc`` to the descriptor entry multiplexer, a few gates
+   * - ``tap_*``, ``gnt_*``
+     - 400 ps
+     - 540 ps
+     - ``gnt_slot`` through the conflict count to the ``gnt_ready`` flop, about eight gate levels
+       (estimate)
+   * - ``fill_*``
+     - 500 ps
+     - 440 ps
+     - straight into the fill skid register
+   * - ``apb_*``
+     - 4 ns on ``pclk``
+     - 5.94 ns
+     - address decode to the ready flop
+
+The minimum outside delays are 0, so each input also needs enough delay to hold against its
+register's clock, at most 30 ps plus the 10 ps hold uncertainty after the mean. Hold is fixed at FF
+with hold buffers.
+
+Inside, a stage has the 1 ns period less 30 ps of uncertainty, the flop's clock-to-output and setup
+time and the local skew, about 850 ps of logic at SS (estimate). The known risks are the reciprocal
+(a table and refinement steps over five stages), the two 24x24 projection multiplies over three, the
+LOD squares and the leading-one search over six, and the blend multiplies over three. The SRAM read
+path has the macro's clock-to-output of 218 ps, then the 8:1 crossbar and the wire from the row to
+the lanes, registered at the crossbar. The SRAM's timing model is typical only, so its figures are
+estimates, and sign-off derates that instance by 10%.
+
+
+Power grid and IR drop
+----------------------
+
+M8 and M9 carry the power mesh, and the block's supply pins are its M9 straps. The SRAMs' M4 supply
+pins are strapped from the grid above them, and the standard cells take their supply from the
+M1 and M2 rails. Static IR drop must stay within 3% on each rail, counting 2.5 mW for each SRAM. We
+budget at 0.63 V, the lowest supply, where 3% is smallest.
+
+.. list-table:: IR budget per rail (logic power is an estimate until the workload run gives activity)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - value
+   * - limit, 3% of 0.63 V
+     - 18.9 mV
+   * - eight SRAMs at 2.5 mW
+     - 20 mW, 31.7 mA
+   * - logic, clock tree and leakage
+     - about 10 mW, 15.9 mA
+   * - whole block
+     - about 47.6 mA
+   * - share for the path from M9 to an SRAM's M4 pins
+     - half, 9.45 mV
+   * - resistance allowed from the M9 pins to one SRAM (3.97 mA)
+     - 2.4 ohm
+   * - share for the logic's rails and the grid under M8
+     - half, 9.45 mV
+
+A single stack of vias from M9 down to M4 has about 46 ohm by the kit's via resistances, so the grid
+over the row must give each SRAM at least 20 such stacks in parallel on each rail (estimate). The
+drop in the texture processor's grid above our M9 pins is not part of this budget, and
+``doc/integration.rst`` gives the share.
+
+
+Cells and threshold voltages
+----------------------------
+
+The block is planned at 42,000 to 48,000 cells before scan, hold and clock buffers, about 50,600
+after them (estimate), with ``BANKS`` set after the first synthesis. We map to LVT cells and let
+timing repair use SLVT cells on critical paths only. SLVT may make up at most 35% of the cells,
+about 17,700 of 50,600, for the product's leakage budget, and we expect well under that (estimate).
+LVT is unrestricted. The project's own script counts the SLVT share after each placement.
+
+
+Verification
+------------
+
+The specification and a bit-exact Python model (``model/``) come before the RTL. The model derives
+the seam tables from the cube's geometry and writes the test vectors in ``tests/cases/``. The
+self-checking testbench is written from this specification apart from the RTL, and each of its runs
+is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - checks
+   * - ``workload``
+     - a full request stream with seams, misses and fills, checked against the model, with the
+       throughput and the largest latencies as ``FIGURE`` lines and the activity for power
+   * - ``seams``
+     - quads across each of the 12 seams, at each of the 8 corners and across opposite faces
+   * - ``sizes``
+     - face sizes 1 and 1024, the 1x1 level, back-to-back grants with collisions and replays
+   * - ``special``
+     - zeros, denormals, infinities, NaNs, ties and coordinates on edges
+   * - ``malformed``
+     - repeated, skipped and single positions, mixed ``req_desc``, out-of-range descriptor fields,
+       grants with several missing bits
+   * - ``backpressure``
+     - random ``tap_ready`` and ``res_ready``, credits and the skid, with no loss and order kept
+   * - ``apb``
+     - all registers, error addresses, and a descriptor write in mid-stream
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic and during APB transfers, and an access in the first cycle after
+   * - ``reset_apb``
+     - ``presetn`` alone in mid-traffic and in mid-handshake, and an access in the first cycle after
+   * - ``store_order``
+     - fills and grants on one line in the same cycle and in either order, both ports in one cycle
+
+The throughput figure is 100 x results / (cycles from the first to the last result, inclusive, less
+the fill and replay slots). The latency figures are the largest latencies of samples that met no
+stall.
+
+Test vector files are written by the model's generator and read with ``$readmemh``. Each holds one
+item per line in fixed-width hexadecimal, MSB first, after an optional first line starting with
+``//`` that says it is generated and by what.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - line
+   * - ``NAME.desc.hex``
+     - 16 lines of 8 digits, the descriptor register values to program before traffic
+   * - ``NAME.req.hex``
+     - 27 digits, ``{4'h0, 2'b00, quad[1:0], desc[3:0], x[31:0], y[31:0], z[31:0]}``
+   * - ``NAME.tap.hex``
+     - 30 digits, the expected tap request of the request on the same line, ``{face[11:0],
+       x[39:0], y[39:0], level[3:0], frac_x[7:0], frac_y[7:0], missing[3:0], desc[3:0]}``
+   * - ``NAME.tapalt.hex``, ``NAME.descalt.hex``
+     - the taps expected if all quads used the new entries, and the 16 new values, for a case
+       with a descriptor write in mid-stream. Each quad must match one of the two tap files whole.
+   * - ``NAME.flt.hex``
+     - 41 digits, ``{missing[3:0], frac_x[7:0], frac_y[7:0], t3[31:0], t2[31:0], t1[31:0],
+       t0[31:0]}``
+   * - ``NAME.res.hex``
+     - 16 digits, the expected ``res_rgba`` of the filter vector on the same line
+   * - ``NAME.count.hex``
+     - one line of 8 digits, the number of lines in the ``.req.hex`` or ``.flt.hex`` file
+
+The ordering and replay rules of the texel store are model-checked in Murphi (``model/murphi/``),
+one model of the messages between the unit and the controller and one of the store pipeline cycle by
+cycle, at the smallest size at which requests collide. Their results are not recorded here yet.
