@@ -1,0 +1,548 @@
+Strawberry-TMU interface
+========================
+
+The unit has three neighbours. The texture front end sends sample requests and takes results on the
+west edge, the cache controller takes tap requests and returns grants and fills on the north edge,
+and an APB master programs the descriptors from the south edge. The five streams run on ``clk`` with
+valid/ready handshakes, and APB runs on ``pclk``. This document gives what is seen at the ports,
+fully enough to verify from. The function behind them is in ``doc/specification.rst``.
+
+
+Ports
+-----
+
+.. list-table:: Clocks, resets and scan
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous at the pin
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of all clock gates, low in functional mode
+   * - ``scan_in[16:0]``
+     - in
+     - 17
+     - scan chain inputs, chains 0 to 15 on ``clk`` and chain 16 on ``pclk``
+   * - ``scan_out[16:0]``
+     - out
+     - 17
+     - scan chain outputs
+
+.. list-table:: Sample request, from the front end, on ``clk``
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``req_valid``
+     - in
+     - 1
+     - a request is offered
+   * - ``req_ready``
+     - out
+     - 1
+     - the unit takes a request
+   * - ``req_x``, ``req_y``, ``req_z``
+     - in
+     - 32 each
+     - FP32 direction
+   * - ``req_quad``
+     - in
+     - 2
+     - position in the quad: 0 top left, 1 top right, 2 bottom left, 3 bottom right
+   * - ``req_desc``
+     - in
+     - 4
+     - descriptor index, used from the first request of each quad
+
+.. list-table:: Tap request, to the cache controller, on ``clk``
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``tap_valid``
+     - out
+     - 1
+     - a tap request is offered
+   * - ``tap_ready``
+     - in
+     - 1
+     - the controller takes it
+   * - ``tap_face``
+     - out
+     - 12
+     - face of each tap, 0 to 5 (+X, -X, +Y, -Y, +Z, -Z)
+   * - ``tap_x``, ``tap_y``
+     - out
+     - 40 each
+     - texel coordinates of each tap at the sample's level, 0 to n - 1
+   * - ``tap_level``
+     - out
+     - 4
+     - mip level, 0 to 10, the same for the four samples of a quad
+   * - ``tap_frac_x``, ``tap_frac_y``
+     - out
+     - 8 each
+     - bilinear fractions of the sample
+   * - ``tap_missing``
+     - out
+     - 4
+     - set for the corner tap, which is not to be read
+   * - ``tap_desc``
+     - out
+     - 4
+     - descriptor index of the sample's quad
+
+.. list-table:: Grant, from the cache controller, on ``clk``
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``gnt_valid``
+     - in
+     - 1
+     - a grant is offered
+   * - ``gnt_ready``
+     - out
+     - 1
+     - the unit takes it
+   * - ``gnt_slot``
+     - in
+     - 44
+     - store slot of each tap, ``{line[6:0], y[1:0], x[1:0]}``
+   * - ``gnt_frac_x``, ``gnt_frac_y``
+     - in
+     - 8 each
+     - copies of the tap request's fractions
+   * - ``gnt_missing``
+     - in
+     - 4
+     - copy of the tap request's missing bits
+
+.. list-table:: Fill, from the cache controller, on ``clk``
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``fill_valid``
+     - in
+     - 1
+     - a fill is offered
+   * - ``fill_ready``
+     - out
+     - 1
+     - the unit takes it
+   * - ``fill_line``
+     - in
+     - 7
+     - line of the store, 0 to 127
+   * - ``fill_block``
+     - in
+     - 2
+     - 2x2 block inside the line, ``{y[1], x[1]}`` of its texels
+   * - ``fill_data``
+     - in
+     - 128
+     - four RGBA8 texels, already decoded
+
+.. list-table:: Result, to the front end, on ``clk``
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``res_valid``
+     - out
+     - 1
+     - a result is offered
+   * - ``res_ready``
+     - in
+     - 1
+     - the front end takes it
+   * - ``res_rgba``
+     - out
+     - 64
+     - four 16-bit UNORM channels
+
+.. list-table:: APB, on ``pclk``
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB select, enable and direction
+   * - ``apb_paddr``
+     - in
+     - 8
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - transfer completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - error, valid with ``apb_pready``
+
+The taps of a sample are numbered 0 to 3 in the order (x0, y0), (x1, y0), (x0, y1), (x1, y1), and
+tap 0 is in the low bits of each packed field.
+
+.. list-table:: Packed fields
+   :header-rows: 1
+
+   * - field
+     - tap i, or texel, or channel
+   * - ``tap_face``
+     - bits [3i+2:3i]
+   * - ``tap_x``, ``tap_y``
+     - bits [10i+9:10i]
+   * - ``tap_missing``, ``gnt_missing``
+     - bit i
+   * - ``gnt_slot``
+     - bits [11i+10:11i]
+   * - texel word (in ``fill_data``)
+     - R [7:0], G [15:8], B [23:16], A [31:24]
+   * - ``fill_data``
+     - texel (x0, y0) of the block in [31:0], (x1, y0) in [63:32], (x0, y1) in [95:64], (x1, y1) in
+       [127:96]
+   * - ``res_rgba``
+     - R [15:0], G [31:16], B [47:32], A [63:48]
+
+
+Transfers
+---------
+
+A transfer happens in the cycle whose closing rising edge of its clock sees valid and ready both
+high. We number cycles by their closing edge. Each valid, ready and data output comes straight from
+a flip-flop, and no ready depends on a valid in the same cycle. Once the unit raises ``tap_valid``
+or ``res_valid`` it keeps it high, with the data unchanged, until the transfer. The unit looks at
+its inputs only at the closing edge of a transfer, so a neighbour may raise or drop a valid, and
+change the data, in any cycle in which no transfer happens.
+
+Each accepted request gives one tap request, and each accepted grant one result, in order.
+
+
+Registers
+---------
+
+The descriptors are sixteen 32-bit registers on APB. Their contents serve the address pipeline from
+the core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``apb_paddr``
+     - register
+     - access
+     - reset value
+   * - 0x00 + 4 x i, i = 0 to 15
+     - ``DESC`` i
+     - read, write
+     - 0x00000000
+
+.. list-table:: ``DESC`` fields
+   :header-rows: 1
+   :widths: 12 15 73
+
+   * - bits
+     - field
+     - meaning
+   * - [3:0]
+     - ``log2_size``
+     - log2 of the face size, 0 to 10 for 1 to 1024. Values 11 to 15 are stored and read back as
+       written and used as 10.
+   * - [7:4]
+     - ``min_level``
+     - lowest mip level
+   * - [11:8]
+     - ``max_level``
+     - highest mip level
+   * - [19:12]
+     - ``bias``
+     - LOD bias, two's complement with 4 fraction bits, -8.0 to +7.9375
+   * - [31:20]
+     -
+     - read as 0, ignored on write
+
+Each entry resets to 0: a 1x1 face, levels 0 to 0, bias 0. Any transfer with ``apb_paddr[7:6]`` or
+``apb_paddr[1:0]`` not zero completes with ``apb_pslverr`` high, writes nothing and reads 0.
+
+
+APB transfers
+-------------
+
+The slave follows the APB protocol with wait states, and it starts a transfer on ``apb_psel``. A
+transfer to a descriptor goes to the core domain through a four-phase request and acknowledge.
+``apb_pready`` stays low until the acknowledge returns and is then high for one cycle, with
+``apb_prdata`` holding the entry for a read. A write lands in the table in one ``clk`` cycle before
+the acknowledge returns, so a quad whose first request is accepted after the write completes uses
+the new entry. With ``clk`` at 1 GHz a transfer typically completes after three wait states, and one
+that follows another closely waits a few ``pclk`` cycles more while the handshake returns to idle.
+The master must allow any number of wait states. A descriptor transfer needs ``clk`` running, and
+with ``clk`` stopped it waits.
+
+A transfer to any other address does not reach the core. It completes in its first access cycle,
+with no wait state, ``apb_pslverr`` high and ``apb_prdata`` 0.
+
+
+Latency and throughput
+----------------------
+
+The latency of a sample is the cycle of its output transfer less the cycle of its input transfer,
+measured with the output's ready held high.
+
+Request to tap. The first sample of a quad reaches the tap port 21 cycles after the quad's closing
+request, and each later sample one cycle after the one before it. The closing request is position 3
+itself, or the first request of the next quad when that request closes the quad. Samples leave in
+request order, one per cycle. For a whole quad sent back to back each sample takes 24 cycles,
+against the limit of 26.
+
+.. list-table:: Examples, with ``tap_ready`` high
+   :header-rows: 1
+   :widths: 50 50
+
+   * - requests
+     - latency
+   * - positions 0, 1, 2, 3 in consecutive cycles
+     - 24 for each sample
+   * - a gap of g cycles between positions 1 and 2
+     - 24 + g for positions 0 and 1, 24 for positions 2 and 3
+   * - positions 0, 1, 2, then the next quad's position 0 in the next cycle
+     - 24 for each of the three
+   * - a lone position 3
+     - 21
+   * - position 0 in each cycle, each one closing the quad before
+     - 22 for each
+
+Grant to result. A grant that needs ``slots`` store read slots (1 to 3, from its own collisions)
+reaches the result port ``10 + (slots - 1)`` cycles after it is accepted, with ``res_ready`` high.
+Each fill that the store serves ahead of the grant's reads adds one cycle. A grant does not wait
+behind the replays of an earlier grant.
+
+Throughput. With ``tap_ready`` high, ``req_ready`` stays high whatever the order of positions, and a
+request can be taken in each cycle. With ``res_ready`` high the store serves one access in each
+cycle while an accepted fill or grant read waits for it, so a grant can be accepted in each cycle
+and the result port delivers one result per cycle, less one cycle for each fill and each replay
+slot.
+
+
+Ready outputs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ready
+     - low when
+   * - ``req_ready``
+     - in reset, and while the tap skid holds two tap requests (the one offered on ``tap_*`` and one
+       behind it). Nothing else holds it low.
+   * - ``gnt_ready``
+     - in reset, in the ``slots - 1`` cycles after a grant that needs ``slots`` read slots is
+       accepted, while 16 grants are accepted whose results have not been transferred, and while the
+       grant skid holds a grant that a fill displaced from its slot
+   * - ``fill_ready``
+     - in reset, and while the fill skid holds a fill that still waits for its slot. Result entries
+       do not hold it low.
+   * - ``apb_pready``
+     - in every cycle but the one that completes a transfer
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a fill and a grant that reads the fill's line are accepted in the same cycle
+     - the fill is written first and the grant reads the new texels
+   * - a fill is accepted in an earlier cycle than a grant that reads its line
+     - the grant reads the new texels, even if the fill still waits for its slot
+   * - a grant is accepted in an earlier cycle than a fill that writes its line
+     - the grant reads the old texels, and the fill waits until the grant's reads and replays are done
+   * - a grant is offered but not taken while a fill that replaces its line is offered
+     - the fill can be accepted first, and the grant then reads the new texels. The controller must not
+       offer such a fill (rule 5 below).
+   * - a fill and a grant on different lines are offered in one cycle with both readies high
+     - both are accepted, the fill takes the next store slot, the grant's reads follow one cycle later
+       and its result is one cycle later. ``gnt_ready`` is low in the next cycle.
+   * - two fills of the same block
+     - written in acceptance order, the later one wins
+   * - two taps of a grant with equal slots
+     - one read serves both, no collision
+   * - two taps of a grant in one bank with different slots
+     - a collision, which costs the grant one more read slot for each extra slot in that bank.
+       ``gnt_ready`` is low for those cycles and the result is later by as many.
+   * - a tap with its missing bit set
+     - not read, no collision, its slot is ignored
+   * - ``res_ready`` held low
+     - results wait in the FIFO, 16 grants are accepted and the 17th waits. Fills are still taken.
+   * - ``tap_ready`` held low
+     - the skid fills, ``req_ready`` falls, the pipeline freezes and no request is lost
+   * - a descriptor write while samples are in flight
+     - each quad uses the old or the new entry whole. A quad whose first request is accepted before
+       the write's setup phase uses the old entry, one accepted after the write completes uses the
+       new one, and once a quad has used the new entry all later quads do.
+   * - ``presetn`` while samples are in flight
+     - each quad uses the old entry or the all-zero entry whole, and the pipelines run on
+   * - a quad with a position missing, for example 0, 2, 3
+     - one tap request per request, and a pair with an absent position gives no difference (here the x
+       pair)
+   * - a quad without position 0
+     - the level is the quad's lowest, ``min(min_level, max_level, L)``
+   * - a repeated or lower position, for example 0, 1, 1, 2, 3
+     - the repeat opens a new quad, giving {0, 1} and {1, 2, 3}
+   * - a quad that stays open
+     - its samples wait for the next request, which closes it
+   * - different ``req_desc`` within a quad
+     - the first request's entry and index serve the whole quad
+
+
+Rules for the neighbours
+------------------------
+
+The unit relies on these rules. They hold at the texture processor and the testbench's models obey
+them.
+
+1. The front end sends each quad whole, positions 0, 1, 2 and 3 in that order, with one
+   ``req_desc``. It may leave idle cycles between requests.
+2. The front end takes results in request order, since they carry no tag. When ``rst_n`` is
+   asserted it discards all requests whose results have not been transferred.
+3. The controller returns one grant for each tap request, in tap-request order. It holds a sample
+   that misses and all samples behind it. ``gnt_frac_x``, ``gnt_frac_y`` and ``gnt_missing`` are
+   copies of the tap request's fields.
+4. The controller offers a grant only after all fills of the lines it reads have been accepted. (A
+   grant accepted in the same cycle as such a fill still reads the new texels, because the fill goes
+   first.)
+5. The controller offers a fill that replaces a line only after all grants that read the line's
+   old texels have been accepted in an earlier cycle.
+6. The controller is reset whenever ``rst_n`` is asserted. It then marks all lines invalid and drops
+   its pending samples, grants and fills, because the unit drops them too and a fill may be lost.
+7. The APB master follows the APB protocol, is reset by ``presetn`` and allows any number of wait
+   states.
+8. ``scan_en`` is low in functional mode, and both resets stay deasserted during scan shift and
+   capture.
+
+
+Resets
+------
+
+Each reset pin goes through a synchronizer on its own clock, three flops with asynchronous clear and
+two plain flops, so the logic takes each reset synchronously. We number the rising edges of the
+synchronizer's clock from the event named.
+
+.. list-table:: Core reset (``rst_n``), edges of ``clk``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - counted from
+     - what happens at that edge
+   * - ``rst_n`` falls, edge 2
+     - the synchronized core reset falls
+   * - ``rst_n`` falls, edge 3
+     - the core logic takes the reset. ``req_ready``, ``gnt_ready``, ``fill_ready``, ``tap_valid`` and
+       ``res_valid`` are low from here on.
+   * - ``rst_n`` rises, edge 5
+     - the synchronized core reset reads 1
+   * - ``rst_n`` rises, edge 6
+     - the logic leaves reset. ``req_ready``, ``gnt_ready`` and ``fill_ready`` rise.
+   * - ``rst_n`` rises, edge 7
+     - the first cycle after the reset, in which a request, a grant and a fill can each complete
+   * - ``rst_n`` rises, edge 17
+     - earliest result (a grant accepted at edge 7)
+   * - ``rst_n`` rises, edge 28
+     - earliest tap request (a lone position 3 accepted at edge 7)
+
+A pulse shorter than a cycle counts the same way, so even the shortest pulse resets the logic at
+three edges. At edge 3 after ``rst_n`` falls the unit drops everything it holds: requests, samples,
+tap requests in the skid, grants, fills not yet written and results. Transfers that complete up to
+that edge are dropped with the rest. A fill is written whole or not at all, and a fill accepted
+shortly before the reset may be lost. A core reset leaves the texel store, the descriptor table and
+the APB side as they are. An APB transfer in progress completes normally, and APB transfers during a
+core reset complete as usual, provided ``clk`` runs. The first request after the reset opens a new
+quad, and all 16 result entries are free.
+
+.. list-table:: APB reset (``presetn``), edges of ``pclk`` and then ``clk``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - counted from
+     - what happens at that edge
+   * - ``presetn`` falls, ``pclk`` edge 2
+     - the synchronized APB reset falls
+   * - ``presetn`` falls, ``pclk`` edge 3
+     - the APB slave takes the reset. ``apb_pready`` is low from here on.
+   * - the synchronized APB reset falls, ``clk`` edge 3
+     - the descriptor table and the core half of the handshake take the reset. All entries read 0.
+   * - ``presetn`` rises, ``pclk`` edge 5
+     - the synchronized APB reset reads 1
+   * - ``presetn`` rises, ``pclk`` edge 6
+     - the slave leaves reset and takes a transfer whose ``apb_psel`` is high
+   * - ``presetn`` rises, ``pclk`` edge 7
+     - the first cycle after the reset, in which an error transfer can complete
+   * - the synchronized APB reset rises, ``clk`` edge 6
+     - the table and the core half leave reset, about 6 ns after ``pclk`` edge 5 with ``clk`` at 1 GHz,
+       so before ``pclk`` edge 6
+
+A descriptor transfer started after the reset completes through the handshake as usual. One started
+before the core half leaves reset waits with ``apb_pready`` low and then completes. A transfer in
+progress when ``presetn`` falls either completes by ``pclk`` edge 3 or is dropped there. Whatever it
+wrote is cleared with the rest of the table, and the core half cannot repeat it after the reset,
+because it stays in reset until the ``pclk`` request flop has been cleared. After any ``presetn``
+pulse, however short, all entries read 0 until written. An APB reset leaves the core pipelines, the
+texel store and the ``clk`` ports as they are. Quads whose first request reads the table after it
+was cleared use the all-zero entry.
+
+While either reset is asserted, no port accepts a transfer that depends on logic in reset. The two
+resets are independent, and either can be asserted during the other.
