@@ -1,0 +1,160 @@
+Integration notes
+=================
+
+Strawberry-TMU is delivered as one flat hard macro, ``tmu``, which the texture processor places 256
+times, four in each of its 64 shader clusters. Each instance faces the texture front end with its
+west edge and the cache controller with its north edge, and takes its clock from the texture
+processor's clock spine at its southeast corner. This page collects what the integrator needs.
+The ports and the rules the neighbours must keep are in ``doc/interface.rst``.
+
+
+Views
+-----
+
+The Makefile builds the views below from a clean checkout. None of them has been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - content
+   * - GDS
+     - the full layout, M1 to M9
+   * - LEF
+     - outline, pins, obstructions and the M9 supply pins
+   * - Liberty, SS
+     - 0.63 V, 100 C, for setup
+   * - Liberty, FF
+     - 0.77 V, 0 C, for hold
+   * - netlist
+     - the final Verilog netlist, with the scan chains stitched
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - the block's constraints for the functional and scan shift modes
+   * - routed database
+     - for timing at the top and for ECOs
+
+The SRAM's timing model is typical only, so the SRAM arcs in both Liberty views are estimates.
+
+
+Outline and pins
+----------------
+
+The outline is fixed at RTL freeze, and the current estimate is about 171 by 118 um
+(``doc/specification.rst`` derives it). The block uses all layers from M1 to M9 over its whole area,
+so nothing of the texture processor routes across it. The pin sides below hold for the placement in
+R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 10 20
+
+   * - edge
+     - pins
+     - count
+     - layers
+   * - west
+     - ``req_*`` on the lower half, ``res_*`` on the upper half
+     - 170
+     - M4, M6
+   * - north, east part
+     - ``gnt_*`` and ``fill_*`` over the SRAM row, ``tap_*`` at its east end
+     - 327
+     - M5, M7
+   * - south
+     - ``apb_*``, ``rst_n``, ``presetn``, ``pclk``, ``scan_*``
+     - 115
+     - M5, M7
+   * - southeast corner
+     - ``clk``
+     - 1
+     -
+
+
+Clocks and port timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - clock
+     - requirement
+   * - ``clk``
+     - 1.0 GHz, at the southeast corner. The insertion delay inside the block is at most 350 ps,
+       matching the sibling texture units, and the skew at most 80 ps.
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``, any phase. APB transfers to the descriptors need ``clk``
+       running.
+   * - scan shift
+     - both clocks at 10 ns
+
+The port budgets below are the specification's limits. Outside delays count from the mean clock
+arrival at the block's registers, and each port is modelled with a BUFx2_ASAP7_75t_L driver and a
+5 fF load. The minimum outside delay is 0 on all ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay, input and output
+   * - ``req_*``, ``res_*``
+     - ``clk``
+     - 450 ps
+   * - ``tap_*``, ``gnt_*``
+     - ``clk``
+     - 400 ps
+   * - ``fill_*``
+     - ``clk``
+     - 500 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 4 ns
+
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized inside, so they need no
+timing at the top. A pulse of any width resets its domain, so the reset nets must be free of
+glitches. ``rst_n`` must be asserted together with the cache controller's reset, and the front end
+must discard its outstanding requests whenever ``rst_n`` is asserted. ``presetn`` is the APB
+master's reset. Either reset can be asserted alone. ``doc/interface.rst`` gives what each does and
+the cycle in which each port first accepts afterwards.
+
+
+What the neighbours must keep
+-----------------------------
+
+The unit relies on the rules listed in ``doc/interface.rst``. In short, the front end sends each
+quad whole and in order and takes results in request order. The controller grants in tap-request
+order, offers a grant only after the fills of its lines were accepted, offers a fill that replaces a
+line only after every grant reading the old line was accepted in an earlier cycle, and is reset
+with ``rst_n``. The APB master allows any number of wait states.
+
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's M9 straps, which run north to south across the whole block. The
+block has one supply domain, with no power switch and no level shifter. We estimate about 48 mA per
+rail at 0.63 V, of which 31.7 mA is the eight SRAMs at 2.5 mW each and the rest is logic, clock tree
+and leakage (an estimate until the workload run gives the activity).
+
+The block holds its own static IR drop, from its M9 pins to all cells and SRAMs, within 3% per rail.
+The drop in the texture processor's grid up to our M9 pins adds to ours, so the texture processor
+must keep its own share within what the chip's budget leaves after our 3%.
+
+
+Scan
+----
+
+The block has full scan in 17 chains. Chains 0 to 15 are on ``clk`` and chain 16 on ``pclk``, each
+from ``scan_in[i]`` to ``scan_out[i]``, and both clocks shift at 10 ns. ``scan_en`` selects shift
+and also enables all clock gates, so all gated clocks run during shift. The chains are stitched by
+location, so their order, and any inversion along them, comes with the netlist. The three cleared
+stages of each reset synchronizer have asynchronous clears and are not on any chain. ``rst_n`` and
+``presetn`` stay deasserted during shift and capture, and ``scan_en`` is low in functional mode.
