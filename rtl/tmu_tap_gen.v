@@ -118,68 +118,68 @@ module tmu_tap_gen (
     end
   endfunction
 
-  wire [17:0] u_shifted;
-  wire [17:0] v_shifted;
-  wire [3:0]  level_span;
-  wire        x_low_outside;
-  wire        x_high_outside;
-  wire        y_low_outside;
-  wire        y_high_outside;
-  wire [23:0] located [0:3];
-  wire        push;
-  wire        pop;
-  wire        head_load;
-  wire        spare_load;
+  wire [17:0]  u_shifted;
+  wire [17:0]  v_shifted;
+  wire [3:0]   level_span;
+  wire         x_low_outside;
+  wire         x_high_outside;
+  wire         y_low_outside;
+  wire         y_high_outside;
+  wire [95:0]  located;
+  wire         push;
+  wire         pop;
+  wire         head_load;
+  wire         spare_load;
   wire [119:0] finished;
   wire [119:0] head_next;
-  wire        stage1_clk;
-  wire        stage2_clk;
-  wire        stage3_clk;
-  wire        head_clk;
-  wire        spare_clk;
+  wire         stage1_clk;
+  wire         stage2_clk;
+  wire         stage3_clk;
+  wire         head_clk;
+  wire         spare_clk;
 
-  reg         stage1_valid;
-  reg  [9:0]  stage1_x_index;
-  reg  [9:0]  stage1_y_index;
-  reg         stage1_x_past_centre;
-  reg         stage1_y_past_centre;
-  reg  [7:0]  stage1_frac_x;
-  reg  [7:0]  stage1_frac_y;
-  reg  [9:0]  stage1_last;
-  reg  [2:0]  stage1_face;
-  reg  [3:0]  stage1_level;
-  reg  [3:0]  stage1_desc;
+  reg          stage1_valid;
+  reg  [9:0]   stage1_x_index;
+  reg  [9:0]   stage1_y_index;
+  reg          stage1_x_past_centre;
+  reg          stage1_y_past_centre;
+  reg  [7:0]   stage1_frac_x;
+  reg  [7:0]   stage1_frac_y;
+  reg  [9:0]   stage1_last;
+  reg  [2:0]   stage1_face;
+  reg  [3:0]   stage1_level;
+  reg  [3:0]   stage1_desc;
 
-  reg         stage2_valid;
-  reg  [9:0]  stage2_x_low;
-  reg  [9:0]  stage2_x_high;
-  reg  [9:0]  stage2_y_low;
-  reg  [9:0]  stage2_y_high;
-  reg         stage2_x_low_outside;
-  reg         stage2_x_high_outside;
-  reg         stage2_y_low_outside;
-  reg         stage2_y_high_outside;
-  reg  [2:0]  stage2_lane_face [0:3];
-  reg  [9:0]  stage2_lane_last [0:3];
-  reg  [7:0]  stage2_frac_x;
-  reg  [7:0]  stage2_frac_y;
-  reg  [3:0]  stage2_level;
-  reg  [3:0]  stage2_desc;
+  reg          stage2_valid;
+  reg  [9:0]   stage2_x_low;
+  reg  [9:0]   stage2_x_high;
+  reg  [9:0]   stage2_y_low;
+  reg  [9:0]   stage2_y_high;
+  reg          stage2_x_low_outside;
+  reg          stage2_x_high_outside;
+  reg          stage2_y_low_outside;
+  reg          stage2_y_high_outside;
+  reg  [11:0]  stage2_lane_face;
+  reg  [39:0]  stage2_lane_last;
+  reg  [7:0]   stage2_frac_x;
+  reg  [7:0]   stage2_frac_y;
+  reg  [3:0]   stage2_level;
+  reg  [3:0]   stage2_desc;
 
-  reg         stage3_valid;
-  reg  [11:0] stage3_face;
-  reg  [39:0] stage3_x;
-  reg  [39:0] stage3_y;
-  reg  [3:0]  stage3_missing;
-  reg  [7:0]  stage3_frac_x;
-  reg  [7:0]  stage3_frac_y;
-  reg  [3:0]  stage3_level;
-  reg  [3:0]  stage3_desc;
+  reg          stage3_valid;
+  reg  [11:0]  stage3_face;
+  reg  [39:0]  stage3_x;
+  reg  [39:0]  stage3_y;
+  reg  [3:0]   stage3_missing;
+  reg  [7:0]   stage3_frac_x;
+  reg  [7:0]   stage3_frac_y;
+  reg  [3:0]   stage3_level;
+  reg  [3:0]   stage3_desc;
 
-  reg         spare_valid;
+  reg          spare_valid;
   reg  [119:0] spare;
 
-  integer     lane;
+  integer lane;
 
   // Valid
   always @(posedge clk) begin
@@ -246,8 +246,8 @@ module tmu_tap_gen (
     stage2_y_low_outside <= y_low_outside;
     stage2_y_high_outside <= y_high_outside;
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      stage2_lane_face[lane] <= stage1_face;
-      stage2_lane_last[lane] <= stage1_last;
+      stage2_lane_face[3 * lane +: 3] <= stage1_face;
+      stage2_lane_last[10 * lane +: 10] <= stage1_last;
     end
     stage2_frac_x <= stage1_frac_x;
     stage2_frac_y <= stage1_frac_y;
@@ -257,14 +257,14 @@ module tmu_tap_gen (
 
   // Seam remap and corner flag (stage 3)
   // Taps in order (x0, y0), (x1, y0), (x0, y1), (x1, y1)
-  assign located[0] = locate_tap(stage2_lane_face[0], stage2_x_low, stage2_y_low, stage2_x_low_outside,
-                                 stage2_y_low_outside, EDGE_LOW_S, EDGE_LOW_T, stage2_lane_last[0]);
-  assign located[1] = locate_tap(stage2_lane_face[1], stage2_x_high, stage2_y_low, stage2_x_high_outside,
-                                 stage2_y_low_outside, EDGE_HIGH_S, EDGE_LOW_T, stage2_lane_last[1]);
-  assign located[2] = locate_tap(stage2_lane_face[2], stage2_x_low, stage2_y_high, stage2_x_low_outside,
-                                 stage2_y_high_outside, EDGE_LOW_S, EDGE_HIGH_T, stage2_lane_last[2]);
-  assign located[3] = locate_tap(stage2_lane_face[3], stage2_x_high, stage2_y_high, stage2_x_high_outside,
-                                 stage2_y_high_outside, EDGE_HIGH_S, EDGE_HIGH_T, stage2_lane_last[3]);
+  assign located[23:0] = locate_tap(stage2_lane_face[2:0], stage2_x_low, stage2_y_low, stage2_x_low_outside,
+                                    stage2_y_low_outside, EDGE_LOW_S, EDGE_LOW_T, stage2_lane_last[9:0]);
+  assign located[47:24] = locate_tap(stage2_lane_face[5:3], stage2_x_high, stage2_y_low, stage2_x_high_outside,
+                                     stage2_y_low_outside, EDGE_HIGH_S, EDGE_LOW_T, stage2_lane_last[19:10]);
+  assign located[71:48] = locate_tap(stage2_lane_face[8:6], stage2_x_low, stage2_y_high, stage2_x_low_outside,
+                                     stage2_y_high_outside, EDGE_LOW_S, EDGE_HIGH_T, stage2_lane_last[29:20]);
+  assign located[95:72] = locate_tap(stage2_lane_face[11:9], stage2_x_high, stage2_y_high, stage2_x_high_outside,
+                                     stage2_y_high_outside, EDGE_HIGH_S, EDGE_HIGH_T, stage2_lane_last[39:30]);
 
   tmu_clock_gate u_stage3_gate (
     .clk         (clk),
@@ -275,10 +275,10 @@ module tmu_tap_gen (
 
   always @(posedge stage3_clk) begin
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      stage3_missing[lane] <= located[lane][23];
-      stage3_face[3 * lane +: 3] <= located[lane][22:20];
-      stage3_x[10 * lane +: 10] <= located[lane][19:10];
-      stage3_y[10 * lane +: 10] <= located[lane][9:0];
+      stage3_missing[lane] <= located[24 * lane + 23];
+      stage3_face[3 * lane +: 3] <= located[24 * lane + 20 +: 3];
+      stage3_x[10 * lane +: 10] <= located[24 * lane + 10 +: 10];
+      stage3_y[10 * lane +: 10] <= located[24 * lane +: 10];
     end
     stage3_frac_x <= stage2_frac_x;
     stage3_frac_y <= stage2_frac_y;
