@@ -1,0 +1,112 @@
+# Own checks of what sign-off does not measure, included by the top Makefile
+
+include tools/checks.mk
+
+CHECKS_DIR ?= build/checks
+CHECK_SEED ?= 1
+CHECK_THREADS ?= 4
+
+# Newest layout database, whatever stage the flow has reached
+LATEST_DB = $(shell find $(FLOW_DIR) -name '*.odb' -printf '%T@ %p\n' 2>/dev/null | sort -n | tail -1 | cut -d' ' -f2)
+
+# Inputs
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_NETLIST ?= $(NETLIST)
+SCAN_DB ?= $(LATEST_DB)
+SCAN_CHAIN_FILE ?= $(dir $(SCAN_DB))scan_chains.txt
+SCAN_NETLIST ?= $(CHECKS_DIR)/scan/tmu.v
+CLOCK_DB ?= $(LATEST_DB)
+STAGE_DB ?= $(LATEST_DB)
+VT_DB ?= $(LATEST_DB)
+
+# Parasitics for the timing scripts, CORNER standing for each corner's name; empty for extraction or estimates
+CHECK_SPEF ?=
+
+# The specification's limits
+CLOCK_CORNERS ?= slow typical fast
+CLOCK_LATENCY_LIMIT_PS ?= 350
+CLOCK_SKEW_LIMIT_PS ?= 80
+SLVT_LIMIT_PCT ?= 35
+ASPECT_MIN ?= 1.3
+ASPECT_MAX ?= 1.6
+STAGE_SLACK_MIN_PS ?= 0
+
+# The plan's share of the clock trunk, reported beside the figure
+CLOCK_TRUNK_PLAN_PS ?= 110
+
+KIT_MODELS = $(CHECKS_DIR)/models/asap7_cells.v
+TIMING_ENV = CHECK_THREADS=$(CHECK_THREADS) CHECK_SPEF=$(CHECK_SPEF)
+
+# Runs a layout script into a log, shows its lines from the first that names the check (or the log's end, where
+# it stopped before), and passes on its exit status
+run_script = $(1) $(LAYOUT) $(2) > $(3) 2>&1; status=$$?; \
+	if grep -q '^$(4)' $(3); then sed -n '/^$(4)/,$$p' $(3); else tail -20 $(3); fi; exit $$status
+
+# Simulation into a log, passed only by a clean exit and the bench's own pass line
+run_bench = $(1) > $(2) 2>&1; status=$$?; tail -4 $(2); \
+	if [ $$status -ne 0 ] || ! grep -q '^$(3)' $(2); then echo "$(2): failed"; exit 1; fi
+
+.PHONY: checks check-xcheck check-xcheck-rtl check-xcheck-netlist check-scan check-clock check-vt check-stages
+
+checks: check-xcheck check-scan check-clock check-vt check-stages
+
+$(KIT_MODELS): tests/models/kit_cells.tcl
+	@mkdir -p $(@D)
+	@tclsh tests/models/kit_cells.tcl $(PLATFORM_DIR)/verilog/stdcell $@
+
+# Four-state run, on the RTL and on the synthesized netlist
+XCHECK_DIR = $(CHECKS_DIR)/xcheck
+XCHECK_RTL_FILES = $(XCHECK_RTL) $(wildcard tb/cells/*.v) tests/xcheck/tmu_xcheck_tb.sv
+XCHECK_NETLIST_FILES = $(XCHECK_NETLIST) $(KIT_MODELS) tb/cells/fakeram7_256x32.v tests/xcheck/tmu_xcheck_tb.sv
+XCHECK_RTL_RUN = $(call simulate,$(XCHECK_DIR)/rtl.f,tmu_xcheck_tb)
+XCHECK_NETLIST_RUN = $(call simulate_netlist,$(XCHECK_DIR)/netlist.f,tmu_xcheck_tb)
+
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+
+check-xcheck-rtl:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(XCHECK_RTL_FILES) > $(XCHECK_DIR)/rtl.f
+	@$(call run_bench,$(XCHECK_RTL_RUN),$(XCHECK_DIR)/rtl.log,XCHECK PASS)
+
+check-xcheck-netlist: $(XCHECK_NETLIST) $(KIT_MODELS)
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(XCHECK_NETLIST_FILES) > $(XCHECK_DIR)/netlist.f
+	@$(call run_bench,$(XCHECK_NETLIST_RUN),$(XCHECK_DIR)/netlist.log,XCHECK PASS)
+
+# Scan shift through every chain of the stitched database
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_ENV = SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE)
+SCAN_FILES = $(SCAN_NETLIST) $(KIT_MODELS) tb/cells/fakeram7_256x32.v tests/scan/tmu_scan_tb.sv
+SCAN_RUN = $(call simulate_netlist,$(SCAN_DIR)/scan.f,tmu_scan_tb) +chains=$(SCAN_DIR)/chains.hex
+
+check-scan: $(KIT_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@$(call run_script,$(SCAN_ENV),scripts/scan_chains.tcl,$(SCAN_DIR)/chains.log,scan chains)
+	@printf '%s\n' $(SCAN_FILES) > $(SCAN_DIR)/scan.f
+	@$(call run_bench,$(SCAN_RUN),$(SCAN_DIR)/scan.log,SCAN PASS)
+
+# Clock insertion delay and skew, one session for each corner
+CLOCK_ENV = $(TIMING_ENV) CHECK_DB=$(CLOCK_DB) CLOCK_LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) \
+	CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CLOCK_TRUNK_PLAN_PS=$(CLOCK_TRUNK_PLAN_PS)
+
+check-clock:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  ( $(call run_script,$(CLOCK_ENV) CHECK_CORNER=$$corner,scripts/check_clock.tcl,\
+	    $(CHECKS_DIR)/clock/$$corner.log,check-clock) ) || status=1; \
+	done; exit $$status
+
+# Threshold mix, utilization and outline
+VT_ENV = CHECK_DB=$(VT_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) ASPECT_MIN=$(ASPECT_MIN) ASPECT_MAX=$(ASPECT_MAX)
+
+check-vt:
+	@mkdir -p $(CHECKS_DIR)/vt
+	@$(call run_script,$(VT_ENV),scripts/check_cells.tcl,$(CHECKS_DIR)/vt/cells.log,check-vt)
+
+# Worst slack per stage of both pipelines
+STAGE_ENV = $(TIMING_ENV) CHECK_DB=$(STAGE_DB) STAGE_SLACK_MIN_PS=$(STAGE_SLACK_MIN_PS) \
+	STAGE_REPORT=$(CHECKS_DIR)/stages/stage_slack.rpt
+
+check-stages:
+	@mkdir -p $(CHECKS_DIR)/stages
+	@$(call run_script,$(STAGE_ENV),scripts/stage_slack.tcl,$(CHECKS_DIR)/stages/stages.log,check-stages)
