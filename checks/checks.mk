@@ -86,8 +86,9 @@ check-scan: $(KIT_MODELS)
 	@$(call run_bench,$(SCAN_RUN),$(SCAN_DIR)/scan.log,SCAN PASS)
 
 # Clock insertion delay and skew, one session for each corner
-CLOCK_ENV = $(TIMING_ENV) CHECK_DB=$(CLOCK_DB) CLOCK_LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) \
-	CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CLOCK_TRUNK_PLAN_PS=$(CLOCK_TRUNK_PLAN_PS)
+CLOCK_ENV = $(TIMING_ENV) CHECK_DB=$(CLOCK_DB) CHECK_WORK=$(CHECKS_DIR)/clock \
+	CLOCK_LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	CLOCK_TRUNK_PLAN_PS=$(CLOCK_TRUNK_PLAN_PS)
 
 check-clock:
 	@mkdir -p $(CHECKS_DIR)/clock
@@ -104,8 +105,8 @@ check-vt:
 	@$(call run_script,$(VT_ENV),scripts/check_cells.tcl,$(CHECKS_DIR)/vt/cells.log,check-vt)
 
 # Worst slack per stage of both pipelines
-STAGE_ENV = $(TIMING_ENV) CHECK_DB=$(STAGE_DB) STAGE_SLACK_MIN_PS=$(STAGE_SLACK_MIN_PS) \
-	STAGE_REPORT=$(CHECKS_DIR)/stages/stage_slack.rpt
+STAGE_ENV = $(TIMING_ENV) CHECK_DB=$(STAGE_DB) CHECK_WORK=$(CHECKS_DIR)/stages \
+	STAGE_SLACK_MIN_PS=$(STAGE_SLACK_MIN_PS) STAGE_REPORT=$(CHECKS_DIR)/stages/stage_slack.rpt
 
 check-stages:
 	@mkdir -p $(CHECKS_DIR)/stages

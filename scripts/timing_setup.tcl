@@ -60,9 +60,14 @@ proc read_parasitics {corners} {
         }
         return "read from $::env(CHECK_SPEF)"
     }
+    # The extraction reaches the timer only through a SPEF file
     foreach net [$::block getNets] {
         if {[$net getWire] ne "NULL"} {
             extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+            file mkdir $::env(CHECK_WORK)
+            set file $::env(CHECK_WORK)/extracted.spef
+            write_spef $file
+            foreach corner $corners { read_spef -corner $corner $file }
             return "extracted from the routed wires"
         }
     }
