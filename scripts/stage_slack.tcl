@@ -8,27 +8,43 @@ read_constraints
 set parasitics [read_parasitics $corners]
 
 # Stages in pipeline order
-# An endpoint belongs to the first pattern that matches its instance or port. The request stage and the filter
-# path's own registers are what is left of each pipeline after its units.
-set stages {
-    address "tap outputs"   {^(tap_|req_ready$)}
-    address u_addr_ctrl     {^u_address[./]u_addr_ctrl[./]}
-    address u_face_select   {^u_address[./]u_face_select[./]}
-    address u_recip         {^u_address[./]u_recip[./]}
-    address u_project       {^u_address[./]u_project[./]}
-    address u_quad_lod      {^u_address[./]u_quad_lod[./]}
-    address u_tap_gen       {^u_address[./]u_tap_gen[./]}
-    address "request stage" {^u_address[./]}
-    filter  "result outputs" {^(res_|gnt_ready$|fill_ready$)}
-    filter  u_store_arb     {^u_filter[./]u_store_arb[./]}
-    filter  u_texel_store   {^u_filter[./]u_texel_store[./]}
-    filter  u_filter        {^u_filter[./]u_filter[./]}
-    filter  u_result_fifo   {^u_filter[./]u_result_fifo[./]}
-    filter  "filter path"   {^u_filter[./]}
+# Each unit's instance name is read from the pipeline's own RTL, so the table follows a renamed instance. An
+# endpoint belongs to the first pattern that matches its instance or port, and what is left of a pipeline after
+# its units is the pipeline module's own registers, which may be none.
+set pipelines {
+    address u_address rtl/tmu_address_path.v {^(tap_|req_ready$)}
+        {tmu_addr_ctrl tmu_face_select tmu_recip tmu_project tmu_quad_lod tmu_tap_gen}
+    filter u_filter rtl/tmu_filter_path.v {^(res_|gnt_ready$|fill_ready$)}
+        {tmu_store_arb tmu_texel_store tmu_filter tmu_result_fifo}
+}
+
+proc instances_in {file} {
+    if {![file exists $file]} { fail "no RTL $file" }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set found {}
+    foreach {match module instance} [regexp -all -inline \
+            {(tmu_[a-z_]+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(u_[a-z0-9_]+)\s*\(} $text] {
+        dict set found $module $instance
+    }
+    return $found
+}
+
+set stages {}
+foreach {pipeline top file outputs units} $pipelines {
+    set instances [instances_in $file]
+    lappend stages $pipeline outputs $outputs 1
+    foreach unit $units {
+        if {![dict exists $instances $unit]} { fail "$file has no instance of $unit" }
+        set instance [dict get $instances $unit]
+        lappend stages $pipeline "$unit $instance" "^$top\[./\]$instance\[./\]" 1
+    }
+    lappend stages $pipeline "own registers" "^$top\[./\]" 0
 }
 
 proc stage_of {endpoint} {
-    foreach {pipeline stage pattern} $::stages {
+    foreach {pipeline stage pattern required} $::stages {
         if {[regexp $pattern $endpoint]} { return "$pipeline $stage" }
     }
     return ""
@@ -57,17 +73,17 @@ foreach {corner delay column} {slow max setup_slow slow min hold_slow fast min h
 # Table
 set limit $::env(STAGE_SLACK_MIN_PS)
 set misses {}
-set rule [format "%-8s %-15s %9s %9s %9s %9s" ======== =============== ========= ========= ========= =========]
+set rule [format "%-8s %-26s %9s %9s %9s %9s" ======== ========================== ========= ========= ========= =========]
 set lines [list "Worst slack per stage in ps, from $database, parasitics $parasitics" "" $rule \
-    [format "%-8s %-15s %9s %9s %9s %9s" pipeline stage endpoints "setup SS" "hold SS" "hold FF"] $rule]
-foreach {pipeline stage pattern} $stages {
+    [format "%-8s %-26s %9s %9s %9s %9s" pipeline stage endpoints "setup SS" "hold SS" "hold FF"] $rule]
+foreach {pipeline stage pattern required} $stages {
     set key "$pipeline $stage"
     if {![dict exists $count $key]} {
-        lappend lines [format "%-8s %-15s %9s" $pipeline $stage 0]
-        lappend misses "FAIL   $pipeline $stage: no endpoint matches $pattern"
+        lappend lines [format "%-8s %-26s %9s" $pipeline $stage 0]
+        if {$required} { lappend misses "FAIL   $pipeline $stage: no endpoint matches $pattern" }
         continue
     }
-    set row [format "%-8s %-15s %9d" $pipeline $stage [dict get $count $key]]
+    set row [format "%-8s %-26s %9d" $pipeline $stage [dict get $count $key]]
     foreach column {setup_slow hold_slow hold_fast} {
         if {![dict exists $worst $key $column]} {
             append row [format " %9s" -]
