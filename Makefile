@@ -26,7 +26,7 @@ $(SYNTH_DIR)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),BANKS DONT_USE SYNTH_EFFORT THREADS)
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/report.tcl \
 	  $(CONSTRAINTS),LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_GAP SRAM_HALO \
 	  TAP_STRIP TAP_DISTANCE ROW_MIN_WIDTH HOLD_BUFFERS_PER_SRAM_INPUT FLOPS_PER_SCAN_ENABLE_BUFFER \
 	  FLOPS_PER_CLOCK_BUFFER)
@@ -58,3 +58,5 @@ check-floorplan: $(FLOW_DIR)/place.odb
 
 early: $(FLOW_DIR)/placed.def
 	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def
+
+include checks/checks.mk

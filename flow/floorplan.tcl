@@ -1,6 +1,7 @@
 # Floorplan: outline, SRAM row, keep-outs, taps, pins, power grid and scan flops
 
 source flow/setup.tcl
+source flow/report.tcl
 read_lefs
 read_libraries
 read_verilog $::env(NETLIST)
@@ -111,6 +112,12 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_W
 odb::dbBlockage_create [block] [dbu [expr {$row_west - $halo}]] [dbu [expr {$sram_y - $halo}]] \
     [dbu [expr {$row_east + $halo}]] [dbu $core_ury]
 
+# Scan flops
+source flow/scan_swap.tcl
+
+# Regions
+source flow/regions.tcl
+
 # Taps
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance $::env(TAP_DISTANCE) \
     -halo_width_x $halo -halo_width_y $halo
@@ -120,9 +127,6 @@ source flow/pins.tcl
 
 # Power grid
 source flow/pdn.tcl
-
-# Scan flops
-source flow/scan_swap.tcl
 
 set_dont_touch [instances_of fakeram7_256x32]
 write_db $build/floorplan.odb

@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of the placed layout: cells, SRAMs, pins and the M9 straps
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,9 +8,6 @@ foreach vt {L SL R} {
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(FLOW_DIR)/placed.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(FLOW_DIR)/placed.png
+save_image -resolution 0.1 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+    -display_option {Layers/M3 false} -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
+    -display_option {Layers/M8 false} $::env(FLOW_DIR)/placed.png

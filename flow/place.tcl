@@ -7,14 +7,23 @@ read_libraries
 read_constraints
 set_wire_values
 set_layers
+source flow/report.tcl
 
-# First placement, by wire length
+# First placement, by wire length, with each unit in its region
 global_placement -skip_io -density $::env(PLACE_DENSITY)
+set boxes [region_boxes]
+report_regions $build/reports/regions_first.rpt $boxes
 
 source flow/scan_stitch.tcl
 
 # Placement for timing, with ideal clocks
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The regions are dropped here, because the buffers that repair adds join no region and would have to stand
+# outside them all. Placement goes on from the first one, so the units stay where their regions put them.
+foreach region [[block] getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
 repair_design
@@ -22,8 +31,8 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-source flow/report.tcl
 report_stage place
+report_regions $build/reports/regions_placed.rpt $boxes
 
 write_db $build/place.odb
 write_def $build/placed.def

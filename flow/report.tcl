@@ -72,3 +72,44 @@ proc report_stage {stage} {
     dict for {unit count} [lsort -stride 2 -index 0 [unit_counts]] { puts $file [format "%-32s %6d" $unit $count] }
     close $file
 }
+
+proc unit_of {name} {
+    switch -glob -- $name {
+        u_filter.* { return filter }
+        u_address.* { return address }
+        u_apb.* - u_desc.* - u_*_reset.* { return apb }
+        default { return top }
+    }
+}
+
+proc region_boxes {} {
+    set boxes {}
+    foreach region [[block] getRegions] {
+        dict set boxes [$region getName] [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    }
+    return $boxes
+}
+
+# Share of each unit's cells that stand in its region of the floorplan
+proc report_regions {file boxes} {
+    set inside {}
+    set count {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAP* [$master getName]]} continue
+        set unit [unit_of [$inst getName]]
+        if {![dict exists $boxes $unit]} continue
+        lassign [$inst getLocation] x y
+        dict incr count $unit
+        foreach box [dict get $boxes $unit] {
+            lassign $box x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { dict incr inside $unit; break }
+        }
+    }
+    set out [open $file w]
+    dict for {unit total} $count {
+        set in [expr {[dict exists $inside $unit] ? [dict get $inside $unit] : 0}]
+        puts $out [format "%-8s %6d cells, %5.1f%% in its region" $unit $total [expr {100.0 * $in / $total}]]
+    }
+    close $out
+}
