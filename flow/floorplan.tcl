@@ -9,6 +9,11 @@ link_design $::env(DESIGN)
 read_constraints
 set_wire_values
 
+# Cells by unit as synthesized
+set file [open $build/reports/units_synth.rpt w]
+dict for {unit count} [lsort -stride 2 -index 0 [unit_counts]] { puts $file [format "%-32s %6d" $unit $count] }
+close $file
+
 # Outline
 # The core is sized from the netlist as it will stand after the scan swap, with the hold buffers on the SRAM
 # inputs, the scan-enable tree, the clock tree and the taps that later steps add.

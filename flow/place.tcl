@@ -32,6 +32,14 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage place
+
+# The flow stops on an unconstrained endpoint or a supply that does not reach every cell
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $unconstrained -> count]} {
+    error "$count unconstrained endpoints"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 report_regions $build/reports/regions_placed.rpt $boxes
 
 write_db $build/place.odb

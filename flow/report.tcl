@@ -19,18 +19,20 @@ proc macro_area {} {
     return $area
 }
 
-# Cells by unit, from the hierarchical names that synthesis keeps
+# Cells by unit and sub-unit, from the hierarchical names that synthesis keeps
 proc unit_counts {} {
     set counts {}
     foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        if {[regexp {^(u_[a-z_]+)[./](u_[a-z_]+)[./]} $name -> unit part]} {
-            dict incr counts $unit.$part
-            dict incr counts $unit
-        } elseif {[regexp {^(u_[a-z_]+)[./]} $name -> unit]} {
-            dict incr counts $unit
-        } else {
+        if {[string match TAP* [[$inst getMaster] getName]]} continue
+        set parts [split [$inst getName] .]
+        if {[llength $parts] == 1} {
             dict incr counts (top)
+            continue
+        }
+        set unit [lindex $parts 0]
+        dict incr counts $unit
+        if {[llength $parts] > 2} {
+            dict incr counts $unit.[regsub {\\?\[.*} [lindex $parts 1] ""]
         }
     }
     return $counts
