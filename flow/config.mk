@@ -21,6 +21,10 @@ export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* DFF
 export CORE_UTILIZATION = 54
 export CORE_ASPECT = 1.45
 export CORE_MARGIN = 2.16
+
+# The outline once frozen, core width and height in um; empty while it follows the netlist
+export CORE_WIDTH ?=
+export CORE_HEIGHT ?=
 export SRAM_CHANNEL = 6.048
 export SRAM_GAP = 1.08
 export SRAM_HALO = 1.08

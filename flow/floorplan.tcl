@@ -51,13 +51,25 @@ set added_area [expr {$hold_buffers * [master_area BUFx2_ASAP7_75t_L] \
     + ($enable_buffers + $clock_buffers) * [master_area BUFx4_ASAP7_75t_L]}]
 set row_height 0.27
 set site_width 0.054
-set tap_area [expr {[master_area TAPCELL_ASAP7_75t_L] * 2.0 / $::env(TAP_DISTANCE) / $row_height}]
 set cell_area [expr {$std_area + $added_area}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0 - $tap_area)}]
 
-# Width on a grid of four sites, height on an even number of rows
-set core_width [expr {4 * $site_width * round(sqrt($core_area * $::env(CORE_ASPECT)) / (4 * $site_width))}]
-set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
+# Taps stand at both row ends and about every second tap distance along a row
+set tap [master_area TAPCELL_ASAP7_75t_L]
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+    set tap_share [expr {$tap / $row_height * (1.0 / (2 * $::env(TAP_DISTANCE)) + 2.0 / $width)}]
+    set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0 - $tap_share)}]
+}
+
+# Width on a grid of four sites, height on an even number of rows. Once the outline is frozen, its size is given.
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+} else {
+    set core_width [expr {4 * $site_width * round(sqrt($core_area * $::env(CORE_ASPECT)) / (4 * $site_width))}]
+    set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -126,6 +138,13 @@ source flow/regions.tcl
 # Taps
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance $::env(TAP_DISTANCE) \
     -halo_width_x $halo -halo_width_y $halo
+
+set taps [instances_of TAPCELL_ASAP7_75t_L]
+set summary [open $build/reports/outline.rpt a]
+puts $summary [format "starting utilization %.1f%% with %d taps and what the flow adds, %.1f%% without the additions" \
+    [expr {100.0 * ($cell_area + $macro_area + [llength $taps] * [master_area TAPCELL_ASAP7_75t_L]) / ($core_width * $core_height)}] \
+    [llength $taps] [expr {100.0 * ($std_area + $macro_area + [llength $taps] * [master_area TAPCELL_ASAP7_75t_L]) / ($core_width * $core_height)}]]
+close $summary
 
 # Pins
 source flow/pins.tcl
