@@ -65,6 +65,7 @@ proc report_stage {stage} {
     with_output_to_variable ends { report_checks -path_delay max -corner slow -group_path_count 300 \
         -format end -digits 1 }
     set file [open $reports/${stage}_setup_ends.rpt w]; puts $file $ends; close $file
+    report_unit_slack $reports/${stage}_unit_slack.rpt
     with_output_to_variable paths { report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 }
     set file [open $reports/${stage}_hold.rpt w]; puts $file $paths; close $file
     with_output_to_variable checks { check_setup -verbose }
@@ -112,6 +113,29 @@ proc report_regions {file boxes} {
     dict for {unit total} $count {
         set in [expr {[dict exists $inside $unit] ? [dict get $inside $unit] : 0}]
         puts $out [format "%-8s %6d cells, %5.1f%% in its region" $unit $total [expr {100.0 * $in / $total}]]
+    }
+    close $out
+}
+
+# Worst setup slack and failing endpoints of each unit and sub-unit, from the 5000 worst endpoints
+proc report_unit_slack {file} {
+    with_output_to_variable ends { report_checks -path_delay max -corner slow -group_path_count 5000 \
+        -format end -digits 1 }
+    set worst {}
+    set failing {}
+    foreach line [split $ends \n] {
+        if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} continue
+        set parts [split [regsub {/[^/]+$} $pin ""] .]
+        set unit [expr {[llength $parts] > 2 ? "[lindex $parts 0].[regsub {\\?\[.*} [lindex $parts 1] ""]" : \
+            [llength $parts] == 2 ? [lindex $parts 0] : "(ports)"}]
+        if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} { dict set worst $unit $slack }
+        if {$slack < 0} { dict incr failing $unit }
+    }
+    set out [open $file w]
+    puts $out [format "%-32s %10s %8s" unit "worst ps" failing]
+    foreach unit [lsort [dict keys $worst]] {
+        puts $out [format "%-32s %10.1f %8d" $unit [dict get $worst $unit] \
+            [expr {[dict exists $failing $unit] ? [dict get $failing $unit] : 0}]]
     }
     close $out
 }
