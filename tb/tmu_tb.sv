@@ -17,7 +17,7 @@ module tmu_tb;
   int seed = 1;
   real clk_period = 1.0;
   real pclk_period = 10.0;
-  real run_limit_ns = 200000.0;
+  real run_limit_ns = 80000.0;
 
   // Clocks, resets and ports
   logic clk = 1'b0;
@@ -1372,8 +1372,14 @@ module tmu_tb;
   endtask
 
   task automatic wait_quad_boundary();
-    while (request_shown || (request_next < request_end && !quad_start[request_next] && requests_on))
+    last_progress = cyc;
+    while (request_shown || (request_next < request_end && !quad_start[request_next] && requests_on)) begin
       @(posedge clk);
+      if (cyc - last_progress > 3000) begin
+        fail("requests stopped being accepted inside a quad");
+        finish_run();
+      end
+    end
   endtask
 
   // APB master
