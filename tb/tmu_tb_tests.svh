@@ -119,6 +119,12 @@
   task automatic test_workload();
     address_setup(case_name, 1'b0);
     set_calm();
+    wait_idle("start of run");
+    first_result_cycle = -1;
+    results_seen = 0;
+    first_request_ns = -1.0;
+    req_to_tap_worst = 0;
+    gnt_to_res_worst = 0;
     start_traffic(req_count);
     wait_idle("workload");
     print_figures();
