@@ -6,3 +6,6 @@ design = "design.json"
 workload = "test=workload,case=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+[[macro]]
+name = "fakeram7_256x32"
