@@ -293,6 +293,9 @@
     end
     apb_check_all();
 
+    // Back-to-back transfers: each setup phase right after the last access, descriptor and error transfers mixed
+    apb_burst();
+
     // Table back to the case's values, then traffic with the alternate values written under it
     program_table();
     apb_check_all();
@@ -309,6 +312,24 @@
     requests_loop = 1'b0;
     wait_idle("mid-stream writes");
     apb_check_all();
+  endtask
+
+  task automatic apb_burst();
+    logic [31:0] value;
+    bit error, done;
+    align_pclk();
+    for (int i = 0; i < 16; i++)
+      apb_write(i, random32(), 1'b1);
+    for (int i = 15; i >= 0; i--)
+      apb_check(i, 1'b1);
+    for (int i = 0; i < 16; i++) begin
+      apb_write(i, random32(), 1'b1);
+      apb_transfer(i % 2 == 0 ? 1'b1 : 1'b0, 8'h80 | 8'(4 * i), random32(), 1'b1, value, error, done);
+      if (!done || !error || apb_waits != 0 || (i % 2 == 1 && value !== 32'h0))
+        fail($sformatf("error transfer right after a write: done %b pslverr %b data %h after %0d wait states", done,
+                       error, value, apb_waits));
+      apb_check((i + 7) % 16, 1'b1);
+    end
   endtask
 
   // Core reset alone in mid-traffic: descriptors kept, pending APB transfers complete (R5, R7)
