@@ -8,6 +8,6 @@ foreach vt {L SL R} {
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(FLOW_DIR)/placed.def
 
-save_image -resolution 0.1 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+save_image -resolution 0.2 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
     -display_option {Layers/M3 false} -display_option {Layers/M6 false} \
     -display_option {Layers/M8 false} $::env(FLOW_DIR)/placed.png

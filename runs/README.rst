@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are in ps at the slow corner (setup) and the
+fast corner (hold). Before the clock tree the clocks are ideal and hold is not yet repaired. Area is the standard-cell
+area, without the SRAMs, and the core is 150.55 by 103.68 um unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First placement <first-placement.rst>`_
+     - 919b06f
+     - placement
+     - +13.7
+     - 0
+     - -11.0
+     - 0.099
+     - not routed
+     - 5,528
+   * - `Floorplan check on a bad input <floorplan-check.rst>`_
+     - 919b06f
+     - placement, one SRAM flipped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
