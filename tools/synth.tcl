@@ -41,6 +41,9 @@ link_design tmu
 
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $::env(SDC_FILE)
 
+# Paths between registers are built this much longer than the constraints say, to leave room for the clock tree
+set_layout_estimate -figures [list derate $::env(SYNTH_EXTRA_DERATE)]
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.rpt
