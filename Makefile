@@ -23,7 +23,7 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),BANKS DONT_USE SYNTH_EFFORT THREADS)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),BANKS DONT_USE SYNTH_EFFORT SYNTH_EXTRA_DERATE THREADS)
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/report.tcl \

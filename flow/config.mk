@@ -11,6 +11,9 @@ export SHIFT_SDC_FILE = constraints/shift.sdc
 # Synthesis at the slow corner. Only flops with a scan twin (DFFHQNx1-3) and the synchronizers' DFFASRHQNx1 are
 # left, all LVT; latches, negative-edge flops, scan flops and the platform's thin cells are out.
 export SYNTH_EFFORT = medium
+
+# Synthesis builds paths 10% longer than layout times them, as room for the clock tree's skew and derates
+export SYNTH_EXTRA_DERATE = 0.10
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG* DFF*_75t_R DFF*_75t_SL
 
 # Layout keeps the thin cells and latches out, lets the clock gates and scan flops be sized in LVT
