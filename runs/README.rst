@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table. Slacks are in ps at the slow corner (setup) and the
 fast corner (hold). Before the clock tree the clocks are ideal and hold is not yet repaired. Area is the standard-cell
-area, without the SRAMs, and the core is 150.55 by 103.68 um unless the record says otherwise.
+area, without the SRAMs. The core is 150.55 by 103.68 um in the first placement and 151.42 by 104.22 um after the
+synthesis margin.
 
 .. list-table::
    :header-rows: 1
@@ -35,3 +36,12 @@ area, without the SRAMs, and the core is 150.55 by 103.68 um unless the record s
      - n/a
      - not routed
      - n/a
+   * - `Synthesis margin <synthesis-margin.rst>`_
+     - 919b06f
+     - placement
+     - +27.7
+     - 0
+     - -10.2
+     - 0.099
+     - not routed
+     - 5,604
