@@ -1,7 +1,7 @@
 // Descriptor table and the core half of the APB handshake, on clk. In the first cycle in which the synchronized
-// request is high, a write replaces its entry or a read copies the entry for the APB side, and the acknowledge rises;
-// it then follows the request back to low. The table and the acknowledge take only the APB reset, brought into this
-// domain, so a core reset leaves the entries and a transfer in flight as they are.
+// request is high, a read copies its entry for the APB side, a write selects its entry, which changes on the next
+// edge, and the acknowledge rises; it then follows the request back to low. The table and the acknowledge take only
+// the APB reset, brought into this domain, so a core reset leaves the entries and a transfer in flight as they are.
 module tmu_desc_table (
   input              clk,
   input              reset_n,
@@ -16,6 +16,7 @@ module tmu_desc_table (
 
   wire request_sync;
   wire take;
+  reg  [15:0] write_select;
 
   // request synchronizer
   tmu_sync #(
@@ -36,6 +37,17 @@ module tmu_desc_table (
       acknowledge <= request_sync;
   end
 
+  // One flop per entry carries the write strobe, so the synchronized request does not fan out to all 320 entry bits
+  // in the cycle it arrives. The holding register stays put until the acknowledge has crossed back.
+  always @(posedge clk) begin
+    if (!reset_n)
+      write_select <= 16'd0;
+    else if (take && hold_write)
+      write_select <= 16'd1 << hold_index;
+    else
+      write_select <= 16'd0;
+  end
+
   // entries
   genvar i;
   generate
@@ -45,7 +57,7 @@ module tmu_desc_table (
       always @(posedge clk) begin
         if (!reset_n)
           value <= 20'd0;
-        else if (take && hold_write && hold_index == i)
+        else if (write_select[i])
           value <= hold_data;
       end
 
