@@ -46,7 +46,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	cat $(FLOW_DIR)/reports/outline.rpt
 
 # Placement, with the scan chains stitched after the first global placement
-$(FLOW_DIR)/place.odb $(FLOW_DIR)/placed.def &: $(FLOW_DIR)/place.sha
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(FLOW_DIR)/place.sha
 	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 	cat $(FLOW_DIR)/reports/place_summary.rpt
 

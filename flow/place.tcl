@@ -44,3 +44,4 @@ report_regions $build/reports/regions_placed.rpt $boxes
 
 write_db $build/place.odb
 write_def $build/placed.def
+write_verilog $build/placed.v

@@ -38,7 +38,22 @@ proc set_wire_values {} {
 
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
+    check_constraint_objects $::env(SDC_FILE)
     set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
+# Every object that a constraint names must exist, in the file and in those it sources
+proc check_constraint_objects {file} {
+    set text [read [set channel [open $file]]]
+    close $channel
+    foreach {- sourced} [regexp -all -inline {\nsource (constraints/\S+)} $text] {
+        check_constraint_objects $sourced
+    }
+    foreach {- kind patterns} [regexp -all -inline {get_(ports|pins|cells|lib_cells|clocks) (\{[^\}]*\}|[^\s\]]+)} $text] {
+        foreach pattern [string trim $patterns "{}"] {
+            if {![llength [get_$kind -quiet $pattern]]} { error "$file: get_$kind $pattern matches nothing" }
+        }
+    }
 }
 
 proc set_layers {} {
