@@ -281,7 +281,7 @@ def write_tables(out):
     out.write("\n(i) LOD seam move: (Ug, Vg) of the adjacent face g -> (U', V') in face f's frame.\n")
     out.write("    f is position 0's face, g the sample's face. g == f: used as is. g == f ^ 1: opposite,\n")
     out.write("    the pair's Q is S^2. Otherwise edge = edge_between[f][g] above, and this row applies.\n")
-    out.write("    U', V' are signed and lie in [-S, 2S), so 20 bits two's complement cover L = 10.\n")
+    out.write("    U', V' are signed and lie in [-S, 2S], so 21 bits two's complement cover L = 10.\n")
     out.write("    Units: level-0 coordinates with 8 fraction bits, S = 2^L * 256. Exact, no rounding.\n")
     out.write("    Coefficient form: U' = a*Ug + b*Vg + k*S, V' = a2*Ug + b2*Vg + k2*S.\n\n")
     out.write("  f  edge g   U'                  V'                   (a b k) (a2 b2 k2)\n")
