@@ -45,3 +45,12 @@ synthesis margin.
      - 0.099
      - not routed
      - 5,604
+   * - Current RTL, with the synthesis margin
+     - c8082fb
+     - placement
+     - +29.2
+     - 0
+     - -10.8
+     - 0.099
+     - not routed
+     - 5,604
