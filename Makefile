@@ -1,4 +1,4 @@
-# Strawberry-TMU: synthesis, floorplan and placement
+# Strawberry-TMU build
 
 include flow/config.mk
 include tools/tools.mk

@@ -1,4 +1,4 @@
-# Floorplan: outline, SRAM row, keep-outs, taps, pins, power grid and scan flops
+# Floorplan of tmu
 
 source flow/setup.tcl
 source flow/report.tcl
@@ -17,7 +17,6 @@ close $file
 # Outline
 # The core is sized from the netlist as it will stand after the scan swap, with the hold buffers on the SRAM
 # inputs, the scan-enable tree, the clock tree and the taps that later steps add.
-set master_area {}
 set std_area 0.0
 set macro_area 0.0
 set flops 0

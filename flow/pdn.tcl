@@ -1,5 +1,5 @@
-# Power grid: rails on M1 and M2, M5 straps down to the rails, and the mesh on M8 and M9, whose M9 straps are the
-# block's supply pins
+# Power grid
+# Rails on M1 and M2 reach the mesh on M8 and M9 through M5 straps, and the M9 straps are the block's supply pins.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,5 +1,4 @@
-# Pins by edge, from the data flow: the front end to the west, the cache controller to the north, APB, resets,
-# scan and the clock spine to the south
+# Pins by edge, from the data flow
 
 proc ports_named {args} {
     set found {}

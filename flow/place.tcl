@@ -1,5 +1,4 @@
-# Placement: a first global placement to order the scan chains, then timing-driven placement, design repair and
-# detailed placement
+# Placement of tmu
 
 source flow/setup.tcl
 read_db $build/floorplan.odb

@@ -1,7 +1,9 @@
-# Regions by unit, sized from the units' cell areas, with the few cells of the top level in the APB box
+# Regions by unit, sized from their cell areas
+
 # The filter path takes the north band west of the SRAM row and the strip under it, the address path the south
 # band and the strip under the tap pins east of the row, and the APB slave and descriptor table a box at the
-# south edge's west end, by the request pins. Each unit gets the share of the free core that its cells have.
+# south edge's west end, by the request pins. Each unit gets the share of the free core that its cells have, and
+# the few cells of the top level go with the APB box.
 
 set unit_area {filter 0.0 address 0.0 apb 0.0}
 foreach inst [[block] getInsts] {

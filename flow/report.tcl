@@ -1,4 +1,4 @@
-# Reports of a stage: timing at the slow and fast corners, area, utilization and cells by unit
+# Reports of each stage
 
 proc cell_area {} {
     set area 0.0

@@ -1,5 +1,4 @@
-# Scan chains by location: 16 balanced chains on clk and one on pclk, each running north up the west half of its
-# column of flops and back south down the east half, so that both ends lie near the scan pins on the south edge
+# Scan chains by location
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
@@ -64,7 +63,9 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Columns of equal count, each up its west half and down its east half
+# Columns of equal count
+# Each chain runs north up the west half of its column of flops and back south down the east half, so that both
+# ends lie near the scan pins on the south edge.
 proc order_chains {flops count} {
     set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[centre $inst] }]]
     set chains {}

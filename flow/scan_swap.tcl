@@ -1,5 +1,6 @@
-# Scan flops: each DFFHQNx1-3 becomes the SDFHx of its drive, under its own name, with SE on scan_en. SI stays
-# open until the chains are stitched by location.
+# Scan flops in place of the plain ones
+# Each DFFHQNx1-3 becomes the SDFHx of its drive under its own name, with SE on scan_en. SI stays open until the
+# chains are stitched by location.
 
 set scan_enable [[[block] findBTerm scan_en] getNet]
 set swapped 0

@@ -1,4 +1,4 @@
-# Holds a placed database and the flow's settings to the floorplan and scan targets; exits 1 on any miss
+# Floorplan and scan check of a placed database and the flow's settings
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(FLOW_DIR)/place.odb"}]
 read_db $database
