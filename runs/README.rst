@@ -54,3 +54,7 @@ synthesis margin.
      - 0.099
      - not routed
      - 5,604
+
+The overflow in the table is the global placer's. A trial global route of the placement of c8082fb, on M2 to M7 and
+outside the flow, ended with no overflow after five rounds of rip-up, with 12.7% of the tracks used (M4 18.7%, M6
+20.6%, the pin channels included).
