@@ -10,9 +10,13 @@ to_ns = "workload_to_ns"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The layout under judgement; -D layout=... picks another stage's DEF
+[vars]
+layout = "build/flow/placed.def"
+
 [files]
 synth = "build/synth/tmu.v"
-def = "build/flow/placed.def"
+def = "$layout"
 
 [[mode]]
 name = "func"
