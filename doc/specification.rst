@@ -91,10 +91,17 @@ request, against the limit of 26. We keep the two spare cycles for timing fixes.
 rules for other arrival patterns are in ``doc/interface.rst``.
 
 Projected samples wait in a 16-entry sample FIFO while their quad's positions go through the LOD
-stages, and they leave it one per cycle once the quad's level is known. In steady flow the FIFO
-holds 3 + 6 + 1 = 10 samples, and no order of positions raises that above 16. The FIFO therefore
-does not hold up the stages ahead of it, and the only thing that stops the address pipeline is
-backpressure from ``tap_ready``.
+stages. They leave it one per cycle, a quad's first sample as soon as the quad's level is known and
+the others right behind it. A level that comes out of the LOD stages while samples of earlier quads
+still stand ahead of its first sample waits in a three-entry level queue.
+
+The plan sized the FIFO at 16 from a steady flow of 3 + 6 + 1 = 10 samples. In fact the FIFO
+never holds more than 9 samples and the level queue never more than 3 levels, whatever the
+order of positions. We know this by argument and from an exhaustive search of a cycle model of the
+framing, the LOD stages and the FIFO over every input order (31,468 reachable states). The FIFO
+therefore needs no full check and never holds up the stages ahead of it, so only backpressure from
+``tap_ready`` stops the address pipeline. It also means that 7 of the 16 entries are never used.
+That is 336 flops (48 bits each) in every instance, a known cost of the plan's sizing that we keep.
 
 Quad framing
 ~~~~~~~~~~~~
@@ -401,7 +408,8 @@ and +t (y >= n).
      - 3
 
 The seam move takes (U, V) of a sample on the adjacent face g across edge e of position 0's face f
-into f's frame, as (U', V'). U' and V' are signed and lie in [-S, 2S), so 20 bits cover L = 10.
+into f's frame, as (U', V'). U' and V' are signed and lie in [-S, 2S]. The upper end is reached,
+for example by position 0 on -Y and a sample on +X at V = 0, so 21 bits cover L = 10.
 
 .. list-table:: Seam move (U', V') for the quad LOD
    :header-rows: 1
@@ -489,9 +497,10 @@ Backpressure
 ~~~~~~~~~~~~
 
 ``tap_ready`` low holds tap requests in the two-entry skid buffer at the tap port. The stall is a
-registered copy of the skid's full flag, so it is on in each cycle in which the skid holds two
-requests. It freezes all stages behind the request stage, the sample FIFO and the LOD stages
-together, and ``req_ready``, a flop of its own, follows it. Each stage's data registers sit behind a
+registered copy of the skid's full flag. When the skid will hold two requests after the edge that
+closes cycle t, the stall is on in cycle t + 1 and freezes every stage, the sample FIFO, the level
+queue and the LOD stages together. ``req_ready`` is a flop of its own loaded from the same flag, so
+outside reset it is low in exactly the cycles of the stall. Each stage's data registers sit behind a
 clock gate enabled by the stage's incoming valid and the absence of stall. The registers that hold
 level, face and descriptor fields are duplicated for each of the four tap lanes, because they fan
 out to all lanes and all bank addresses.
@@ -581,9 +590,11 @@ and so for all samples at a level of one texel. A grant needs
 
     slots = max over banks of (number of distinct slots of the read taps in that bank),  at least 1
 
-read slots, 1 to 3. The conflict count is worked out from ``gnt_slot`` at the pin, and ``gnt_ready``
-stays low for the grant's ``slots - 1`` replay slots, so a grant does not wait behind another
-grant's replays.
+read slots. Grants from the address pipeline need 1 to 3. A grant with four read taps in one bank
+would need 4, and the store serves it, but the address pipeline never produces one. The conflict
+count is worked out from ``gnt_slot`` at the pin, and ``gnt_ready`` stays low for the grant's
+``slots - 1`` replay slots, so a grant does not wait behind another grant's replays. At most one
+fill can go ahead of a grant's reads.
 
 Example. At the 1x1 level each sample reads texel (0, 0) of three lines, and its fourth tap is the
 corner. With lines 4, 6 and 9 and BANKS = 8, lines 4 and 6 both use bank 0 with words 8 and 12, and
@@ -651,7 +662,9 @@ Result FIFO
 The result FIFO has 16 entries, and its head register drives ``res_valid`` and ``res_rgba``. Each
 accepted grant holds one entry from its acceptance until its result is transferred, whether the
 result is still in the pipeline or already in the FIFO. ``gnt_ready`` is low while all 16 are held,
-so with ``res_ready`` low the unit accepts 16 grants and then waits. Fills need no entry.
+so with ``res_ready`` low the unit accepts 16 grants and then waits. Fills need no entry. A result
+goes straight into the head register only when the head is free and no entry waits, so results
+leave in grant order.
 
 
 Special inputs and range ends
