@@ -121,7 +121,8 @@ Resets
 ``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized inside, so they need no
 timing at the top. A pulse of any width resets its domain, so the reset nets must be free of
 glitches. ``rst_n`` must be asserted together with the cache controller's reset, and the front end
-must discard its outstanding requests whenever ``rst_n`` is asserted. ``presetn`` is the APB
+must discard its outstanding requests whenever ``rst_n`` is asserted, including those accepted in
+the three cycles after it falls. ``presetn`` is the APB
 master's reset. Either reset can be asserted alone. ``doc/interface.rst`` gives what each does and
 the cycle in which each port first accepts afterwards.
 

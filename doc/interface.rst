@@ -338,13 +338,20 @@ Latency and throughput
 The latency of a sample is the cycle of its output transfer less the cycle of its input transfer,
 measured with the output's ready held high.
 
-Request to tap. The first sample of a quad reaches the tap port 21 cycles after the quad's closing
-request, and each later sample one cycle after the one before it. The closing request is position 3
-itself, or the first request of the next quad when that request closes the quad. Samples leave in
-request order, one per cycle. For a whole quad sent back to back each sample takes 24 cycles,
-against the limit of 26.
+Request to tap. With ``tap_ready`` high, the first sample of a quad reaches the tap port in cycle
 
-.. list-table:: Examples, with ``tap_ready`` high
+::
+
+    first tap = max(closing request + 21, previous tap + 1)
+
+where the closing request is the cycle of position 3 itself, or of the next quad's first request
+when that request closes the quad, and the previous tap is the cycle of the last tap request of the
+quads before. The later samples of the quad follow one per cycle. For a whole quad sent back to
+back each sample takes 24 cycles, against the limit of 26. Note that the first term alone is not
+enough when earlier samples still wait. A whole quad followed at once by a lone position 3 gives
+the lone sample 24 cycles, not 21.
+
+.. list-table:: Examples, with ``tap_ready`` high and nothing in flight before
    :header-rows: 1
    :widths: 50 50
 
@@ -358,13 +365,18 @@ against the limit of 26.
      - 24 for each of the three
    * - a lone position 3
      - 21
+   * - positions 0, 1, 2, 3 and then a lone position 3 in consecutive cycles
+     - 24 for each of the five
    * - position 0 in each cycle, each one closing the quad before
      - 22 for each
 
-Grant to result. A grant that needs ``slots`` store read slots (1 to 3, from its own collisions)
-reaches the result port ``10 + (slots - 1)`` cycles after it is accepted, with ``res_ready`` high.
-Each fill that the store serves ahead of the grant's reads adds one cycle. A grant does not wait
-behind the replays of an earlier grant.
+Grant to result. A grant that needs ``slots`` store read slots, from its own collisions, reaches
+the result port ``10 + (slots - 1)`` cycles after it is accepted, with ``res_ready`` high, and one
+cycle later if a fill goes first. At most one fill can go first, namely one accepted in the same
+cycle as the grant or an older fill that still waits. A grant does not wait behind the replays of an
+earlier grant. Grants that the address pipeline produces need 1 to 3 slots, so their latency is 10
+to 12, or 13 behind a fill. A grant with four read taps in one bank needs 4 slots and takes 13
+cycles, or 14 behind a fill, but the address pipeline never produces one.
 
 Throughput. With ``tap_ready`` high, ``req_ready`` stays high whatever the order of positions, and a
 request can be taken in each cycle. With ``res_ready`` high the store serves one access in each
@@ -376,24 +388,32 @@ slot.
 Ready outputs
 -------------
 
+Each ready is a flop, so its value in cycle n + 1 is decided by what happens up to the edge that
+closes cycle n. Outside reset the rules below are exact. All ready outputs are low while the logic
+behind them is in reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 85
 
    * - ready
-     - low when
+     - value in cycle n + 1
    * - ``req_ready``
-     - in reset, and while the tap skid holds two tap requests (the one offered on ``tap_*`` and one
-       behind it). Nothing else holds it low.
+     - low exactly when the tap skid holds two tap requests in n + 1 (the one offered on ``tap_*``
+       and one behind it), which is also when the address pipeline is stalled
    * - ``gnt_ready``
-     - in reset, in the ``slots - 1`` cycles after a grant that needs ``slots`` read slots is
-       accepted, while 16 grants are accepted whose results have not been transferred, and while the
-       grant skid holds a grant that a fill displaced from its slot
+     - high exactly when the grant skid is empty or issues its last read slot in n + 1, and fewer
+       than 16 grants are owed at the start of n + 1. A grant is owed from its acceptance until its
+       result is transferred, so a grant accepted in n counts and a result transferred in n does not.
    * - ``fill_ready``
-     - in reset, and while the fill skid holds a fill that still waits for its slot. Result entries
-       do not hold it low.
+     - low exactly when the fill skid holds a fill that cannot be written in n + 1 because an older
+       grant still has read slots to issue. Result entries never hold it low.
    * - ``apb_pready``
-     - in every cycle but the one that completes a transfer
+     - high only in the cycle that completes a transfer
+
+In practice ``gnt_ready`` is low for ``slots - 1`` cycles after a grant is accepted, and for one
+cycle more when a fill goes ahead of the grant's reads. That fill was accepted in the same cycle as
+the grant or is an older fill that still waits.
 
 
 Where requests meet
@@ -458,7 +478,8 @@ them.
 1. The front end sends each quad whole, positions 0, 1, 2 and 3 in that order, with one
    ``req_desc``. It may leave idle cycles between requests.
 2. The front end takes results in request order, since they carry no tag. When ``rst_n`` is
-   asserted it discards all requests whose results have not been transferred.
+   asserted it discards all requests whose results have not been transferred, including those
+   accepted at edges 1 to 3 after ``rst_n`` falls.
 3. The controller returns one grant for each tap request, in tap-request order. It holds a sample
    that misses and all samples behind it. ``gnt_frac_x``, ``gnt_frac_y`` and ``gnt_missing`` are
    copies of the tap request's fields.
@@ -466,7 +487,11 @@ them.
    grant accepted in the same cycle as such a fill still reads the new texels, because the fill goes
    first.)
 5. The controller offers a fill that replaces a line only after all grants that read the line's
-   old texels have been accepted in an earlier cycle.
+   old texels have been accepted in an earlier cycle. A grant that was offered but not yet accepted
+   still counts. So a tap for the old address that arrives while the line is being replaced must
+   wait for the line to be fetched again, and must not read the old texels. If it read them, the
+   replacing fill would wait for this tap's grant, which stands in order behind the grant of the
+   older sample that needs the fill, so neither could move.
 6. The controller is reset whenever ``rst_n`` is asserted. It then marks all lines invalid and drops
    its pending samples, grants and fills, because the unit drops them too and a fill may be lost.
 7. The APB master follows the APB protocol, is reset by ``presetn`` and allows any number of wait
@@ -506,9 +531,11 @@ synchronizer's clock from the event named.
 
 A pulse shorter than a cycle counts the same way, so even the shortest pulse resets the logic at
 three edges. At edge 3 after ``rst_n`` falls the unit drops everything it holds: requests, samples,
-tap requests in the skid, grants, fills not yet written and results. Transfers that complete up to
-that edge are dropped with the rest. A fill is written whole or not at all, and a fill accepted
-shortly before the reset may be lost. A core reset leaves the texel store, the descriptor table and
+tap requests in the skid, grants, fills not yet written and results. The reset reaches the ready
+flops only at that edge, so requests, grants and fills accepted at edges 1 to 3 after ``rst_n``
+falls are dropped with the rest. A fill is written whole or not at
+all. One that has reached the bank address registers by edge 3 is written, and one still in the
+fill skid is lost. A core reset leaves the texel store, the descriptor table and
 the APB side as they are. An APB transfer in progress completes normally, and APB transfers during a
 core reset complete as usual, provided ``clk`` runs. The first request after the reset opens a new
 quad, and all 16 result entries are free.
