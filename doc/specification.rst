@@ -1016,41 +1016,111 @@ Verification
 
 The specification and a bit-exact Python model (``model/``) come before the RTL. The model derives
 the seam tables from the cube's geometry and writes the test vectors in ``tests/cases/``. The
-self-checking testbench is written from this specification apart from the RTL, and each of its runs
-is selected by ``+test=NAME``.
+self-checking testbench is written from this specification apart from the RTL. Its controller model
+keeps its own line table and follows the rules of ``doc/interface.rst``. The bench checks each tap
+request and result against the model, the latencies of uncontended samples and the ready outputs
+against the rules of ``doc/interface.rst``, and no unknown value on a control output. Each run
+starts with a fill and a grant held through the first reset, which must be accepted exactly in the
+first cycle after it.
+
+The bench has the eleven runs below, named by their arguments as in ``design.json``. The seams,
+special and malformed runs send the first half of their stream with every port ready, checking the
+request-to-tap rule on back-to-back quads, and the second half with gaps, misses and backpressure
+on every port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 32 68
 
    * - run
-     - checks
-   * - ``workload``
-     - a full request stream with seams, misses and fills, checked against the model, with the
-       throughput and the largest latencies as ``FIGURE`` lines and the activity for power
-   * - ``seams``
-     - quads across each of the 12 seams, at each of the 8 corners and across opposite faces
-   * - ``sizes``
-     - face sizes 1 and 1024, the 1x1 level, back-to-back grants with collisions and replays
-   * - ``special``
-     - zeros, denormals, infinities, NaNs, ties and coordinates on edges
-   * - ``malformed``
-     - repeated, skipped and single positions, mixed ``req_desc``, out-of-range descriptor fields,
-       grants with several missing bits
-   * - ``backpressure``
-     - random ``tap_ready`` and ``res_ready``, credits and the skid, with no loss and order kept
-   * - ``apb``
-     - all registers, error addresses, and a descriptor write in mid-stream
-   * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic and during APB transfers, and an access in the first cycle after
-   * - ``reset_apb``
-     - ``presetn`` alone in mid-traffic and in mid-handshake, and an access in the first cycle after
-   * - ``store_order``
-     - fills and grants on one line in the same cycle and in either order, both ports in one cycle
+     - what it covers
+   * - ``test=workload,case=workload``
+     - the workload stream of 2,000 requests with seams, misses and fills, every port ready and no
+       gaps, giving the figures below and the window of activity for power
+   * - ``test=seams,case=seams``
+     - quads across each of the 24 face edges, so each of the 12 seams from both sides, and at each
+       of the 8 corners with position 0 on each of its three faces, at face sizes 1, 8, 64 and 1024
+   * - ``test=sizes,case=sizes``
+     - faces of size 1 and 1024, the 1x1 level with its taps in one bank so that grants need two
+       and three slots, then back-to-back grants with forced collisions and taps that share a slot
+   * - ``test=special,case=special``
+     - zeros, denormals, infinities, NaNs, ties, directions on and next to edges, extreme exponent
+       ratios, out-of-range descriptor fields, level rounding ties, the largest footprints and
+       quads with a pair on opposite faces
+   * - ``test=malformed,case=malformed``
+     - repeated, skipped, reordered and single positions, mixed ``req_desc`` in a quad, gaps inside
+       quads, then grants with two to four missing bits
+   * - ``test=backpressure,case=seams,seed=2``
+     - long ``tap_ready`` and ``res_ready`` low periods, the result FIFO full with 16 grants owed
+       and ``gnt_ready`` held low, with nothing lost and the order kept
+   * - ``test=apb,case=midstream``
+     - every register with the unused bits written, 12 error addresses, back-to-back descriptor and
+       error transfers, then all 16 entries written again under traffic, each quad matching the old
+       or the new entries whole
+   * - ``test=reset_core,case=seams,seed=3``
+     - a long ``rst_n`` pulse in mid-traffic with every entry read back, short pulses at eight phases
+       of a pending write and of a pending read, and a request, a fill and a grant held through a
+       core reset and accepted in the first cycle after it
+   * - ``test=reset_apb,case=seams,seed=4``
+     - ``presetn`` pulses of 0.6 to 35 ns at six phases, in mid-traffic and during a pending write,
+       an error transfer in the first cycle after the reset, and the entries read back, with core
+       traffic running throughout
+   * - ``test=store_order,case=filter,seed=5``
+     - the model's filter vectors through fills and grants, 300 random vectors under backpressure,
+       then 16 rounds of directed orders on one line (see the model checking below)
+   * - ``test=random,case=workload,seed=7``
+     - the workload stream with everything random, gaps inside quads, ``tap_ready`` and
+       ``res_ready`` low a fifth of the time with long low periods, misses of up to 30 cycles, fill
+       and grant gaps, and the controller's choice of victim line changing
 
 The throughput figure is 100 x results / (cycles from the first to the last result, inclusive, less
 the fill and replay slots). The latency figures are the largest latencies of samples that met no
 stall.
+
+The figures below come from the RTL bench run of ``signoff run signoff/tmu.toml --only
+lock,design,bench`` at commit 2336761, in which all eleven runs passed. Coverage comes from
+``--only design,coverage`` at the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 22 36
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - ``throughput_pct``
+     - 100.00
+     - one sample per cycle
+     - ``test=workload,case=workload``
+   * - ``req_to_tap_cycles``
+     - 24
+     - 26
+     - ``test=workload,case=workload``
+   * - ``gnt_to_res_cycles``
+     - 12
+     - 13
+     - ``test=workload,case=workload``
+   * - ``cycles``
+     - 7,961
+     -
+     - ``test=workload,case=workload``
+   * - lines covered
+     - 99.9% (787 of 788)
+     - 90%
+     - all eleven runs
+   * - branches covered
+     - 99.5% (389 of 391)
+     - 90%
+     - all eleven runs
+   * - mutants caught
+     - 26 of 30, and 20 of 20 in control logic
+     - 26 of 30, 14 of 20
+     - all eleven runs, first draw, not repeated at 2336761
+
+The line not reached is the default arm of the tap remap table, and the two branches not reached
+are that arm and the size clamp in the projection. All of these runs are on the RTL, none on a
+netlist.
 
 Test vector files are written by the model's generator and read with ``$readmemh``. Each holds one
 item per line in fixed-width hexadecimal, MSB first, after an optional first line starting with
@@ -1080,6 +1150,154 @@ item per line in fixed-width hexadecimal, MSB first, after an optional first lin
    * - ``NAME.count.hex``
      - one line of 8 digits, the number of lines in the ``.req.hex`` or ``.flt.hex`` file
 
-The ordering and replay rules of the texel store are model-checked in Murphi (``model/murphi/``),
-one model of the messages between the unit and the controller and one of the store pipeline cycle by
-cycle, at the smallest size at which requests collide. Their results are not recorded here yet.
+Store model checking
+~~~~~~~~~~~~~~~~~~~~
+
+The ordering and replay rules of the texel store were model-checked in Murphi before the store's
+RTL was written. The protocol model follows the tap, grant and fill messages between the unit and
+the controller, with three texel addresses competing for two lines of two fill blocks each and three
+samples between tap and grant. It checks that a grant reads only blocks filled with its own address
+and that every sample is granted from every reachable state. The store pipeline model follows the
+grant and fill skids, the slot arbiter with its replays, the bank address registers, the SRAM and
+the result credits cycle by cycle, with the RTL's equations, and a core reset may come in any cycle.
+It checks that every read sees the latest fill accepted before or with its grant, that results keep
+grant order, that no transfer finds its skid busy, and that each ready is high exactly when the
+ready rules of ``doc/interface.rst`` say.
+
+Each model has a variant constant. Variant 0 is the design and must pass. Every other variant
+breaks one rule and must stop on its own error, so each check has been seen to fail once. Both
+models run outside CI with ``make -f model/murphi/model.mk model``, in about five minutes on four
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 52 14 14
+
+   * - model
+     - variant
+     - result
+     - states
+     - time
+   * - protocol
+     - 0
+     - no error, liveness included
+     - 12,715
+     - 14 s
+   * - protocol
+     - 1
+     - the controller unpins a line when it first offers the grant, and the grant reads another
+       address's texels
+     - 2,529
+     - 1 s
+   * - protocol
+     - 2
+     - a replacing fill offered in the cycle in which the last old grant is accepted, same error
+     - 2,606
+     - under 1 s
+   * - protocol
+     - 3
+     - a grant served before a fill accepted in the same cycle reads a block never filled
+     - 298
+     - under 1 s
+   * - protocol
+     - 4
+     - a tap pins a line's old texels while the line is being replaced, and liveness fails
+       (deadlock)
+     - 10,147
+     - 16 s
+   * - store pipeline
+     - 0
+     - no error
+     - 174,632
+     - 96 s
+   * - store pipeline
+     - 1
+     - a grant wins over a same-cycle fill, and a read misses the latest fill
+     - 28,714
+     - 1 s
+   * - store pipeline
+     - 2
+     - ``gnt_ready`` ignores the replays of the grant just accepted, and the grant skid is
+       overwritten
+     - 6,176
+     - under 1 s
+   * - store pipeline
+     - 3
+     - credits count the result FIFO only, and the FIFO overflows
+     - 384,860
+     - 77 s
+   * - store pipeline
+     - 4
+     - ``fill_ready`` ignores an older grant's replays, and the fill skid is overwritten
+     - 34,665
+     - 1 s
+   * - store pipeline
+     - 5
+     - ``gnt_ready`` waits for an empty grant skid, a one-cycle bubble after every grant
+     - 4,216
+     - under 1 s
+   * - store pipeline
+     - 6
+     - a result taken with nothing behind it returns no credit, and credits leak
+     - 144,144
+     - 11 s
+   * - store pipeline
+     - 7
+     - a result takes the head while older results wait, and results leave out of order
+     - 174,536
+     - 22 s
+
+The models made us decide the rules below, which the RTL and ``doc/interface.rst`` now follow. The
+fourth was a new finding. If a tap that hits a line being replaced pinned the old texels, the
+replacing fill would have to wait for that tap's grant, which waits in order behind the older sample
+that needs the fill.
+
+- A fill and a grant accepted in the same cycle go fill first.
+- The controller pins a line until the grants that read it are accepted, not just offered.
+- A replacing fill is offered only after the last grant on the old texels was accepted in an earlier
+  cycle.
+- A tap on a line that is being replaced waits for the new texels rather than pin the old ones.
+- The conflict count is taken at the pins, and credits count results still in the pipeline.
+- ``fill_ready`` falls while a fill waits behind an older grant's read slots.
+- A result goes straight into the FIFO's head register only when no entry waits.
+- At a core reset a fill already in the bank address registers is written, and one still in the
+  fill skid is lost.
+
+The models leave out a good deal, so that each runs in minutes. The store pipeline model has 3 taps
+instead of 4, 2 banks (one of 3 words, one of a single word), a 3-entry result FIFO instead of 16,
+and only 2 stages after the SRAM, which carry a sample's place in the result order and no texels. It
+watches one texel word per run, which is enough because all words behave alike. The protocol model
+lets each sample read one line, while a sample across a seam reads up to four, and has one result
+entry for the 16. ``BANKS``, the filter arithmetic, the clock gates and the reset synchronizers are
+not modelled, and the bench alone covers them.
+
+Each counterexample of the store pipeline model is a directed order in the bench, and the protocol
+model's counterexamples are the controller rules that the bench's controller model keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - counterexample
+     - in the bench
+   * - protocol 1 and 2
+     - the controller model replaces a line only after its last grant was accepted in an earlier
+       cycle, also while the result FIFO is full (``test=backpressure,case=seams,seed=2``), and
+       ``test=store_order,case=filter,seed=5`` offers a replacing fill right behind a three-slot
+       grant on the old texels
+   * - protocol 3, store pipeline 1
+     - a fill and a grant on one line in one cycle, in ``test=store_order,case=filter,seed=5`` and
+       throughout the workload
+   * - protocol 4
+     - the controller model gives a replaced line its new address at once, so a tap on the old
+       texels misses. No run drives the deadlocking order itself.
+   * - store pipeline 2 and 5
+     - back-to-back two- and three-slot grants in ``test=sizes,case=sizes``, with ``gnt_ready``
+       checked in every cycle
+   * - store pipeline 3 and 6
+     - 16 grants owed with ``res_ready`` low in ``test=backpressure,case=seams,seed=2``
+   * - store pipeline 4
+     - fills right behind three-slot grants in ``test=store_order,case=filter,seed=5``
+   * - store pipeline 7
+     - results checked in grant order in every run, with ``res_ready`` low at random in the busy
+       runs
