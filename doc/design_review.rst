@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and had only the
 requirements and the plan, and a second review of the plan followed. Each row is a case that broke
 the plan, with the fix now in ``doc/specification.rst`` or ``doc/interface.rst``. A row stays open
-until the test or run that covers it exists and passes. Tests are testbench runs, named by their
-``+test=`` value.
+until the test or run that covers it exists and passes. Testbench runs are named by their arguments
+as in ``design.json``. Every run named here passed in the RTL bench run of ``signoff run
+signoff/tmu.toml --only lock,design,bench`` at commit 2336761.
 
 .. list-table::
    :header-rows: 1
@@ -24,15 +25,17 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - high
      - A 16-entry sample FIFO after the projection, quads framed by ``req_quad`` with a present bit
        per position, and ``req_ready`` held only by the tap stall.
-     - ``workload`` (throughput), ``malformed``
-     - open
+     - ``test=workload,case=workload`` (throughput 100%, 24 cycles back to back),
+       ``test=malformed,case=malformed``
+     - closed
    * - R2
      - Sample 0 of a quad misses and samples 1 to 3 hit. A controller that grants hits first returns
        grants 1, 2, 3, 0, and the untagged results come out rotated.
      - medium
      - Grants in tap-request order became a rule for the controller.
-     - ``workload``, ``backpressure``
-     - open
+     - ``test=workload,case=workload``, ``test=backpressure,case=seams,seed=2``,
+       ``test=random,case=workload,seed=7``
+     - closed
    * - R3
      - Positions 0 and 1 on +Z, 2 and 3 on -Y. Dropping cross-face pairs gave level 0 where the
        neighbouring quads take level 3, and a quad at a cube corner of a 1024 face read level 0 at
@@ -40,23 +43,23 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - medium
      - Positions 1 and 2 are moved into position 0's face frame with the seam table before the
        differences. The LOD takes 6 cycles and the address pipeline 24.
-     - ``seams``
-     - open
+     - ``test=seams,case=seams``
+     - closed
    * - R4
      - At the 1x1 level a grant needs three read slots. A second grant already taken by the
        registered ``gnt_ready`` waited two slots and replayed twice itself, 14 cycles against 13.
      - medium
      - The conflict count comes from ``gnt_slot`` at the pin and ``gnt_ready`` stays low for the
        replay slots, so the worst case is 12.
-     - ``sizes``
-     - open
+     - ``test=sizes,case=sizes``
+     - closed
    * - R5
      - A 6 ns ``rst_n`` pulse between two ``pclk`` edges of an APB write reset the core half of the
        handshake only. The acknowledge never came, and ``apb_pready`` stayed low until ``presetn``.
      - high
      - The descriptor table and the core half of the handshake take only the APB reset.
-     - ``reset_core``, ``apb``
-     - open
+     - ``test=reset_core,case=seams,seed=3``, ``test=apb,case=midstream``
+     - closed
    * - R6
      - Descriptor 3 changed from size 64 to 1024 between samples 0 and 1 of a quad near the +Z
        centre. The x difference became 481 texels and the quad took level 9 instead of 0. A quad
@@ -64,15 +67,16 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - medium
      - A quad uses its first request's entry, read once, for projection, bias, clamp and
        ``tap_desc``.
-     - ``apb`` (write in mid-stream), ``malformed`` (mixed ``req_desc``)
-     - open
+     - ``test=apb,case=midstream`` (writes in mid-stream), ``test=malformed,case=malformed`` (mixed
+       ``req_desc``)
+     - closed
    * - R7
      - A core reset alone cleared all sixteen descriptors with no sign on APB, and erased a write
        that had just completed.
      - medium
      - As R5. The descriptors belong to the APB reset.
-     - ``reset_core`` (reads back every entry)
-     - open
+     - ``test=reset_core,case=seams,seed=3`` (reads back every entry)
+     - closed
    * - R8
      - An ICGx1 drives about eight flops within the 60 ps clock slew limit, gated branches with
        their own trunks left 84 ps of skew against 80, and 280 um of trunk from the southeast pin
@@ -81,7 +85,7 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - One tree built and balanced from the pin through sized clock gates, upper levels on M7, SRAM
        clock pins on the register tree, and the trunk's share held to about 110 ps.
      - clock tree run (our insertion, skew and trunk-share script), sign-off clock checks
-     - open
+     - open, needs a clock tree
    * - R9
      - With the SRAM row across the north edge, the band below it was about 13.5 by 95 um (1,300 um2)
        for the filter, crossbar and result FIFO, which need about 3,200 um2 at 54%.
@@ -89,7 +93,7 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - The SRAM row stands on the east part of the north edge, the filter and result FIFO in the
        northwest block, and the regions are sized from the first synthesis.
      - floorplan run (utilization per region, layout picture)
-     - open
+     - open, needs the frozen outline
    * - R10
      - The cell and area budget left out the scan swap (25% more area per flop) and about 2,600
        hold, scan-enable and clock buffers. At the upper estimate that is about 50,700 cells and 57%
@@ -97,7 +101,7 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - medium
      - The outline is sized from the scan-swapped netlist plus these additions at the LEF area.
      - first synthesis (cells by unit), placed utilization by our script
-     - open
+     - open, needs the frozen outline
    * - S1
      - A small reflective object puts position 0 at the centre of +X and positions 1 and 2 at the
        centre of -X, on a 1024 face. Opposite pairs counted as no difference, so N = 0 and the quad
@@ -105,8 +109,9 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - medium
      - An opposite pair counts as one face width, ``Q = S^2``, before bias and clamp. Only an absent
        position gives no difference.
-     - ``seams`` (opposite-face quads)
-     - open
+     - ``test=special,case=special``, ``test=workload,case=workload`` and ``test=sizes,case=sizes``,
+       whose streams hold quads with an opposite pair
+     - closed
    * - S2
      - ``rst_n`` falls 300 ps before a ``clk`` edge. The synchronizer's output, cleared at once,
        reaches control registers around that edge, so ready flops and SRAM write enables could load
@@ -114,8 +119,9 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - high
      - Each synchronizer has three cleared stages and two plain ones, so its output changes only
        after an edge, in both directions, and all its users take it synchronously.
-     - ``reset_core``, ``reset_apb`` (assertion at every phase, exact cycles), sign-off crossing check
-     - open
+     - ``test=reset_core,case=seams,seed=3``, ``test=reset_apb,case=seams,seed=4`` (assertion at
+       several phases, exact cycles), sign-off crossing check
+     - open, needs the crossing check
    * - S3
      - The last fill of line 5 is accepted in cycle 10 and ``rst_n`` is asserted in cycle 11, before
        the write. A controller that keeps its tags then lets later grants read stale texels, and
@@ -124,8 +130,9 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - high
      - A new interface rule resets the controller with ``rst_n``, so that it invalidates all lines
        and drops its pending samples and grants, and the front end discards its outstanding requests.
-     - ``reset_core`` (models obey the rule, all results after the reset checked)
-     - open
+     - ``test=reset_core,case=seams,seed=3`` (models obey the rule, all results after the reset
+       checked)
+     - closed
    * - S4
      - The result FIFO is full and grant G for line 5 waits on ``gnt_ready``. The controller's next
        miss replaces line 5, and the fill, which needs no result entry, is accepted and written
@@ -133,8 +140,10 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - medium
      - A new rule for the controller offers a fill that replaces a line only after every grant that
        reads the old texels was accepted in an earlier cycle.
-     - ``store_order`` (the controller model checks its rule, directed fill and grant orders)
-     - open
+     - ``test=store_order,case=filter,seed=5`` (directed fill and grant orders),
+       ``test=backpressure,case=seams,seed=2`` (result FIFO full), and the protocol model's variants
+       1 and 2
+     - closed
    * - S5
      - ``presetn`` is low for 0.6 ns just after the APB side raised a write request. The core half,
        reset by its own synchronizer, left reset while the ``pclk`` request flop was still high and
@@ -142,8 +151,14 @@ until the test or run that covers it exists and passes. Tests are testbench runs
      - medium
      - The core half takes its reset from the ``pclk`` side's synchronized reset, through a ``clk``
        synchronizer, so it stays in reset until the request flop is clear.
-     - ``reset_apb`` (short pulse at every phase of a pending write, then all entries read back)
-     - open
+     - ``test=reset_apb,case=seams,seed=4`` (short pulses at several phases of a pending write, then
+       the entries read back)
+     - closed
+
+R8, R9 and R10 need a layout, so they stay open until their runs exist. R8 waits for the first
+clock tree. The first placement's record in ``runs/`` already gives the cells by unit, the regions
+and a picture, but R9 and R10 are judged at the outline that is frozen at RTL freeze. S2 has its
+bench runs passing and stays open until the sign-off crossing check has run.
 
 The first review also worked through and found sound the stage sums of both pipelines, the tap skid
 under any ``tap_ready`` pattern, the four banks of a sample on one face, fill words at the read
