@@ -1045,7 +1045,8 @@ on every port.
        and three slots, then back-to-back grants with forced collisions and taps that share a slot
    * - ``test=special,case=special``
      - zeros, denormals, infinities, NaNs, ties, directions on and next to edges, extreme exponent
-       ratios, out-of-range descriptor fields, level rounding ties, the largest footprints and
+       ratios, random mantissas at level 0 on 1024 faces, out-of-range descriptor fields, level
+       rounding ties, quads for each leading-one position of the LOD, the largest footprints and
        quads with a pair on opposite faces
    * - ``test=malformed,case=malformed``
      - repeated, skipped, reordered and single positions, mixed ``req_desc`` in a quad, gaps inside
