@@ -764,8 +764,8 @@ table belongs to the APB reset, because it is configuration, and because a short
 middle of a handshake would otherwise leave the APB side waiting for an acknowledge that never
 comes. The core half of the handshake takes its reset from the pclk side's synchronized reset, not
 from ``presetn``, so it stays in reset until the pclk request flop has been cleared and cannot
-repeat an old request afterwards. Only the fifteen flops of the three synchronizers have an
-asynchronous clear. Control flops take the synchronized reset synchronously, and datapath flops take
+repeat an old request afterwards. Only the three cleared stages of each synchronizer, nine flops
+in all, have an asynchronous clear. Control flops take the synchronized reset synchronously, and datapath flops take
 none. The exact cycles in which each port stops and starts accepting around each reset are in
 ``doc/interface.rst``.
 
