@@ -1,0 +1,2 @@
+# Equivalence check of a gate netlist with the RTL
+EQUIVALENCE = tclsh tools/equiv.tcl
