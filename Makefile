@@ -60,3 +60,4 @@ early: $(FLOW_DIR)/placed.def
 	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def
 
 include checks/checks.mk
+include checks/equiv.mk
