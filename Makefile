@@ -61,3 +61,4 @@ early: $(FLOW_DIR)/placed.def
 
 include checks/checks.mk
 include checks/equiv.mk
+include ci.mk

@@ -1,0 +1,39 @@
+# Continuous integration, in steps that pass or fail on their own
+
+CI_DIR ?= build/ci
+CI_STEPS = function flow equiv early floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# Every step runs, but those that need the placed design are counted as failed without running once the flow fails.
+ci:
+	@rm -rf $(CI_DIR)/passed
+	@mkdir -p $(CI_DIR)/passed
+	-@$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_STEPS))
+	@for step in $(CI_STEPS); do [ -e $(CI_DIR)/passed/$$step ] || echo "failed: $$step"; done
+	@passed=$$(ls $(CI_DIR)/passed | wc -l); \
+	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	$(SIGNOFF) run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
+	@touch $(CI_DIR)/passed/function
+
+# Synthesis, floorplan and placement, which stop on an unconstrained endpoint, a constraint that names no object,
+# an illegal macro or a supply that does not reach every cell
+ci-flow:
+	$(MAKE) --no-print-directory def
+	@touch $(CI_DIR)/passed/flow
+
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(CI_DIR)/equiv
+	@touch $(CI_DIR)/passed/equiv
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def -j $(THREADS) --out $(CI_DIR)/early
+	@touch $(CI_DIR)/passed/early
+
+ci-floorplan: ci-flow
+	$(MAKE) --no-print-directory check-floorplan
+	@touch $(CI_DIR)/passed/floorplan
