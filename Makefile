@@ -8,13 +8,18 @@ export FLOW_DIR ?= build/flow
 export NETLIST = $(SYNTH_DIR)/tmu.v
 CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
 
-.PHONY: synth floorplan place def picture check-floorplan early FORCE
+.PHONY: synth floorplan place def picture cts route eco final gds check-floorplan early signoff FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
 def: $(FLOW_DIR)/placed.def
 picture: $(FLOW_DIR)/placed.png
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/final.odb
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png
+gds: $(FLOW_DIR)/final.gds
 
 # Content stamps
 # A stage is redone when the content of its inputs or settings changes, whatever the dates of the files. The
@@ -35,6 +40,17 @@ $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/report.tcl,PLACE_DENSITY \
 	  SCAN_CHAINS_CLK SCAN_CHAINS_PCLK)
 
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/place.sha flow/cts.tcl flow/report.tcl,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+	  CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SRAM_HALO SETUP_MARGIN HOLD_MARGIN)
+
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/cts.sha flow/route.tcl flow/report.tcl,CLOCK_MIN_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_TIME_LIMIT \
+	  SETUP_MARGIN HOLD_MARGIN)
+
+$(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route.sha flow/eco.tcl flow/report.tcl,ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS)
+
 # Synthesis
 $(NETLIST): $(SYNTH_DIR)/synth.sha
 	$(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -52,6 +68,30 @@ $(FLOW_DIR)/place.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(FLOW_DIR)
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# Clock tree, with timing repair and the SRAMs hung on the register tree
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
+	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	cat $(FLOW_DIR)/reports/cts_summary.rpt
+
+# Global and detailed routing
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha
+	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+	cat $(FLOW_DIR)/reports/route_summary.rpt
+
+# Repair on the routed database, fill, and the views for sign-off
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco.sha
+	$(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	cat $(FLOW_DIR)/reports/final_summary.rpt
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
+
+# Cells from the kit's GDS, merged under the routed DEF
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	$(STREAM) flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	tail -3 $(FLOW_DIR)/gds.log
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	$(LAYOUT) scripts/check_floorplan.tcl

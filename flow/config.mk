@@ -25,9 +25,9 @@ export CORE_UTILIZATION = 54
 export CORE_ASPECT = 1.45
 export CORE_MARGIN = 2.16
 
-# The outline once frozen, core width and height in um; empty while it follows the netlist
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+# The outline, frozen: core width and height in um
+export CORE_WIDTH ?= 151.416
+export CORE_HEIGHT ?= 104.220
 export SRAM_CHANNEL = 6.048
 export SRAM_GAP = 1.08
 export SRAM_HALO = 1.08
@@ -41,8 +41,33 @@ export FLOPS_PER_CLOCK_BUFFER = 16
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export CLOCK_MIN_LAYER = M5
+export ROUTE_LAYER_ADJUSTMENT = M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1
+export ROUTE_ITERATIONS = 100
+export ROUTE_TIME_LIMIT = 4800
 
 # Placement
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS_CLK = 16
 export SCAN_CHAINS_PCLK = 1
+
+# Clock tree
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW = 40
+export CTS_NDR = root_only
+
+# Repair, in ps, from the clock tree on
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 8
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_LEAD = 20
+export SRAM_CLOCK_REACH = 40
+
+# Repair on the routed database, in ps, and fill
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 4
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -120,6 +120,18 @@ foreach entry $srams {
     incr index
 }
 
+# M4 tracks through the SRAM pins
+# The SRAM pins are squares of 24 nm on M4, on a pitch of eleven M4 tracks, and the row stands flush with the
+# core's north edge, which lies off the kit's M4 grid. The router reaches such a pin only on a track through it,
+# so the M4 tracks keep their pitch and take their offset from the pins.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set m4_grid [[block] findTrackGrid $m4]
+set m4_pitch [lindex [$m4_grid getGridPatternY 0] 2]
+set pin_box [[[lindex $srams 0 1] findITerm clk] getBBox]
+set m4_offset [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2) % $m4_pitch}]
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [microns $m4_offset] -y_pitch [microns $m4_pitch]
+
 # Keep-outs
 # Rows stop a halo short of every SRAM. The pin channels and the gaps between pairs get no rows at all, so that
 # no cell stands where the SRAM pins are reached, and a row piece that short would get no tap.

@@ -53,8 +53,9 @@ proc report_stage {stage} {
     }
 
     set summary [open $reports/${stage}_summary.rpt w]
-    puts $summary [format "stage %s: setup WNS %.1f ps, TNS %.1f ps (slow, ideal clocks); hold WNS %.1f ps (fast)" \
-        $stage $setup $tns $hold]
+    set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+    puts $summary [format "stage %s: setup WNS %.1f ps, TNS %.1f ps (slow, %s); hold WNS %.1f ps (fast)" \
+        $stage $setup $tns $clocks $hold]
     puts $summary [format "cells %d (SLVT %.1f%%), cell area %.1f um2, utilization %.1f%% (cells, taps and SRAMs)" \
         $cells [expr {100.0 * $slvt / $cells}] $area [expr {100.0 * ($area + [macro_area]) / $core_area}]]
     close $summary

@@ -1,0 +1,173 @@
+# Clock tree of tmu
+
+source flow/setup.tcl
+read_db $build/place.odb
+read_libraries
+read_constraints
+set_wire_values
+set_layers
+source flow/report.tcl
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocks them well before the registers around them and
+# costs hold buffers on every SRAM input. We take the SRAMs off the clock while the tree is built and hang each
+# one on the register tree afterwards.
+set sram_clocks {}
+foreach inst [instances_of fakeram7_256x32] {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $inst [$pin getNet]
+    $inst setDoNotTouch 0
+    $pin disconnect
+}
+
+# Tree
+# The kit's clock wire estimate is taken from M2 to M7 alike. The tree's upper levels go on M5 to M7, so the
+# builder prices them as M5, and it builds from the strong buffers alone.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_dont_use $::env(LAYOUT_DONT_USE)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)
+
+# Leaf buffers of the ungated register tree
+proc register_leaf_buffers {port} {
+    set leaves {}
+    set queue [list [[[block] findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } elseif {[regexp {^SDF} $master]} {
+                incr flops
+            }
+        }
+        if {!$flops} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend leaves [$iterm getInst] }
+        }
+    }
+    return $leaves
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM clock buffers
+# Each SRAM's clock pin lies at the top of its pin channel, where no row reaches, so a buffer at the channel's
+# mouth drives it over some 45 um of wire. The buffer hangs on the register tree, on the feed of the nearest leaf
+# buffer, or a level higher while the SRAM would be clocked later than the registers' mean less a margin. An SRAM
+# clocked a little early needs fewer hold buffers on its inputs, and its read paths have time to spare.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Buffers of the ungated register tree
+proc tree_drivers {port} {
+    set found {}
+    set queue [list [[[block] findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match sram_clock_buffer_* [$inst getName]]} continue
+            lappend found $inst
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+    return $found
+}
+
+proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
+
+set leaves [register_leaf_buffers clk]
+set arrivals {}
+foreach leaf $leaves {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend arrivals [arrival [[$iterm getInst] getName]/CLK]
+        }
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$mean - $::env(SRAM_CLOCK_LEAD)}]
+puts [format "registers of the ungated tree: mean arrival %.1f ps, SRAMs aimed at %.1f ps" $mean $target]
+
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set index 0
+foreach {inst net} $sram_clocks {
+    set pin [$inst findITerm clk]
+    lassign [centre [$pin getBBox]] x -
+    set y [expr {[[$inst getBBox] yMin] - [dbu [expr {$::env(SRAM_HALO) + 0.54}]]}]
+    set nearest ""
+    set distance 1e12
+    foreach leaf $leaves {
+        lassign [centre [$leaf getBBox]] lx ly
+        set d [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$d < $distance} { set distance $d; set nearest $leaf }
+    }
+    set buffer [odb::dbInst_create [block] $buffer_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create [block] sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $inst setDoNotTouch 1
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+
+    set feed [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set delta [expr {[arrival [$inst getName]/clk] - [arrival [$buffer getName]/A]}]
+
+    # Of the tree's nets driven within reach of the mouth, the one that brings the SRAM nearest its aim
+    set best $feed
+    set error 1e9
+    foreach candidate [tree_drivers clk] {
+        lassign [centre [$candidate getBBox]] cx cy
+        if {abs($cx - $x) + abs($cy - $y) > [dbu $::env(SRAM_CLOCK_REACH)]} continue
+        set late [expr {[arrival [$candidate getName]/Y] + $delta}]
+        if {abs($late - $target) < $error} {
+            set error [expr {abs($late - $target)}]
+            set best [[$candidate findITerm Y] getNet]
+        }
+    }
+    set feed $best
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set late [arrival [$inst getName]/clk]
+    puts [format "%s: clock %.1f ps through %s on %s" [$inst getName] $late [$buffer getName] [$feed getName]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# Timing with the tree
+# Port budgets count from the mean clock arrival, so the constraints are read again now that the tree is whole.
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage cts_built
+
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+write_db $build/cts.odb
