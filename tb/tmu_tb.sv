@@ -9,6 +9,7 @@ module tmu_tb;
   localparam int SLOT_MAX = 1 << 18;
   localparam int LINES = 128;
   localparam int ERROR_LIMIT = 25;
+  localparam int HISTORY = 1024;
 
   // Run setup
   string test_name = "workload";
@@ -386,6 +387,8 @@ module tmu_tb;
   bit even_lines = 1'b0;
   int victim_policy = 0;
   bit colliding_missing_slots = 1'b1;
+  bit manual_ports = 1'b0;
+  longint res_pulse_at = -1;
 
   // Address side: requests, acceptances and taps
 
@@ -450,6 +453,9 @@ module tmu_tb;
   logic [127:0] fills_data [RING];
   int fills_after_grants [RING];
   bit fills_paired [RING];
+  int fills_grant_mark [RING];
+  longint fills_offer [RING];
+  longint fills_accepted [RING];
   int fills_head = 0;
   int fills_tail = 0;
   bit fill_shown = 1'b0;
@@ -465,6 +471,8 @@ module tmu_tb;
   int grants_tap [RING];
   bit grants_has_reference [RING];
   logic [63:0] grants_reference [RING];
+  longint grants_accepted [RING];
+  int grants_result [RING];
   int grants_head = 0;
   int grants_tail = 0;
   bit grant_shown = 1'b0;
@@ -478,10 +486,13 @@ module tmu_tb;
   logic [63:0] expect_grant [RING];
   bit expect_uncontended [RING];
   bit expect_clean [RING];
+  longint result_cycle [RING];
   int expect_head = 0;
   int expect_tail = 0;
 
   longint arbiter_free = 0;
+  longint arbiter_grant_done = 0;
+  longint arbiter_fill_slot = 0;
   bit arbiter_last_grant = 1'b0;
   bit arbiter_last_clean = 1'b0;
   bit lost_slot [SLOT_MAX];
@@ -502,6 +513,11 @@ module tmu_tb;
   int missing_taps_seen = 0;
   int seam_taps_seen = 0;
   longint last_progress = 0;
+
+  // Port history of the last cycles, for the directed store scenarios
+  bit gnt_ready_seen [HISTORY];
+  bit fill_ready_seen [HISTORY];
+  bit fill_valid_seen [HISTORY];
 
   // Output stability while valid is held
   bit tap_held = 1'b0;
@@ -611,6 +627,8 @@ module tmu_tb;
     fills_head = fills_tail;
     expect_head = expect_tail;
     arbiter_free = 0;
+    arbiter_grant_done = 0;
+    arbiter_fill_slot = 0;
     arbiter_last_grant = 1'b0;
   endfunction
 
@@ -673,6 +691,9 @@ module tmu_tb;
                        release_expect_request ? "request, fill and grant" : "fill and grant"));
     end
     quiet = !rst_n || fall_edges <= 3 || !core_defined;
+    gnt_ready_seen[cyc % HISTORY] = gnt_ready === 1'b1;
+    fill_ready_seen[cyc % HISTORY] = fill_ready === 1'b1;
+    fill_valid_seen[cyc % HISTORY] = fill_valid;
     if (core_defined && rst_n && rise_edges >= 7)
       check_readies();
 
@@ -719,17 +740,27 @@ module tmu_tb;
       fail($sformatf("%0d grants without a result: more than the 16 result credits", expect_tail - expect_head));
   endfunction
 
-  // Ready outputs against the interface's list of what holds each one low
+  // Ready outputs against the interface's exact rules
 
   function automatic void check_readies();
     int outstanding;
+    bit grant_skid_free, fill_writable;
     outstanding = expect_tail - expect_head;
+    grant_skid_free = arbiter_grant_done <= cyc + 1;
+    fill_writable = arbiter_fill_slot <= cyc;
     if (outstanding >= 16 && gnt_ready !== 1'b0)
       fail("gnt_ready high with 16 grants waiting for their results");
-    if (outstanding < 16 && arbiter_free <= cyc + 1 && gnt_ready !== 1'b1)
-      fail($sformatf("gnt_ready low with %0d grants outstanding, no replay and no displaced grant", outstanding));
-    if (arbiter_free <= cyc + 1 && fill_ready !== 1'b1)
+    if (outstanding < 16 && grant_skid_free && gnt_ready !== 1'b1)
+      fail($sformatf("gnt_ready low with %0d grants owed and the grant skid empty or on its last read slot",
+                     outstanding));
+    if (!grant_skid_free && gnt_ready !== 1'b0)
+      fail($sformatf("gnt_ready high while the grant skid still has read slots after this cycle (last in cycle %0d)",
+                     arbiter_grant_done - 1));
+    if (fill_writable && fill_ready !== 1'b1)
       fail("fill_ready low with no fill waiting for its slot");
+    if (!fill_writable && fill_ready !== 1'b0)
+      fail($sformatf("fill_ready high while the fill skid waits for slot %0d behind an older grant",
+                     arbiter_fill_slot));
     if (req_ready === 1'b0 && tap_valid !== 1'b1)
       fail("req_ready low with no tap request offered, so the tap skid cannot be full");
     if (tap_high_run >= 3 && req_ready !== 1'b1)
@@ -911,12 +942,16 @@ module tmu_tb;
     longint start;
     start = (arbiter_free > cyc + 1) ? arbiter_free : cyc + 1;
     arbiter_free = start + slots;
-    if (is_grant)
+    if (is_grant) begin
+      arbiter_grant_done = start + slots;
       for (int k = 0; k < slots - 1; k++)
         if (start + k < SLOT_MAX)
           lost_slot[start + k] = 1'b1;
-    if (!is_grant && start < SLOT_MAX)
-      lost_slot[start] = 1'b1;
+    end else begin
+      arbiter_fill_slot = start;
+      if (start < SLOT_MAX)
+        lost_slot[start] = 1'b1;
+    end
     return start;
   endfunction
 
@@ -940,6 +975,7 @@ module tmu_tb;
     line_fills[line]++;
     start = arbiter_start(1, 1'b0);
     line_fill_slot[line] = start;
+    fills_accepted[entry] = cyc;
     arbiter_last_grant = 1'b0;
     fills_head++;
     fill_shown = 1'b0;
@@ -997,6 +1033,8 @@ module tmu_tb;
       fail("bench ring overflow on results");
     expect_value[expect_tail % RING] = expected;
     expect_grant_cycle[expect_tail % RING] = cyc;
+    grants_accepted[entry] = cyc;
+    grants_result[entry] = expect_tail;
     expect_slots[expect_tail % RING] = slots;
     expect_start[expect_tail % RING] = start;
     expect_grant[expect_tail % RING] = {gnt_missing, gnt_frac_y, gnt_frac_x, gnt_slot};
@@ -1047,6 +1085,7 @@ module tmu_tb;
                        expect_head, expect_slots[entry], expect_start[entry] - expect_grant_cycle[entry] - 1, latency,
                        expected_latency));
     end
+    result_cycle[entry] = cyc;
     if (first_result_cycle < 0)
       first_result_cycle = cyc;
     last_result_cycle = cyc;
@@ -1067,14 +1106,20 @@ module tmu_tb;
       res_ready = 1'b1;
     end else begin
       tap_ready = (cyc < tap_low_until) ? 1'b0 : chance(tap_ready_percent);
-      res_ready = (cyc < res_low_until) ? 1'b0 : chance(res_ready_percent);
+      if (cyc + 1 == res_pulse_at)
+        res_ready = 1'b1;
+      else
+        res_ready = (cyc < res_low_until) ? 1'b0 : chance(res_ready_percent);
     end
 
     if (!blocked || (hold_through_reset && fall_edges >= 4)) begin
       drive_request();
       if (auto_on && !blocked)
         allocate();
-      drive_fill_and_grant(blocked);
+      if (manual_ports && !blocked)
+        drive_manual();
+      else
+        drive_fill_and_grant(blocked);
     end
   endfunction
 
@@ -1166,6 +1211,9 @@ module tmu_tb;
     fills_data[entry] = data;
     fills_after_grants[entry] = after_grants;
     fills_paired[entry] = paired;
+    fills_grant_mark[entry] = grants_tail;
+    fills_offer[entry] = 0;
+    fills_accepted[entry] = -1;
     fills_tail++;
   endfunction
 
@@ -1186,6 +1234,8 @@ module tmu_tb;
     grants_tap[entry] = tap;
     grants_has_reference[entry] = has_reference;
     grants_reference[entry] = reference;
+    grants_accepted[entry] = -1;
+    grants_result[entry] = -1;
     for (int i = 0; i < 4; i++)
       grants_line[entry][i] = -1;
     grants_tail++;
@@ -1269,6 +1319,62 @@ module tmu_tb;
     end
   endfunction
 
+  // The controller's own ordering rules, asserted on every fill and grant it offers
+
+  // A fill that replaces a line waits until every grant queued before it that reads the line is accepted, also one
+  // that is offered and waiting
+  function automatic void assert_fill_legal(int entry);
+    for (int g = grants_head; g < fills_grant_mark[entry] && g < grants_tail; g++)
+      for (int i = 0; i < 4; i++)
+        if (grants_line[g % RING][i] == fills_line[entry])
+          fail($sformatf("controller offers a fill of line %0d while grant %0d, which reads its old texels, is not accepted",
+                         fills_line[entry], g));
+  endfunction
+
+  // A grant whose line is being filled, a hit on a line under replacement too, waits for the line's fills. Only the
+  // last one may be offered with it, and only when it cannot fall behind the grant: fill_ready already high for the
+  // next cycle, or both readies rising together after a reset.
+  function automatic void assert_grant_legal(int entry, bit last_fill_with_it);
+    for (int f = fills_head; f < grants_need_fills[entry] && f < fills_tail; f++) begin
+      if (last_fill_with_it && f == fills_head && f == grants_need_fills[entry] - 1)
+        continue;
+      for (int i = 0; i < 4; i++)
+        if (grants_line[entry][i] == fills_line[f % RING])
+          fail($sformatf("controller offers a grant on line %0d before fill %0d of that line is accepted",
+                         fills_line[f % RING], f));
+    end
+  endfunction
+
+  function automatic void show_grant(int entry);
+    gnt_slot = grants_slot[entry];
+    gnt_frac_x = grants_frac_x[entry];
+    gnt_frac_y = grants_frac_y[entry];
+    gnt_missing = grants_missing[entry];
+    gnt_valid = 1'b1;
+    grant_shown = 1'b1;
+  endfunction
+
+  function automatic void show_fill(int entry);
+    fill_line = 7'(fills_line[entry]);
+    fill_block = 2'(fills_block[entry]);
+    fill_data = fills_data[entry];
+    fill_valid = 1'b1;
+    fill_shown = 1'b1;
+  endfunction
+
+  // Directed scenarios: each fill and grant is offered from its own cycle and held until accepted, with no ordering
+  // rule, so a test can also break the controller's rules on purpose
+  function automatic void drive_manual();
+    if (!fill_shown)
+      fill_valid = 1'b0;
+    if (!grant_shown)
+      gnt_valid = 1'b0;
+    if (!fill_shown && fills_head < fills_tail && fills_offer[fills_head % RING] <= cyc + 1)
+      show_fill(fills_head % RING);
+    if (!grant_shown && grants_head < grants_tail && grants_earliest[grants_head % RING] <= cyc + 1)
+      show_grant(grants_head % RING);
+  endfunction
+
   // Present the head fill and the head grant under the controller's rules
   function automatic void drive_fill_and_grant(bit blocked);
     int fill_entry, grant_entry;
@@ -1284,12 +1390,8 @@ module tmu_tb;
     // Grant first: a fill only in cycles with no grant to give, so no grant waits behind a fill
     if (grant_first && !blocked && !grant_shown && !fill_shown && grants_head < grants_tail
         && grants_earliest[grant_entry] <= cyc && fills_head >= grants_need_fills[grant_entry]) begin
-      gnt_slot = grants_slot[grant_entry];
-      gnt_frac_x = grants_frac_x[grant_entry];
-      gnt_frac_y = grants_frac_y[grant_entry];
-      gnt_missing = grants_missing[grant_entry];
-      gnt_valid = 1'b1;
-      grant_shown = 1'b1;
+      assert_grant_legal(grant_entry, 1'b0);
+      show_grant(grant_entry);
     end
     if (grant_first && !blocked && grant_shown)
       return;
@@ -1302,11 +1404,8 @@ module tmu_tb;
                       && grants_earliest[grant_entry] <= cyc && !grant_shown && fill_ready === 1'b1
                       && gnt_ready === 1'b1;
       if (!fills_paired[fill_entry] || partner_ready) begin
-        fill_line = 7'(fills_line[fill_entry]);
-        fill_block = 2'(fills_block[fill_entry]);
-        fill_data = fills_data[fill_entry];
-        fill_valid = 1'b1;
-        fill_shown = 1'b1;
+        assert_fill_legal(fill_entry);
+        show_fill(fill_entry);
       end
     end
     fill_now = fill_shown && fill_valid;
@@ -1322,12 +1421,8 @@ module tmu_tb;
           && fills_head + 1 == grants_need_fills[grant_entry])
         grant_allowed = 1'b1;
       if (grant_allowed && (blocked || fills_paired[fill_entry] || !chance(grant_gap_percent))) begin
-        gnt_slot = grants_slot[grant_entry];
-        gnt_frac_x = grants_frac_x[grant_entry];
-        gnt_frac_y = grants_frac_y[grant_entry];
-        gnt_missing = grants_missing[grant_entry];
-        gnt_valid = 1'b1;
-        grant_shown = 1'b1;
+        assert_grant_legal(grant_entry, fill_now && (blocked || fill_ready === 1'b1));
+        show_grant(grant_entry);
       end
     end
   endfunction
