@@ -70,7 +70,8 @@
       "+test=reset_core +case=seams +seed=3",
       "+test=reset_apb +case=seams +seed=4",
       "+test=store_order +case=filter +seed=5",
-      "+test=random +case=workload +seed=7"
+      "+test=random +case=workload +seed=7",
+      "+test=store_cases +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -599,6 +599,372 @@
     end
   endtask
 
+  // Directed store scenarios, offered at exact cycles and checked to the cycle
+
+  function automatic int offer_fill(int line, int block, logic [127:0] data, longint offer);
+    int index;
+    index = fills_tail;
+    line_valid[line] = 1'b0;
+    enqueue_fill(line, block, data, 0, 1'b0);
+    fills_offer[index % RING] = offer;
+    return index;
+  endfunction
+
+  function automatic int offer_grant(logic [43:0] slot, logic [3:0] missing, longint offer);
+    int index;
+    index = grants_tail;
+    enqueue_grant(slot, 8'(random32()), 8'(random32()), missing, 0, 1'b0, offer, -1, 1'b0, '0);
+    return index;
+  endfunction
+
+  // New texels that differ from the old ones in every channel
+  function automatic logic [127:0] replacement(int line, int block);
+    logic [127:0] data;
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 2; i++)
+        data[32*(2*j + i) +: 32] = shadow[line*16 + (2*block[1] + j)*4 + 2*block[0] + i] ^ 32'h8080_8080;
+    return data;
+  endfunction
+
+  task automatic prefill(int first_line, int lines);
+    for (int line = first_line; line < first_line + lines; line++)
+      for (int block = 0; block < 4; block++)
+        void'(offer_fill(line, block, random128(), 0));
+    wait_idle("prefill");
+  endtask
+
+  // Scenario start: far enough ahead that the offers are queued before the cycle comes
+  function automatic longint scenario_base();
+    return cyc + 4;
+  endfunction
+
+  task automatic scenario_done(string name);
+    wait_idle(name);
+    wait_cycles(4);
+  endtask
+
+  function automatic void expect_at(string what, longint got, longint expected);
+    if (got != expected)
+      fail($sformatf("%s in cycle %0d, expected %0d", what, got, expected));
+  endfunction
+
+  function automatic void expect_fill_at(string what, int fill, longint expected);
+    expect_at($sformatf("%s: fill %0d accepted", what, fill), fills_accepted[fill % RING], expected);
+  endfunction
+
+  function automatic void expect_grant_at(string what, int grant, longint expected);
+    expect_at($sformatf("%s: grant %0d accepted", what, grant), grants_accepted[grant % RING], expected);
+  endfunction
+
+  function automatic void expect_result_at(string what, int grant, longint expected);
+    if (grants_result[grant % RING] < 0)
+      fail($sformatf("%s: grant %0d never accepted", what, grant));
+    else
+      expect_at($sformatf("%s: result of grant %0d", what, grant), result_cycle[grants_result[grant % RING] % RING],
+                expected);
+  endfunction
+
+  function automatic void expect_ready(string what, bit grant_port, longint first, longint last, bit value);
+    if (cyc - first >= HISTORY)
+      fail({"bench fault: history too short for ", what});
+    for (longint c = first; c <= last; c++)
+      if ((grant_port ? gnt_ready_seen[c % HISTORY] : fill_ready_seen[c % HISTORY]) != value)
+        fail($sformatf("%s: %s %b in cycle %0d, expected %b", what, grant_port ? "gnt_ready" : "fill_ready",
+                       !value, c, value));
+  endfunction
+
+  // Slots of texel (0, 0) of three lines with tap 3 missing: lines 4, 6 and 8 share bank 0, line 9 is in bank 4
+  function automatic logic [43:0] collide(int slots);
+    int third;
+    third = (slots == 3) ? 8 : 9;
+    return {texel_slot(10, 0, 0), texel_slot(third, 0, 0), texel_slot(6, 0, 0), texel_slot(4, 0, 0)};
+  endfunction
+
+  function automatic logic [43:0] spread(int line);
+    return block_slots(line, rnd(4));
+  endfunction
+
+  // Fill and grant on one block in the same cycle: the fill goes first and the grant reads the new texels
+  task automatic same_cycle_pair(string what);
+    longint base;
+    int fill, grant, block;
+    block = rnd(4);
+    base = scenario_base();
+    fill = offer_fill(20, block, replacement(20, block), base);
+    grant = offer_grant(block_slots(20, block), 4'b0000, base);
+    scenario_done(what);
+    expect_fill_at(what, fill, base);
+    expect_grant_at(what, grant, base);
+    expect_ready(what, 1'b1, base + 1, base + 1, 1'b0);
+    expect_ready(what, 1'b1, base + 2, base + 2, 1'b1);
+    expect_result_at(what, grant, base + 11);
+  endtask
+
+  // The same fill and grant offered together while gnt_ready is low behind a two-slot grant: the fill is taken
+  // first, waits for the older grant's second slot, and the grant taken next reads the new texels
+  task automatic pair_behind_replay();
+    string what;
+    longint base;
+    int first, fill, grant, block;
+    what = "fill and grant offered together behind a replay";
+    block = rnd(4);
+    base = scenario_base();
+    first = offer_grant(collide(2), 4'b1000, base);
+    fill = offer_fill(20, block, replacement(20, block), base + 1);
+    grant = offer_grant(block_slots(20, block), 4'b0000, base + 1);
+    scenario_done(what);
+    expect_grant_at(what, first, base);
+    expect_fill_at(what, fill, base + 1);
+    expect_grant_at(what, grant, base + 2);
+    expect_ready(what, 1'b0, base + 2, base + 2, 1'b0);
+    expect_ready(what, 1'b0, base + 3, base + 3, 1'b1);
+    expect_result_at(what, first, base + 11);
+    expect_result_at(what, grant, base + 13);
+  endtask
+
+  // A grant with k read slots holds gnt_ready low for k - 1 cycles, and the next grant is not held up further
+  task automatic replay_then_grant(int slots);
+    string what;
+    longint base;
+    int first, second;
+    what = $sformatf("%0d-slot grant, then a grant", slots);
+    base = scenario_base();
+    first = offer_grant(collide(slots), 4'b1000, base);
+    second = offer_grant(spread(12), 4'b0000, base + 1);
+    scenario_done(what);
+    expect_grant_at(what, first, base);
+    expect_ready(what, 1'b1, base + 1, base + slots - 1, 1'b0);
+    expect_ready(what, 1'b1, base + slots, base + slots, 1'b1);
+    expect_grant_at(what, second, base + slots);
+    expect_result_at(what, first, base + 10 + slots - 1);
+    expect_result_at(what, second, base + 10 + slots);
+  endtask
+
+  // A grant with k read slots at n and a fill at n + 1: fill_ready is low from n + 2 to n + k
+  task automatic grant_then_fills(int slots, bit fill_with_grant);
+    string what;
+    longint base, free;
+    int grant, first, second, third;
+    what = $sformatf("%0d-slot grant%s, then fills", slots, fill_with_grant ? " with a fill" : "");
+    base = scenario_base();
+    grant = offer_grant(slots == 1 ? spread(12) : collide(slots), slots == 1 ? 4'b0000 : 4'b1000, base);
+    first = fill_with_grant ? offer_fill(30, rnd(4), random128(), base) : -1;
+    second = offer_fill(31, rnd(4), random128(), base + 1);
+    third = offer_fill(32, rnd(4), random128(), base + 2);
+    scenario_done(what);
+    expect_grant_at(what, grant, base);
+    expect_fill_at(what, second, base + 1);
+    if (fill_with_grant) begin
+      // The fill accepted with the grant goes first, so the grant's slots move one cycle later
+      expect_fill_at(what, first, base);
+      free = base + slots + 2;
+    end else begin
+      free = base + slots + 1;
+    end
+    if (free > base + 2)
+      expect_ready(what, 1'b0, base + 2, free - 1, 1'b0);
+    expect_ready(what, 1'b0, free, free, 1'b1);
+    expect_fill_at(what, third, free > base + 2 ? free : base + 2);
+    expect_result_at(what, grant, base + 10 + slots - 1 + (fill_with_grant ? 1 : 0));
+  endtask
+
+  // Single-slot grants in every cycle: gnt_ready never falls, every result after 10 cycles
+  task automatic grant_stream();
+    string what;
+    longint base;
+    int first;
+    what = "a grant in every cycle";
+    base = scenario_base();
+    first = grants_tail;
+    for (int k = 0; k < 64; k++)
+      void'(offer_grant(spread(12 + k % 8), 4'b0000, base));
+    scenario_done(what);
+    expect_ready(what, 1'b1, base, base + 64, 1'b1);
+    for (int k = 0; k < 64; k++) begin
+      expect_grant_at(what, first + k, base + k);
+      expect_result_at(what, first + k, base + k + 10);
+    end
+  endtask
+
+  // res_ready low from the start: 16 grants back to back, fills still taken, one more grant right after the
+  // first result leaves, and every result in order in consecutive cycles
+  task automatic credits_full();
+    string what;
+    longint base, resume;
+    int first, fill_a, fill_b;
+    what = "result FIFO full";
+    base = scenario_base();
+    resume = base + 40;
+    res_low_until = resume - 1;
+    first = grants_tail;
+    for (int k = 0; k < 20; k++)
+      void'(offer_grant(spread(12 + k % 8), 4'b0000, base));
+    fill_a = offer_fill(30, rnd(4), random128(), base + 20);
+    fill_b = offer_fill(31, rnd(4), random128(), base + 25);
+    scenario_done(what);
+    for (int k = 0; k < 16; k++)
+      expect_grant_at(what, first + k, base + k);
+    expect_ready(what, 1'b1, base + 16, resume, 1'b0);
+    expect_fill_at(what, fill_a, base + 20);
+    expect_fill_at(what, fill_b, base + 25);
+    expect_ready(what, 1'b1, resume + 1, resume + 1, 1'b1);
+    for (int k = 16; k < 20; k++)
+      expect_grant_at(what, first + k, resume + k - 15);
+    for (int k = 0; k < 20; k++)
+      expect_result_at(what, first + k, resume + k);
+  endtask
+
+  // With 16 grants owed, exactly one result taken lets exactly one more grant in
+  task automatic one_credit();
+    string what;
+    longint base, pulse, resume;
+    int first;
+    what = "one result taken with 16 grants owed";
+    base = scenario_base();
+    pulse = base + 30;
+    resume = base + 70;
+    res_low_until = resume - 1;
+    res_pulse_at = pulse;
+    first = grants_tail;
+    for (int k = 0; k < 18; k++)
+      void'(offer_grant(spread(12 + k % 8), 4'b0000, base));
+    scenario_done(what);
+    res_pulse_at = -1;
+    for (int k = 0; k < 16; k++)
+      expect_grant_at(what, first + k, base + k);
+    expect_result_at(what, first, pulse);
+    expect_ready(what, 1'b1, base + 16, pulse, 1'b0);
+    expect_ready(what, 1'b1, pulse + 1, pulse + 1, 1'b1);
+    expect_grant_at(what, first + 16, pulse + 1);
+    expect_ready(what, 1'b1, pulse + 2, resume, 1'b0);
+    expect_grant_at(what, first + 17, resume + 1);
+    for (int k = 1; k < 18; k++)
+      expect_result_at(what, first + k, resume + k - 1);
+  endtask
+
+  // Three results wait with res_ready low, and a fourth that arrives around the cycle the head is taken still
+  // leaves behind them
+  task automatic late_result(int offset);
+    string what;
+    longint base, resume, due;
+    int first, late;
+    what = $sformatf("result arriving %0d cycles after the head is taken", offset);
+    base = scenario_base();
+    resume = base + 20;
+    res_low_until = resume - 1;
+    first = grants_tail;
+    for (int k = 0; k < 3; k++)
+      void'(offer_grant(spread(12 + k), 4'b0000, base));
+    late = offer_grant(spread(16), 4'b0000, resume - 9 + offset);
+    scenario_done(what);
+    expect_grant_at(what, late, resume - 9 + offset);
+    for (int k = 0; k < 3; k++)
+      expect_result_at(what, first + k, resume + k);
+    due = resume - 9 + offset + 10;
+    expect_result_at(what, late, due > resume + 3 ? due : resume + 3);
+  endtask
+
+  // A grant offered with the last fill of its line reads the new texels, one cycle later
+  task automatic grant_with_last_fill();
+    string what;
+    longint base;
+    int fills [4];
+    int grant;
+    what = "grant with its line's last fill";
+    base = scenario_base();
+    for (int block = 0; block < 4; block++)
+      fills[block] = offer_fill(21, block, replacement(21, block), base + block);
+    grant = offer_grant(block_slots(21, 3), 4'b0000, base + 3);
+    scenario_done(what);
+    for (int block = 0; block < 4; block++)
+      expect_fill_at(what, fills[block], base + block);
+    expect_grant_at(what, grant, base + 3);
+    expect_result_at(what, grant, base + 14);
+  endtask
+
+  // With 16 grants owed and a grant on line L waiting, the controller model must not offer the fill that replaces L
+  // before that grant is taken, and the grant reads the old texels
+  task automatic replacement_waits_for_grant();
+    string what;
+    longint base, resume;
+    int first, waiting, fill, block;
+    what = "replacing fill behind a waiting grant";
+    manual_ports = 1'b0;
+    grant_first = 1'b0;
+    base = scenario_base();
+    resume = base + 60;
+    res_low_until = resume - 1;
+    block = rnd(4);
+    first = grants_tail;
+    for (int k = 0; k < 16; k++)
+      direct_grant(spread(12 + k % 8), 8'(random32()), 8'(random32()), 4'b0000, 1'b0, 1'b0, '0);
+    waiting = grants_tail;
+    direct_grant(block_slots(22, block), 8'(random32()), 8'(random32()), 4'b0000, 1'b0, 1'b0, '0);
+    fill = fills_tail;
+    direct_fill(22, block, replacement(22, block), 1'b0);
+    wait_cycles(40);
+    for (longint c = cyc - 30; c <= cyc; c++)
+      if (fill_valid_seen[c % HISTORY])
+        fail($sformatf("%s: fill offered in cycle %0d while the grant on its line waits", what, c));
+    scenario_done(what);
+    grant_first = 1'b1;
+    manual_ports = 1'b1;
+    expect_grant_at(what, waiting, resume + 1);
+    if (fills_accepted[fill % RING] <= grants_accepted[waiting % RING])
+      fail($sformatf("%s: fill accepted in cycle %0d, not after the grant's %0d", what, fills_accepted[fill % RING],
+                     grants_accepted[waiting % RING]));
+  endtask
+
+  // The controller model holds a grant that hits a line under replacement until the line's fills are in
+  task automatic hit_under_replacement();
+    string what;
+    int fills, grant;
+    what = "hit on a line under replacement";
+    manual_ports = 1'b0;
+    grant_first = 1'b0;
+    direct_grant(collide(3), 8'(random32()), 8'(random32()), 4'b1000, 1'b0, 1'b0, '0);
+    fills = fills_tail;
+    for (int block = 0; block < 4; block++)
+      direct_fill(23, block, replacement(23, block), 1'b0);
+    grant = grants_tail;
+    direct_grant(block_slots(23, rnd(4)), 8'(random32()), 8'(random32()), 4'b0000, 1'b1, 1'b0, '0);
+    direct_grant(block_slots(23, rnd(4)), 8'(random32()), 8'(random32()), 4'b0000, 1'b0, 1'b0, '0);
+    scenario_done(what);
+    grant_first = 1'b1;
+    manual_ports = 1'b1;
+    if (grants_accepted[grant % RING] < fills_accepted[(fills + 3) % RING])
+      fail($sformatf("%s: grant accepted in cycle %0d before the line's last fill in %0d", what,
+                     grants_accepted[grant % RING], fills_accepted[(fills + 3) % RING]));
+  endtask
+
+  task automatic test_store_cases();
+    start_of_run();
+    set_calm();
+    wait_idle("start of run");
+    manual_ports = 1'b1;
+    prefill(4, 6);
+    prefill(12, 12);
+    for (int round = 0; round < 4; round++) begin
+      same_cycle_pair("fill and grant on one block in one cycle");
+      pair_behind_replay();
+      replay_then_grant(2);
+      replay_then_grant(3);
+      for (int slots = 1; slots <= 3; slots++) begin
+        grant_then_fills(slots, 1'b0);
+        grant_then_fills(slots, 1'b1);
+      end
+      grant_with_last_fill();
+      for (int offset = -3; offset <= 3; offset++)
+        late_result(offset);
+    end
+    grant_stream();
+    credits_full();
+    one_credit();
+    replacement_waits_for_grant();
+    hit_under_replacement();
+    manual_ports = 1'b0;
+  endtask
+
   // Workload with everything random
   task automatic test_random();
     address_setup(case_name, 1'b0);
@@ -633,6 +999,7 @@
       "reset_core": test_core_reset();
       "reset_apb": test_apb_reset();
       "store_order": test_store();
+      "store_cases": test_store_cases();
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase
