@@ -937,6 +937,56 @@
                      grants_accepted[grant % RING], fills_accepted[(fills + 3) % RING]));
   endtask
 
+  // Taps with equal slots share one read, for each pair of taps, three taps and all four, also next to a collision
+  task automatic shared_slots();
+    string what;
+    longint base, accepted;
+    int first, count;
+    int slots [32];
+    what = "taps sharing a slot";
+    base = scenario_base();
+    first = grants_tail;
+    count = 0;
+    for (int i = 0; i < 4; i++)
+      for (int j = i + 1; j < 4; j++)
+        for (int other = 0; other < 2; other++) begin
+          logic [43:0] slot;
+          int rest [2];
+          int n;
+          slot = spread(12 + count % 8);
+          slot[11*j +: 11] = slot[11*i +: 11];
+          n = 0;
+          for (int k = 0; k < 4; k++)
+            if (k != i && k != j)
+              rest[n++] = k;
+
+          // Second round: the two other taps collide in one bank, so the grant needs two slots
+          if (other == 1)
+            slot[11*rest[1] +: 11] = slot[11*rest[0] +: 11] ^ 11'b00000100000;
+          slots[count] = grant_slots(slot, 4'b0000);
+          if (slots[count] != 1 + other)
+            fail("bench fault: shared-slot grant with an unintended slot count");
+          void'(offer_grant(slot, 4'b0000, base));
+          count++;
+        end
+    for (int same = 3; same <= 4; same++) begin
+      logic [43:0] slot;
+      slot = spread(12 + same);
+      for (int k = 1; k < same; k++)
+        slot[11*k +: 11] = slot[10:0];
+      slots[count] = grant_slots(slot, 4'b0000);
+      void'(offer_grant(slot, 4'b0000, base));
+      count++;
+    end
+    scenario_done(what);
+    accepted = base;
+    for (int k = 0; k < count; k++) begin
+      expect_grant_at(what, first + k, accepted);
+      expect_result_at(what, first + k, accepted + 10 + slots[k] - 1);
+      accepted += slots[k];
+    end
+  endtask
+
   task automatic test_store_cases();
     start_of_run();
     set_calm();
@@ -957,6 +1007,7 @@
       for (int offset = -3; offset <= 3; offset++)
         late_result(offset);
     end
+    shared_slots();
     grant_stream();
     credits_full();
     one_credit();
