@@ -33,23 +33,23 @@ $(SYNTH_DIR)/synth.sha: FORCE
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/report.tcl \
 	  $(CONSTRAINTS),LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_GAP SRAM_HALO \
-	  TAP_STRIP TAP_DISTANCE ROW_MIN_WIDTH CORE_WIDTH CORE_HEIGHT HOLD_BUFFERS_PER_SRAM_INPUT FLOPS_PER_SCAN_ENABLE_BUFFER \
+	  TAP_STRIP TAP_DISTANCE ROW_MIN_WIDTH CORE_WIDTH CORE_HEIGHT M8_STRAP_WIDTH HOLD_BUFFERS_PER_SRAM_INPUT FLOPS_PER_SCAN_ENABLE_BUFFER \
 	  FLOPS_PER_CLOCK_BUFFER)
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/report.tcl,PLACE_DENSITY \
+	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/report.tcl,PLACE_DENSITY PORT_BUFFER SLEW_MARGIN CAP_MARGIN \
 	  SCAN_CHAINS_CLK SCAN_CHAINS_PCLK)
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/place.sha flow/cts.tcl flow/report.tcl,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-	  CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SRAM_HALO SETUP_MARGIN HOLD_MARGIN)
+	  CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR SLEW_MARGIN CAP_MARGIN SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SRAM_HALO SETUP_MARGIN HOLD_MARGIN)
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/cts.sha flow/route.tcl flow/report.tcl,CLOCK_MIN_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_TIME_LIMIT \
+	$(call stamp,$(FLOW_DIR)/cts.sha flow/route.tcl flow/report.tcl,CLOCK_MIN_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN \
 	  SETUP_MARGIN HOLD_MARGIN)
 
 $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.sha flow/eco.tcl flow/report.tcl,ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS)
+	$(call stamp,$(FLOW_DIR)/route.sha flow/eco.tcl flow/report.tcl,ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS SLEW_MARGIN CAP_MARGIN)
 
 # Synthesis
 $(NETLIST): $(SYNTH_DIR)/synth.sha
@@ -98,6 +98,21 @@ check-floorplan: $(FLOW_DIR)/place.odb
 
 early: $(FLOW_DIR)/placed.def
 	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def
+
+# Sign-off of the final layout, then the project's own checks on it
+# Every part runs whatever an earlier one gave, and the target fails if any failed. The floorplan check reads the
+# routed database before fill, since it counts every cell into the utilization.
+SIGNOFF_CONFIG ?= signoff/tmu.toml
+SIGNOFF_OUT ?= build/be/signoff
+FINAL_CHECKS = CLOCK_DB=$(FLOW_DIR)/final.odb STAGE_DB=$(FLOW_DIR)/final.odb VT_DB=$(FLOW_DIR)/final.odb \
+	SCAN_DB=$(FLOW_DIR)/final.odb
+
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)/final.def -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS) || status=1; \
+	CHECK_DB=$(FLOW_DIR)/route.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 include checks/checks.mk
 include checks/equiv.mk

@@ -24,6 +24,7 @@ export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* DFF
 export CORE_UTILIZATION = 54
 export CORE_ASPECT = 1.45
 export CORE_MARGIN = 2.16
+export M8_STRAP_WIDTH = 0.576
 
 # The outline, frozen: core width and height in um
 export CORE_WIDTH ?= 151.416
@@ -48,6 +49,12 @@ export ROUTE_TIME_LIMIT = 4800
 
 # Placement
 export PLACE_DENSITY = 0.62
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Slew and load limits of the kit less a share, in percent, since sign-off's extraction comes out above the
+# estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export SCAN_CHAINS_CLK = 16
 export SCAN_CHAINS_PCLK = 1
 
@@ -59,12 +66,15 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 40
 export CTS_NDR = root_only
 
-# Repair, in ps, from the clock tree on
-export SETUP_MARGIN = 10
-export HOLD_MARGIN = 8
+# SRAM clock buffers: cell, how far ahead of the registers' mean the SRAMs are clocked (ps), and how far from the
+# pin channel's mouth a feed may be taken (um)
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 20
 export SRAM_CLOCK_REACH = 40
+
+# Repair, in ps, from the clock tree on
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 8
 
 # Repair on the routed database, in ps, and fill
 export ECO_SETUP_MARGIN = 5

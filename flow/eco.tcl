@@ -16,7 +16,7 @@ report_stage routed
 set before {}
 foreach inst [[block] getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 set changed {}

@@ -10,7 +10,9 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 10.8 -offset 2.0
+# Each M5 to M8 stack leaves an M6 pad as tall as the M8 strap, so the straps stay under M6's widest shape of
+# 0.64 um.
+add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing 0.5 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

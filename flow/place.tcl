@@ -24,8 +24,11 @@ foreach region [[block] getRegions] {
 }
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
+# Each input port meets a buffer first, as sign-off asks of every switching port
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -4,7 +4,7 @@ proc cell_area {} {
     set area 0.0
     foreach inst [[block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     return $area
@@ -45,7 +45,9 @@ proc report_stage {stage} {
     set setup [sta::worst_slack -max -corner slow]
     set tns [sta::total_negative_slack -max -corner slow]
     set hold [sta::worst_slack -min -corner fast]
-    set cells [llength [[block] getInsts]]
+    set cells [llength [lmap inst [[block] getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue else { set inst }
+    }]]
     set area [cell_area]
     set slvt 0
     foreach inst [[block] getInsts] {
