@@ -5,3 +5,12 @@ LAYOUT = laypnr -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 SIGNOFF = signoff
 STREAM = klayout -zz -r
+
+# Commands the steps above need, checked before a CI run
+TOOL_COMMANDS = signoff gatesyn laypnr eqcheck openroad klayout verilator
+
+.PHONY: tools-present
+tools-present:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
+	done
