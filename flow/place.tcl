@@ -24,8 +24,9 @@ foreach region [[block] getRegions] {
 }
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
-# Each input port meets a buffer first, as sign-off asks of every switching port
-buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+# Every port meets a buffer, as sign-off asks of each one that switches. A chain's last flop drives its scan
+# output and its own logic from one pin, so outputs get them too.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
