@@ -51,7 +51,8 @@ proc report_stage {stage} {
     set area [cell_area]
     set slvt 0
     foreach inst [[block] getInsts] {
-        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+        set name [[$inst getMaster] getName]
+        if {[string match *_ASAP7_75t_SL $name] && ![string match FILLER* $name]} { incr slvt }
     }
 
     set summary [open $reports/${stage}_summary.rpt w]
