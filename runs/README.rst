@@ -54,7 +54,56 @@ synthesis margin.
      - 0.099
      - not routed
      - 5,604
+   * - `Clock tree, SRAMs on leaf nets <first-route.rst>`_
+     - c8082fb
+     - clock tree
+     - +29.1
+     - 0
+     - -142.8
+     - n/a
+     - not routed
+     - not kept
+   * - `First route <first-route.rst>`_
+     - c8082fb
+     - detailed route, stopped on SRAM pins off the M4 tracks
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not routed
+     - n/a
+   * - `First pass, signed off <first-route.rst>`_
+     - c8082fb
+     - GDS
+     - +41.6
+     - 0
+     - +6.5
+     - 0
+     - 73
+     - 6,149
+   * - `Second pass, signed off <first-route.rst>`_
+     - c8082fb
+     - GDS
+     - +41.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,161
+   * - `Third pass, output ports buffered <first-route.rst>`_
+     - c8082fb
+     - GDS, slack and electrical signed off
+     - +40.3
+     - 0
+     - +8.5
+     - 0
+     - not run
+     - 6,191
 
-The overflow in the table is the global placer's. A trial global route of the placement of c8082fb, on M2 to M7 and
-outside the flow, ended with no overflow after five rounds of rip-up, with 12.7% of the tracks used (M4 18.7%, M6
-20.6%, the pin channels included).
+Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
+over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
+the kit's deck outside the classes that stock blocks break too. From the first route on the outline is frozen at a
+core of 151.416 by 104.220 um.
+
+A trial global route of the placement of c8082fb, on M2 to M7 and outside the flow, ended with no overflow after
+five rounds of rip-up, with 12.7% of the tracks used (M4 18.7%, M6 20.6%, the pin channels included).
