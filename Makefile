@@ -117,3 +117,4 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 include checks/checks.mk
 include checks/equiv.mk
 include ci.mk
+include model/murphi/model.mk
