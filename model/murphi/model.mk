@@ -4,7 +4,7 @@ RUMUR ?= rumur
 MODEL_CC ?= gcc
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
-MODEL_BUILD ?= build/filter/murphi
+MODEL_BUILD ?= build/model/murphi
 
 # Variant 0 is the design and must pass. Every other variant breaks one rule
 # and must stop on the message given here.
