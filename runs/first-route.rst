@@ -150,7 +150,9 @@ The second pass (``--record``, which wrote ``runs/signoff.csv``) cleared the DRC
 Ten chains end on a flop whose output also feeds its own logic, so the scan output port hangs on a net with logic
 on it. Placement now buffers the output ports as well as the inputs. The third pass, signed off with ``--only
 slack,electrical``, passed both groups (13 of 13 and 42 of 42 items), with setup +40.3 ps and hold +8.5 ps. Its
-decks, power and function checks were not run on that layout.
+decks, power and function checks were not run on that layout. The same layout, rebuilt in ``build/flow`` from the
+committed flow, passed placement, routing, electrical and slack in a run with ``--only``. Its whole run is still
+to be done.
 
 .. image:: first-route.png
    :alt: Routed layout of the second pass
