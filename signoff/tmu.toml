@@ -12,11 +12,12 @@ name = "fakeram7_256x32"
 
 # The layout under judgement; -D layout=... picks another stage's DEF
 [vars]
-layout = "build/flow/placed.def"
+layout = "build/flow/final.def"
 
 [files]
 synth = "build/synth/tmu.v"
 def = "$layout"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
