@@ -777,147 +777,230 @@ run during shift. Valid and control flops are not gated.
 The block has full scan in 17 chains, chains 0 to 15 on ``clk`` and chain 16 on ``pclk``. The flops
 are swapped for scan flops after the floorplan and the chains are stitched by location after the
 first global placement. No chain ends on the first stage of a synchronizer. Until stitching,
-``scan_out`` is tied low in the RTL.
+``scan_out`` is tied low in the RTL. At the final layout of the second pass in
+``runs/first-route.rst`` the chains on ``clk`` hold 465 or 466 flops and the chain on ``pclk`` 52,
+7,499 in all, and ``make check-scan`` shifts a pattern through every chain of the stitched netlist.
+
+
+RTL freeze and size
+-------------------
+
+The RTL is frozen at commit c8082fb, whose netlist the routed layout of ``runs/first-route.rst`` was
+made from. No file in ``rtl/`` has changed since. From now on an RTL change needs a reason from a run
+report, a review or a failing test. The outline was frozen with the RTL, and ``CORE_WIDTH`` and
+``CORE_HEIGHT`` in ``flow/config.mk`` hold it.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - outline
+     - width
+     - height
+     - area
+     - aspect
+   * - die
+     - 155.736 um
+     - 108.540 um
+     - 16,904 um2
+     - 1.435
+   * - core
+     - 151.416 um
+     - 104.220 um
+     - 15,781 um2
+     - 1.453
+
+Both lie within the required 1.3:1 to 1.6:1, wider than tall. The die adds a margin of 2.16 um on
+each side of the core.
+
+The plan put the block at about 48,000 cells, and the measured count is well off that figure.
+Synthesis of the frozen RTL gives 32,095 cells (``synth_cells`` in the sign-off of the second pass in
+``runs/first-route.rst``). The final layout of that pass has 40,157 logic cells, 92 clock gates among
+them, plus 1,857 tap and end cells and the eight SRAMs. We therefore correct the planned size to
+about 32,000 cells after synthesis and about 40,000 logic cells after layout. The count is off the
+plan because the plan's estimate of the logic, made before any RTL existed, was high. The
+standard-cell area is low by about the same share (5,456 um2 after the scan swap, against the plan's
+7,940 um2), so the average cell is as large as planned. No function was added or cut to move the
+count. The RTL implements this whole specification, and the bench runs below check it.
+
+``BANKS`` stays at 8. At commit 919b06f synthesis gave 31,503 cells with 8 banks and 31,316 with 4
+(``runs/first-placement.rst``, which also gives the cells by unit). The difference is 0.6%, and 8
+banks are nearer the plan.
 
 
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.45:1, wider than tall, at 54% starting utilization, and it is
-fixed at RTL freeze. We size it from the scan-swapped netlist plus what the flow is known to add.
-The table below is the derivation with the first estimates, and the same arithmetic with the first
-synthesis's figures fixes the outline.
+The outline is a rectangle wider than tall, sized for 54% starting utilization from the scan-swapped
+netlist plus what the flow is known to add. The floorplan script works this out for every netlist
+(``CORE_UTILIZATION`` 54, ``CORE_ASPECT`` 1.45), and since the freeze it keeps the frozen core
+instead. The table sets the plan's estimate beside the figures that fixed the outline, from the
+floorplan of the netlist of c8082fb in ``runs/first-route.rst``.
 
-.. list-table:: Outline (estimates until the first synthesis)
+.. list-table:: Outline derivation
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 30 30
 
    * - item
-     - count
-     - um2
-   * - standard cells, first estimate
-     - 48,000 cells
-     - 7,500
-   * - scan swap, DFFHQNx1 (0.292 um2) to SDFHx1 (0.365 um2)
-     - about 6,000 flops
-     - 440
-   * - hold buffers on the SRAM inputs (HB1xp67, 0.058 um2)
-     - about 1,700
-     - 100
-   * - scan-enable buffers and clock buffers
-     - about 900
-     - 90
-   * - standard cells in all
-     - about 50,600 cells
-     - 8,130
+     - plan (estimate)
+     - frozen outline
+   * - standard cells after the scan swap
+     - 48,000 cells, 7,940 um2
+     - 32,095 cells with 7,499 scan flops, 5,456.2 um2
+   * - allowance for hold buffers on the SRAM inputs
+     - about 1,700 cells, 100 um2
+     - 1,720 cells
+   * - allowance for scan-enable and clock buffers
+     - about 900 cells, 90 um2
+     - 374 and 468 cells
+   * - allowances in all
+     - 190 um2
+     - 211.3 um2
+   * - tap and end cells
+     - not counted
+     - 1,857
    * - eight SRAMs, 8.36 x 42 um each (LEF)
-     - 8
-     - 2,809
-   * - placed area
-     -
-     - 10,940
-   * - core area at 54%
-     -
-     - 20,260
-   * - core at 1.45:1
-     -
+     - 2,809 um2
+     - 2,809.0 um2
+   * - starting utilization
+     - 54%
+     - 54.1%
+   * - core
      - about 171 x 118 um
+     - 151.416 x 104.220 um
+
+The scan swap takes a DFFHQNx1 (0.292 um2) to an SDFHx1 (0.365 um2). At the final layout of the second
+pass the utilization is 57.2% of the core, with 6,214.7 um2 of cells and taps and 2,809.0 um2 of SRAMs
+(``make check-vt``). The flow thus added 3.1 points to the start.
 
 The SRAMs (8.36 by 42 um, pins on one long side, on M4) stand in a row along the east part of the
-north edge, flush with the core edge, in four facing pairs with a pin channel between the two of
-each pair and keep-outs around them. The row is about 67 um of SRAM plus the channels and gaps,
-about 90 um in all (an estimate that the floorplan script settles). Grant and fill pins sit on the
-north edge over the SRAMs and the tap pins at its east end. The read crossbar sits at the row's west
-end, and the filter and result FIFO fill the northwest block, between the row and the result pins on
-the upper half of the west edge. The slot arbiter and bank address multiplexers use the band under
-the row. The address pipeline fills the south half, from the request pins on the lower west edge
-eastwards, with its tap skid under the tap pins. The APB slave and descriptor table sit near the
+north edge, flush with the core edge, in four facing pairs with a pin channel of 6.048 um between the
+two of each pair and a keep-out of 1.08 um around each. The row runs from x = 37.66 to 131.98 um,
+94.3 um in all, and leaves a strip of 21.6 um at the east end under the tap pins. Grant and fill pins
+sit on the north edge over the SRAMs and the tap pins east of the row. The read crossbar sits at the
+row's west end, and the filter and result FIFO fill the northwest block, between the row and the
+result pins on the upper half of the west edge. The slot arbiter and bank address multiplexers use the
+band under the row. The address pipeline fills the south half, from the request pins on the lower west
+edge eastwards, with its tap skid under the tap pins. The APB slave and descriptor table sit near the
 south edge at the west end, close to the request stage that reads the table.
 
-.. list-table:: Regions (estimates, resized from the first synthesis's per-unit areas)
+Regions hold the units only during the first placement, which places by wire length. Each region gets
+the share of the free core that its unit's cells have, which fills it to about 47%. The timing-driven
+placement that follows runs without regions, starting from where the first one left the cells. The
+table gives the regions of ``runs/first-placement.rst`` (commit 919b06f, on the slightly smaller core
+of that run). The filter path's region is 4,902 um2, where the design review found that the filter,
+crossbar and result FIFO need about 3,200 um2 at 54%.
+
+.. list-table:: Regions of the first placement
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 26 30 12 12 20
 
    * - region
-     - size
      - holds
-   * - SRAM row, northeast
-     - about 90 x 44 um
-     - eight SRAMs, channels, keep-outs
-   * - northwest block
-     - about 81 x 59 um, 4,800 um2
-     - crossbar, filter, result FIFO (about 1,750 um2 of cells, 3,240 um2 at 54%)
-   * - band under the SRAM row
-     - about 90 x 15 um, 1,350 um2
-     - slot arbiter, bank address and write multiplexers
-   * - south half
-     - about 171 x 59 um, 10,100 um2
-     - address pipeline, APB slave, descriptor table
+     - cells (um2)
+     - region (um2)
+     - cells in it after timing-driven placement
+   * - northwest block and the band under the SRAM row
+     - crossbar, filter, result FIFO, slot arbiter, bank address and write multiplexers
+     - 2,291
+     - 4,902
+     - 98.1%
+   * - south band and the strip under the tap pins
+     - address pipeline
+     - 2,821
+     - 6,012
+     - 92.6%
+   * - box at the southwest corner
+     - APB slave, descriptor table
+     - 252
+     - 539
+     - 81.3%
 
-.. list-table:: Pins per edge
+.. list-table:: Pins per edge on the frozen die
    :header-rows: 1
-   :widths: 15 45 15 25
+   :widths: 15 50 10 25
 
    * - edge
      - interfaces
      - pins
-     - pitch available
+     - span (um)
    * - west
-     - request (104), result (66)
+     - request (104) on the lower half, result (66) on the upper half
      - 170
-     - 0.69 um over 118 um
+     - 4.00 to 52.27 and 56.27 to 104.54
    * - north
-     - tap (122), grant (66), fill (139)
+     - grant (66) and fill (139) over the SRAM row, then tap (122) east of it
      - 327
-     - 0.28 um over the east 90 um
+     - 37.66 to 131.98 and 132.98 to 151.74
    * - south
-     - APB (77), resets, ``pclk``, scan (38)
+     - APB (77) with ``pclk``, ``presetn`` and chain 16's scan pins at the west end, then ``rst_n``,
+       ``scan_en`` and the scan pins of chains 0 to 15
      - 115
-     - 1.5 um over 171 um
+     - 4.00 to 51.91 and 51.91 to 143.74
    * - southeast corner
-     - ``clk``
+     - ``clk``, on the south edge
      - 1
-     -
+     - 149.74 to 153.74
 
-West pins use the horizontal layers M4 and M6 (pitches 48 and 64 nm), north and south pins the
-vertical layers M5 and M7 (48 and 64 nm), so each edge has room many times over. Signals route on
-M1 to M7, and the SRAMs block M1 to M4 only, so the grant and fill wires reach the row over the
-SRAMs on M5 to M7. M8 and M9 carry the power mesh.
+The pins are on M4 on the west edge and on M5 on the north and south edges, both at a 48 nm pitch, so
+each edge has room many times over. Signals route on M2 to M7, and the SRAMs block M1 to M4 only, so
+the grant and fill wires reach the row over the SRAMs on M5 to M7. M8 and M9 carry the power mesh.
 
 
 Clock tree
 ----------
 
-The clock enters at the southeast corner, where the texture processor's clock spine passes, about
-171 + 118 = 289 um of Manhattan distance from the northwest loads. The tree builder builds and
-balances the whole tree from the pin, through the clock gates, with the upper levels on M7 and the
-SRAM clock pins hung on the register tree. The gates are sized ICGs with a built subtree under each.
-An ICGx1 drives only about eight flops within the 60 ps clock slew limit, so the gates are sized or
-buffered rather than left bare.
+The clock enters on the south edge at the southeast corner, where the texture processor's clock spine
+passes, about 151 + 104 = 255 um of Manhattan distance from the northwest loads of the frozen core.
+The tree builder builds and balances the whole tree from the pin, through the clock gates, with the
+upper levels on M5 to M7. The gates are sized ICGs with a built subtree under each. An ICGx1 drives
+only about eight flops within the 60 ps clock slew limit, so the gates are sized or buffered rather
+than left bare.
 
-.. list-table:: Insertion delay at SS (estimates, measured from the first clock tree on)
+The SRAM clock pins are taken off the clock before the tree is built, because each lies at the top of
+its pin channel, about 43 um above the nearest row. Each SRAM then gets a BUFx12 at the mouth of its
+channel, fed from the tree net that clocks it about 20 ps ahead of the registers around it, so that
+the SRAM inputs need far fewer hold buffers. ``runs/first-route.rst`` compares this with the other
+ways we tried.
+
+The plan's trunk estimate came from M7's 12.5 ohm/um and 0.147 fF/um. The plan's 289 um of
+unbuffered M7 alone has an Elmore delay of about 77 ps before any driver, and repeaters were expected
+to bring the trunk to about 110 ps, almost a third of the insertion budget. The measured figures below
+come from ``make check-clock`` on the final layout of the second pass in ``runs/first-route.rst``
+(netlist of c8082fb), with parasitics extracted from the routed wires.
+
+.. list-table:: Clock ``clk``, plan and measured
    :header-rows: 1
-   :widths: 60 40
+   :widths: 32 17 17 17 17
 
-   * - part
-     - delay
-   * - trunk, southeast pin to the northwest quarter, repeated M7
+   * - figure
+     - plan at SS (estimate)
+     - measured, slow
+     - measured, typical
+     - measured, fast
+   * - trunk, from the pin to the first branch
      - about 110 ps
-   * - clock gate
-     - about 45 ps
-   * - three buffer levels and leaf wires
-     - about 120 ps
-   * - total
-     - about 275 ps, against 350 ps
-   * - skew, whole tree
-     - below 80 ps, target 50 ps
+     - 102.0 ps
+     - 78.6 ps
+     - 65.6 ps
+   * - insertion delay, limit 350 ps
+     - about 275 ps
+     - 264.9 ps
+     - 198.3 ps
+     - 160.9 ps
+   * - skew, limit 80 ps
+     - 50 ps aimed at
+     - 64.7 ps
+     - 47.1 ps
+     - 37.6 ps
 
-M7 has 12.5 ohm/um and 0.147 fF/um, so 289 um of unbuffered M7 alone has an Elmore delay of about 77
-ps before any driver, and repeaters bring the trunk to about 110 ps. That is almost a third of the
-insertion budget, so we measure the trunk's share from the first placement on and hold it to about
-110 ps. Skew comes from balancing the near southeast loads against the far ones and from the
-gated branches. We aim at 50 ps and keep 30 ps of the 80 ps limit as margin. Registers on port paths
-must also lie within 30 ps of the mean clock arrival, because the port budgets count from that mean.
+The tree of ``clk`` reaches 7,453 registers and the eight SRAM clock pins through 544 buffers and
+inverters and 92 clock gates. ``pclk`` reaches 55 registers with 66.6 ps of insertion delay and 1.4 ps
+of skew at the slow corner. Both limits hold at every corner. The skew at the slow corner is above
+the 50 ps we aimed at, so 15.3 ps of the 80 ps limit is left as margin rather than 30 ps. The port
+budgets count from the mean clock arrival, so registers on port paths must lie within 30 ps of it.
+In the sign-off of the same pass they lie within 10.6 ps at the slow corner, and the worst clock slew
+is 25.4 ps against 60 ps at the typical corner.
 
 
 Timing budgets
@@ -965,6 +1048,14 @@ path has the macro's clock-to-output of 218 ps, then the 8:1 crossbar and the wi
 the lanes, registered at the crossbar. The SRAM's timing model is typical only, so its figures are
 estimates, and sign-off derates that instance by 10%.
 
+The sign-off of the second pass in ``runs/first-route.rst`` met setup by 41.3 ps and hold by 8.7 ps
+in both modes at the slow, typical and fast corners, with extracted parasitics and 5% OCV. The worst
+setup path lies in the blend, from ``filled_texels`` to ``product_high``, and the worst hold path ends
+on a scan input of the store's write data registers. The flow's own extraction, which the stage table
+in ``doc/integration.rst`` uses, is a little more pessimistic. There the tightest stages are the
+projection (33.6 ps), the filter (37.0 ps) and the reciprocal (38.7 ps), so the arithmetic stages
+named above as risks are still the ones with the least room. Paths through the SRAMs remain estimates.
+
 
 Power grid and IR drop
 ----------------------
@@ -974,7 +1065,7 @@ pins are strapped from the grid above them, and the standard cells take their su
 M1 and M2 rails. Static IR drop must stay within 3% on each rail, counting 2.5 mW for each SRAM. We
 budget at 0.63 V, the lowest supply, where 3% is smallest.
 
-.. list-table:: IR budget per rail (logic power is an estimate until the workload run gives activity)
+.. list-table:: IR budget per rail (plan, estimates)
    :header-rows: 1
    :widths: 55 45
 
@@ -1000,15 +1091,23 @@ over the row must give each SRAM at least 20 such stacks in parallel on each rai
 drop in the texture processor's grid above our M9 pins is not part of this budget, and
 ``doc/integration.rst`` gives the share.
 
+The sign-off of the second pass in ``runs/first-route.rst`` takes its activity from the workload run
+and gives 50.9 mW at the typical corner. It counts 42.7 mW of that for the eight SRAMs, from their
+typical-only model and the 2.5 mW each, and 8.2 mW for the rest of the block, against about 10 mW in
+the plan. At that power the static drop is 1.60% (11.2 mV) on each rail, worst at SRAMs 5 and 3,
+against the 3% limit. The 11.2 mV is 1.8% of 0.63 V, the supply we budgeted at. Both the power and
+the drop are estimates, because they rest on the SRAM's typical-only model.
+
 
 Cells and threshold voltages
 ----------------------------
 
-The block is planned at 42,000 to 48,000 cells before scan, hold and clock buffers, about 50,600
-after them (estimate), with ``BANKS`` set after the first synthesis. We map to LVT cells and let
-timing repair use SLVT cells on critical paths only. SLVT may make up at most 35% of the cells,
-about 17,700 of 50,600, for the product's leakage budget, and we expect well under that (estimate).
-LVT is unrestricted. The project's own script counts the SLVT share after each placement.
+SLVT may make up at most 35% of the cells, for the product's leakage budget. LVT is unrestricted.
+Synthesis chooses among the kit's LVT, RVT and SLVT cells by timing, with every flop in LVT, and timing
+repair in the layout steps may use any of the three. At the final layout of the second pass in
+``runs/first-route.rst`` the 40,157 logic cells are 14,037 LVT, 24,595 RVT and 1,525 SLVT, an SLVT
+share of 3.8%. ``make check-vt`` counts the share after each placement, leaving tap, end and filler
+cells out. The size against the plan is discussed under RTL freeze above.
 
 
 Verification
