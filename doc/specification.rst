@@ -98,10 +98,12 @@ still stand ahead of its first sample waits in a three-entry level queue.
 The plan sized the FIFO at 16 from a steady flow of 3 + 6 + 1 = 10 samples. In fact the FIFO
 never holds more than 9 samples and the level queue never more than 3 levels, whatever the
 order of positions. We know this by argument and from an exhaustive search of a cycle model of the
-framing, the LOD stages and the FIFO over every input order (31,468 reachable states). The FIFO
-therefore needs no full check and never holds up the stages ahead of it, so only backpressure from
-``tap_ready`` stops the address pipeline. It also means that 7 of the 16 entries are never used.
-That is 336 flops (48 bits each) in every instance, a known cost of the plan's sizing that we keep.
+framing, the LOD stages and the FIFO over every input order (31,468 reachable states). The search
+can be repeated with ``python3 model/fifo_bound.py``, which exits with an error if either bound is
+exceeded. The FIFO therefore needs no full check and never holds up the stages ahead of it, so
+only backpressure from ``tap_ready`` stops the address pipeline. It also means that 7 of the 16
+entries are never used. That is 336 flops (48 bits each) in every instance, a known cost of the
+plan's sizing that we keep.
 
 Quad framing
 ~~~~~~~~~~~~
@@ -1122,7 +1124,7 @@ against the rules of ``doc/interface.rst``, and no unknown value on a control ou
 starts with a fill and a grant held through the first reset, which must be accepted exactly in the
 first cycle after it.
 
-The bench has the eleven runs below, named by their arguments as in ``design.json``. The seams,
+The bench has the twelve runs below, named by their arguments as in ``design.json``. The seams,
 special and malformed runs send the first half of their stream with every port ready, checking the
 request-to-tap rule on back-to-back quads, and the second half with gaps, misses and backpressure
 on every port.
@@ -1172,14 +1174,20 @@ on every port.
      - the workload stream with everything random, gaps inside quads, ``tap_ready`` and
        ``res_ready`` low a fifth of the time with long low periods, misses of up to 30 cycles, fill
        and grant gaps, and the controller's choice of victim line changing
+   * - ``test=store_cases,seed=6``
+     - the store's directed cases with every acceptance, ready and result checked to the cycle: a
+       fill and a grant in one cycle, replays before the next grant and before fills, a grant in
+       every cycle, a full and a single result credit, results arriving as the head leaves, a grant
+       with its line's last fill, and a replacing fill held behind a waiting grant
 
 The throughput figure is 100 x results / (cycles from the first to the last result, inclusive, less
 the fill and replay slots). The latency figures are the largest latencies of samples that met no
 stall.
 
-The figures below come from the RTL bench run of ``signoff run signoff/tmu.toml --only
-lock,design,bench`` at commit 2336761, in which all eleven runs passed. Coverage comes from
-``--only design,coverage`` at the same commit.
+The figures below come from the whole sign-off of the second pass in ``runs/first-route.rst`` (RTL
+and netlist of c8082fb), in which all twelve runs passed on the RTL. The same runs passed on the
+synthesized and on the final netlist, each from three random start states and from all ones, with the
+latency assertions on every uncontended sample.
 
 .. list-table::
    :header-rows: 1
@@ -1208,19 +1216,21 @@ lock,design,bench`` at commit 2336761, in which all eleven runs passed. Coverage
    * - lines covered
      - 99.9% (787 of 788)
      - 90%
-     - all eleven runs
+     - all twelve runs
    * - branches covered
      - 99.5% (389 of 391)
      - 90%
-     - all eleven runs
+     - all twelve runs
    * - mutants caught
-     - 26 of 30, and 20 of 20 in control logic
+     - 29 of 30, and 20 of 20 in control logic
      - 26 of 30, 14 of 20
-     - all eleven runs, first draw, not repeated at 2336761
+     - all twelve runs
 
 The line not reached is the default arm of the tap remap table, and the two branches not reached
-are that arm and the size clamp in the projection. All of these runs are on the RTL, none on a
-netlist.
+are that arm and the size clamp in the projection. Mutant 28 survives. It holds ``!request`` at 1
+in the start logic of the APB slave (``rtl/tmu_apb.v``, line 46), and it is open until a test catches
+it. Three other mutants were set aside by rule and redrawn, because each changes only an SRAM's idle
+pins, unused reads, the order of words or scan mode.
 
 Test vector files are written by the model's generator and read with ``$readmemh``. Each holds one
 item per line in fixed-width hexadecimal, MSB first, after an optional first line starting with
@@ -1266,8 +1276,8 @@ ready rules of ``doc/interface.rst`` say.
 
 Each model has a variant constant. Variant 0 is the design and must pass. Every other variant
 breaks one rule and must stop on its own error, so each check has been seen to fail once. Both
-models run outside CI with ``make -f model/murphi/model.mk model``, in about five minutes on four
-threads.
+models run outside CI with ``make model``, which builds them under ``build/model/murphi/``, in
+about five minutes on four threads.
 
 .. list-table::
    :header-rows: 1
