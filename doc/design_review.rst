@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan, and a second review of the plan followed. Each row is a case that broke
 the plan, with the fix now in ``doc/specification.rst`` or ``doc/interface.rst``. A row stays open
 until the test or run that covers it exists and passes. Testbench runs are named by their arguments
-as in ``design.json``. Every run named here passed in the RTL bench run of ``signoff run
-signoff/tmu.toml --only lock,design,bench`` at commit 2336761.
+as in ``design.json``. Every bench run named here passed in the RTL bench run of ``signoff run
+signoff/tmu.toml --only lock,design,bench`` at commit 2336761, and again in the whole sign-off of the
+second pass in ``runs/first-route.rst`` (netlist of c8082fb). The layout rows rest on that second
+pass.
 
 .. list-table::
    :header-rows: 1
@@ -82,26 +84,33 @@ signoff/tmu.toml --only lock,design,bench`` at commit 2336761.
        their own trunks left 84 ps of skew against 80, and 280 um of trunk from the southeast pin
        gave 310 to 390 ps of insertion against 350.
      - high
-     - One tree built and balanced from the pin through sized clock gates, upper levels on M7, SRAM
-       clock pins on the register tree, and the trunk's share held to about 110 ps.
-     - clock tree run (our insertion, skew and trunk-share script), sign-off clock checks
-     - open, needs a clock tree
+     - One tree built and balanced from the pin through sized clock gates, upper levels on M5 to
+       M7, each SRAM clock pin on a buffer fed from the register tree, and the trunk's share held
+       to about 110 ps.
+     - ``make check-clock`` on the final layout of the second pass in ``runs/first-route.rst``
+       (insertion 264.9 ps, skew 64.7 ps and trunk 102.0 ps at the slow corner), and the sign-off
+       clock checks of that pass (16 of 16, port registers within 10.6 ps of the mean)
+     - closed
    * - R9
      - With the SRAM row across the north edge, the band below it was about 13.5 by 95 um (1,300 um2)
        for the filter, crossbar and result FIFO, which need about 3,200 um2 at 54%.
      - medium
      - The SRAM row stands on the east part of the north edge, the filter and result FIFO in the
        northwest block, and the regions are sized from the first synthesis.
-     - floorplan run (utilization per region, layout picture)
-     - open, needs the frozen outline
+     - ``runs/first-placement.rst`` (cell area and fill per region, cells kept in their regions,
+       layout picture), and at the frozen outline ``make check-floorplan`` on the routed database
+       of the second pass in ``runs/first-route.rst`` (19 of 19) with the sign-off placement check
+     - closed
    * - R10
      - The cell and area budget left out the scan swap (25% more area per flop) and about 2,600
        hold, scan-enable and clock buffers. At the upper estimate that is about 50,700 cells and 57%
        starting utilization, and the SRAMs take 2,809 um2, not 2,750.
      - medium
      - The outline is sized from the scan-swapped netlist plus these additions at the LEF area.
-     - first synthesis (cells by unit), placed utilization by our script
-     - open, needs the frozen outline
+     - ``runs/first-placement.rst`` (cells by unit), and the second pass in
+       ``runs/first-route.rst``: 32,095 cells after synthesis, starting utilization 54.1% at the
+       frozen outline, 57.2% at the final layout by ``make check-vt``
+     - closed
    * - S1
      - A small reflective object puts position 0 at the centre of +X and positions 1 and 2 at the
        centre of -X, on a 1024 face. Opposite pairs counted as no difference, so N = 0 and the quad
@@ -120,8 +129,10 @@ signoff/tmu.toml --only lock,design,bench`` at commit 2336761.
      - Each synchronizer has three cleared stages and two plain ones, so its output changes only
        after an edge, in both directions, and all its users take it synchronously.
      - ``test=reset_core,case=seams,seed=3``, ``test=reset_apb,case=seams,seed=4`` (assertion at
-       several phases, exact cycles), sign-off crossing check
-     - open, needs the crossing check
+       several phases, exact cycles), and the sign-off crossing check of the second pass in
+       ``runs/first-route.rst``, which verified both pins and the descriptor reset as reset
+       crossings into the cleared stages only (10 of 10)
+     - closed
    * - S3
      - The last fill of line 5 is accepted in cycle 10 and ``rst_n`` is asserted in cycle 11, before
        the write. A controller that keeps its tags then lets later grants read stale texels, and
@@ -155,10 +166,19 @@ signoff/tmu.toml --only lock,design,bench`` at commit 2336761.
        the entries read back)
      - closed
 
-R8, R9 and R10 need a layout, so they stay open until their runs exist. R8 waits for the first
-clock tree. The first placement's record in ``runs/`` already gives the cells by unit, the regions
-and a picture, but R9 and R10 are judged at the outline that is frozen at RTL freeze. S2 has its
-bench runs passing and stays open until the sign-off crossing check has run.
+R8, R9, R10 and S2 were closed on the second routed pass, at the outline frozen with the RTL. The
+clock meets both limits at every corner, but its skew at the slow corner is above the 50 ps we aimed
+at, which leaves 15.3 ps of the 80 ps limit rather than 30 ps. The regions bind only the first
+placement, and R9 is judged by that placement and by the floorplan check at the frozen outline. For
+S2 the crossing check verifies the structure of the reset paths in function mode. Pulse widths are
+left to the bench runs, and the scan shift mode's reset entry is listed with its reason and not
+verified.
+
+The whole sign-off of that pass failed on one item, which none of these rows covers. Ten scan outputs
+met logic with no buffer between. The flow now buffers every output port, and the third pass passed
+the slack and electrical checks with it, but its whole sign-off is still to be run. A later whole
+run stopped on a configuration error before any check and gave no figures. The block is therefore
+not signed off yet.
 
 The first review also worked through and found sound the stage sums of both pipelines, the tap skid
 under any ``tap_ready`` pattern, the four banks of a sample on one face, fill words at the read
