@@ -115,6 +115,111 @@ arrival at the block's registers, and each port is modelled with a BUFx2_ASAP7_7
      - 4 ns
 
 
+Slack per stage
+---------------
+
+The table gives the worst slack of each stage of both pipelines in ps, from ``make check-stages`` on
+the routed database of the second pass in ``runs/first-route.rst`` (netlist of c8082fb), with
+parasitics extracted from the routed wires. Setup is taken at the slow corner and hold at the slow
+and the fast corner. A stage is the group of registers
+that a unit's own logic ends on, and the outputs row holds the paths to the pipeline's output ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 14 14 16
+
+   * - pipeline
+     - stage
+     - endpoints
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - address
+     - ``tmu_addr_ctrl``
+     - 270
+     - 99.9
+     - 39.3
+     - 13.7
+   * - address
+     - ``tmu_face_select``
+     - 256
+     - 133.1
+     - 33.2
+     - 10.3
+   * - address
+     - ``tmu_recip``
+     - 1,655
+     - 38.7
+     - 30.7
+     - 9.2
+   * - address
+     - ``tmu_project``
+     - 765
+     - 33.6
+     - 32.3
+     - 10.4
+   * - address
+     - ``tmu_quad_lod``
+     - 3,570
+     - 44.0
+     - 29.0
+     - 9.0
+   * - address
+     - ``tmu_tap_gen``
+     - 1,093
+     - 102.6
+     - 32.0
+     - 9.6
+   * - address
+     - outputs
+     - 122
+     - 235.6
+     - 107.5
+     - 52.4
+   * - filter
+     - ``tmu_store_arb``
+     - 456
+     - 72.4
+     - 29.4
+     - 9.6
+   * - filter
+     - ``tmu_texel_store``
+     - 1,481
+     - 228.2
+     - 28.1
+     - 8.9
+   * - filter
+     - ``tmu_filter``
+     - 2,943
+     - 37.0
+     - 31.0
+     - 8.9
+   * - filter
+     - ``tmu_result_fifo``
+     - 2,090
+     - 92.2
+     - 31.3
+     - 11.0
+   * - filter
+     - outputs
+     - 67
+     - 307.7
+     - 47.8
+     - 22.8
+
+Every stage meets setup and hold. The tightest are the projection, the filter and the reciprocal,
+the arithmetic stages that the specification names as risks. Sign-off extracts afresh and found a
+little more room, setup +41.3 ps and hold +8.7 ps over both modes and all three corners. Paths
+through the SRAMs are estimates, because the SRAM's timing model is typical only. The database that
+the Makefile builds now is the third pass, with buffered output ports. ``make check-stages`` on it
+gives every stage positive slack, with 32.6 ps of setup at the projection and 8.4 ps of hold at FF
+in the quad LOD as the worst. Its table replaces this one once its whole sign-off has passed.
+
+In the same sign-off all twelve bench runs passed on the synthesized and on the final netlist, with
+the bench asserting the 24-cycle request-to-tap latency and the 10-cycle grant-to-result latency plus
+a sample's own replays on every sample that met no stall.
+
+
 Resets
 ------
 
