@@ -7,45 +7,62 @@ west edge and the cache controller with its north edge, and takes its clock from
 processor's clock spine at its southeast corner. This page collects what the integrator needs.
 The ports and the rules the neighbours must keep are in ``doc/interface.rst``.
 
+The block is not signed off yet. The whole sign-off of the second routed pass in
+``runs/first-route.rst`` failed on one item (ten scan outputs met logic with no buffer between), and
+the third pass, which buffers every output port, has passed only the slack and electrical checks so
+far. The figures below come from the second pass, netlist of c8082fb, unless a row says otherwise.
+
 
 Views
 -----
 
-The Makefile builds the views below from a clean checkout. None of them has been built yet.
+The Makefile builds the views below from a clean checkout into ``build/flow/``, which is never
+committed. The LEF, the two Liberty views and a hand-off SDC are not built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 24 60
 
    * - view
-     - content
+     - made by
+     - state
    * - GDS
-     - the full layout, M1 to M9
-   * - LEF
-     - outline, pins, obstructions and the M9 supply pins
-   * - Liberty, SS
-     - 0.63 V, 100 C, for setup
-   * - Liberty, FF
-     - 0.77 V, 0 C, for hold
-   * - netlist
-     - the final Verilog netlist, with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - the block's constraints for the functional and scan shift modes
+     - ``make gds``, ``final.gds``
+     - Built. The routed DEF over the kit's cell layouts, M1 to M9. The kit has no layout for the
+       SRAM, so its eight instances are empty cells that stand for the LEF abstract.
    * - routed database
-     - for timing at the top and for ECOs
-
-The SRAM's timing model is typical only, so the SRAM arcs in both Liberty views are estimates.
+     - ``make final``, ``final.odb`` and ``final.def``
+     - Built, after repair on the routed database and fill.
+   * - netlist
+     - ``make final``, ``final.v``
+     - Built, the final Verilog netlist with the scan chains stitched.
+   * - SPEF
+     - ``make final``, ``final.spef``
+     - Built by the flow's own extraction with the kit's RC rules, one set for every corner.
+       Sign-off extracts afresh.
+   * - LEF
+     - none
+     - Not built yet. The Makefile has no step that writes the block's abstract.
+   * - Liberty, SS and FF
+     - none
+     - Not built yet. Once built, their SRAM arcs will be estimates, because the SRAM's timing model
+       is typical only.
+   * - SDC
+     - none
+     - Not built yet as a view. The block's constraints stand in ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``, which read the other files of that folder, take their times from
+       Tcl variables and use a helper of the sign-off installation, so the integrator cannot read
+       them as they are.
 
 
 Outline and pins
 ----------------
 
-The outline is fixed at RTL freeze, and the current estimate is about 171 by 118 um
-(``doc/specification.rst`` derives it). The block uses all layers from M1 to M9 over its whole area,
-so nothing of the texture processor routes across it. The pin sides below hold for the placement in
-R0.
+The outline was frozen with the RTL (``doc/specification.rst`` derives it). The die is 155.736 by
+108.540 um (16,904 um2, aspect 1.435), and the core 151.416 by 104.220 um. The block uses all layers
+from M1 to M9 over its whole area, so nothing of the texture processor routes across it. The pin
+sides below hold for the block placed in R0. The pins are on M4 on the west edge and on M5 on the
+north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -54,23 +71,23 @@ R0.
    * - edge
      - pins
      - count
-     - layers
+     - span (um)
    * - west
      - ``req_*`` on the lower half, ``res_*`` on the upper half
      - 170
-     - M4, M6
+     - 4.00 to 104.54
    * - north, east part
-     - ``gnt_*`` and ``fill_*`` over the SRAM row, ``tap_*`` at its east end
+     - ``gnt_*`` and ``fill_*`` over the SRAM row, ``tap_*`` east of it
      - 327
-     - M5, M7
+     - 37.66 to 151.74
    * - south
-     - ``apb_*``, ``rst_n``, ``presetn``, ``pclk``, ``scan_*``
+     - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``, ``scan_*``
      - 115
-     - M5, M7
+     - 4.00 to 143.74
    * - southeast corner
-     - ``clk``
+     - ``clk``, on the south edge
      - 1
-     -
+     - 149.74 to 153.74
 
 
 Clocks and port timing
@@ -91,9 +108,45 @@ Clocks and port timing
    * - scan shift
      - both clocks at 10 ns
 
+The insertion delays and skews below were measured by ``make check-clock`` on the final layout of
+the second pass, with parasitics extracted from the routed wires. The mean arrival at the port
+registers is the sign-off's figure for the same layout. The tree of ``clk`` has 544 buffers and
+inverters and 92 clock gates over 7,453 registers and the eight SRAM clock pins, and the same trees
+serve the scan shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - ``clk`` insertion delay, limit 350 ps
+     - 264.9 ps
+     - 198.3 ps
+     - 160.9 ps
+   * - ``clk`` skew, limit 80 ps
+     - 64.7 ps
+     - 47.1 ps
+     - 37.6 ps
+   * - ``clk`` mean arrival at the port registers
+     - 236.4 ps
+     - 176.6 ps
+     - 142.5 ps
+   * - ``pclk`` insertion delay
+     - 66.6 ps
+     - 49.2 ps
+     - 39.2 ps
+   * - ``pclk`` skew
+     - 1.4 ps
+     - 1.3 ps
+     - 1.2 ps
+
 The port budgets below are the specification's limits. Outside delays count from the mean clock
 arrival at the block's registers, and each port is modelled with a BUFx2_ASAP7_75t_L driver and a
-5 fF load. The minimum outside delay is 0 on all ports.
+5 fF load. The minimum outside delay is 0 on all ports. The port registers of ``clk`` lie within
+10.6 ps of the mean at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -246,13 +299,16 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are the block's M9 straps, which run north to south across the whole block. The
-block has one supply domain, with no power switch and no level shifter. We estimate about 48 mA per
-rail at 0.63 V, of which 31.7 mA is the eight SRAMs at 2.5 mW each and the rest is logic, clock tree
-and leakage (an estimate until the workload run gives the activity).
+block has one supply domain, with no power switch and no level shifter. The sign-off of the second
+pass gives 50.9 mW on the workload run at the typical corner, about 73 mA per rail at 0.7 V. Of that,
+42.7 mW is counted for the eight SRAMs from their typical-only model and the 2.5 mW each, so the
+figure is an estimate.
 
 The block holds its own static IR drop, from its M9 pins to all cells and SRAMs, within 3% per rail.
-The drop in the texture processor's grid up to our M9 pins adds to ours, so the texture processor
-must keep its own share within what the chip's budget leaves after our 3%.
+At the power above the same sign-off found 1.60% (11.2 mV) on each rail, worst at the SRAMs, with
+ideal supplies at the M9 pins. The drop in the texture processor's grid up to our M9 pins adds to
+ours, so the texture processor must keep its own share within what the chip's budget leaves after
+our 3%.
 
 
 Scan
@@ -264,3 +320,21 @@ and also enables all clock gates, so all gated clocks run during shift. The chai
 location, so their order, and any inversion along them, comes with the netlist. The three cleared
 stages of each reset synchronizer have asynchronous clears and are not on any chain. ``rst_n`` and
 ``presetn`` stay deasserted during shift and capture, and ``scan_en`` is low in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 15
+     - ``clk``
+     - 465 or 466 each, 7,447 in all
+   * - 16
+     - ``pclk``
+     - 52
+
+The 7,499 scan flops were counted on the final layout of the second pass, where ``make check-scan``
+traced every chain in the stitched netlist and shifted a pattern through each one in the simulator,
+inversions included.
