@@ -51,8 +51,8 @@ committed. The LEF, the two Liberty views and a hand-off SDC are not built yet.
      - none
      - Not built yet as a view. The block's constraints stand in ``constraints/func.sdc`` and
        ``constraints/shift.sdc``, which read the other files of that folder, take their times from
-       Tcl variables and use a helper of the sign-off installation, so the integrator cannot read
-       them as they are.
+       Tcl variables and call a procedure of the sign-off installation, so the integrator cannot
+       read them as they are.
 
 
 Outline and pins
