@@ -28,6 +28,8 @@ module tmu_apb (
   wire launch;
   wire done;
   wire answer;
+  reg  owned;
+  reg  owner_in_access;
 
   // acknowledge synchronizer
   tmu_sync #(
@@ -48,10 +50,10 @@ module tmu_apb (
   assign launch = start && !address_error && !acknowledge_sync;
   assign done = request && acknowledge_sync;
 
-  // A master that was reset by a short presetn pulse before we were may already be in the setup phase of its next
-  // transfer when the old handshake ends. We answer only a master that is still in an access phase, so the old
-  // completion can never be taken for the new transfer, which is then served after our reset.
-  assign answer = done && apb_psel && apb_penable;
+  // A master that was reset by a short presetn pulse before we were ends its transfer without a completion, by
+  // dropping apb_psel or by starting a new setup phase, while the old handshake is still out. The handshake then
+  // loses its owner, and the old completion is never taken for the new transfer, which is served after our reset.
+  assign answer = done && owned && apb_psel && apb_penable;
 
   // holding register
   always @(posedge pclk) begin
@@ -68,6 +70,25 @@ module tmu_apb (
       request <= 1'b0;
     else
       request <= launch || (request && !acknowledge_sync);
+  end
+
+  // owner of the handshake
+  always @(posedge pclk) begin
+    if (!reset_n) begin
+      owned <= 1'b0;
+      owner_in_access <= 1'b0;
+    end
+    else if (launch) begin
+      owned <= 1'b1;
+      owner_in_access <= apb_penable;
+    end
+    else if (!apb_psel || (owner_in_access && !apb_penable)) begin
+      owned <= 1'b0;
+      owner_in_access <= 1'b0;
+    end
+    else if (apb_penable) begin
+      owner_in_access <= 1'b1;
+    end
   end
 
   // completion
