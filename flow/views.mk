@@ -1,0 +1,74 @@
+# Hand-off views of the routed block
+
+VIEWS_DIR ?= build/views
+VIEWS_THREADS ?= 4
+
+# Fresh sessions of the open timer read the views back
+VIEW_READER = openroad -exit -no_splash
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,tmu.gds tmu.lef tmu_ss.lib tmu_ff.lib tmu.v tmu.spef tmu_func.sdc tmu_shift.sdc \
+	tmu.def tmu.odb)
+VIEW_ENV = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_SDC_func = $(SDC_FILE)
+VIEW_SDC_shift = $(SHIFT_SDC_FILE)
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/check.rpt
+
+# Content stamps
+$(VIEWS_DIR)/layout.sha: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/setup.tcl)
+
+$(VIEWS_DIR)/lef.sha: $(VIEWS_DIR)/layout.sha FORCE
+	$(call stamp,$(VIEWS_DIR)/layout.sha flow/views_lef.tcl,MAX_ROUTING_LAYER)
+
+$(VIEWS_DIR)/model_ss.sha $(VIEWS_DIR)/model_ff.sha: $(VIEWS_DIR)/layout.sha FORCE
+	$(call stamp,$(VIEWS_DIR)/layout.sha flow/views.tcl constraints/views.sdc constraints/clocks.sdc constraints/crossings.sdc)
+
+$(VIEWS_DIR)/sdc_func.sha $(VIEWS_DIR)/sdc_shift.sha: $(VIEWS_DIR)/layout.sha FORCE
+	$(call stamp,$(VIEWS_DIR)/layout.sha flow/views_sdc.tcl $(CONSTRAINTS),LAYOUT_DONT_USE)
+
+# Layout, routed database, netlist and parasitics as the flow left them
+# The kit has one set of extraction rules, so one SPEF serves the slow and the fast corner.
+$(VIEWS_DIR)/tmu.gds $(VIEWS_DIR)/tmu.def $(VIEWS_DIR)/tmu.odb $(VIEWS_DIR)/tmu.v: $(VIEWS_DIR)/tmu.%: $(FLOW_DIR)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/tmu.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.spef $@
+
+# Abstract
+$(VIEWS_DIR)/tmu.lef: $(VIEWS_DIR)/lef.sha
+	$(VIEW_ENV) $(LAYOUT) flow/views_lef.tcl > $(VIEWS_DIR)/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/lef.log; exit 1; }
+	grep -h '^views:' $(VIEWS_DIR)/lef.log
+
+# Timing models, one corner a session
+$(VIEWS_DIR)/tmu_ss.lib $(VIEWS_DIR)/tmu_ff.lib: $(VIEWS_DIR)/tmu_%.lib: $(VIEWS_DIR)/model_%.sha
+	$(VIEW_ENV) VIEW_CORNER=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
+	grep -h '^views:' $(VIEWS_DIR)/model_$*.log
+
+# Constraints of each mode, flat
+$(VIEWS_DIR)/tmu_func.sdc $(VIEWS_DIR)/tmu_shift.sdc: $(VIEWS_DIR)/tmu_%.sdc: $(VIEWS_DIR)/sdc_%.sha
+	$(VIEW_ENV) VIEW_MODE=$* SDC_FILE=$(VIEW_SDC_$*) $(LAYOUT) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	grep -h '^views:' $(VIEWS_DIR)/sdc_$*.log
+
+# Checks
+# The LEF and the models are read back by the open timer and held to the routed DEF, and a small top places the
+# LEF and routes to pins at both ends and the middle of each row. Each flat SDC is timed on the netlist and SPEF
+# views and must give the slack of the committed constraints.
+VIEW_LOGS = $(addprefix $(VIEWS_DIR)/,check.log trial.log check_func.log check_shift.log)
+
+$(VIEWS_DIR)/check.rpt: $(VIEW_FILES) $(FLOW_DIR)/final.def flow/views_check.tcl flow/views_trial.tcl flow/views_check_sdc.tcl
+	@status=0; \
+	$(VIEW_ENV) $(VIEW_READER) flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1 || status=1; \
+	$(VIEW_ENV) $(LAYOUT) flow/views_trial.tcl > $(VIEWS_DIR)/trial.log 2>&1 || status=1; \
+	for mode in func shift; do \
+	  $(VIEW_ENV) VIEW_MODE=$$mode $(LAYOUT) flow/views_check_sdc.tcl > $(VIEWS_DIR)/check_$$mode.log 2>&1 || status=1; \
+	done; \
+	grep -h '^views:' $(VIEW_LOGS) | tee $@.new; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(VIEW_LOGS); rm -f $@.new; exit 1; fi; \
+	mv $@.new $@
