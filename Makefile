@@ -118,3 +118,4 @@ include checks/checks.mk
 include checks/equiv.mk
 include ci.mk
 include model/murphi/model.mk
+include flow/views.mk
