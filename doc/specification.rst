@@ -787,10 +787,21 @@ first global placement. No chain ends on the first stage of a synchronizer. Unti
 RTL freeze and size
 -------------------
 
-The RTL is frozen at commit c8082fb, whose netlist the routed layout of ``runs/first-route.rst`` was
-made from. No file in ``rtl/`` has changed since. From now on an RTL change needs a reason from a run
-report, a review or a failing test. The outline was frozen with the RTL, and ``CORE_WIDTH`` and
-``CORE_HEIGHT`` in ``flow/config.mk`` hold it.
+The RTL was frozen at commit c8082fb, whose netlist the routed layout of ``runs/first-route.rst`` was
+made from. One change followed, in commit 7096a41, and the freeze now stands at that commit. Any
+further RTL change needs a reason from a run report, a review or a failing test. The outline was
+frozen with the RTL, and ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/config.mk`` hold it.
+
+The change is in the APB slave (``rtl/tmu_apb.v``), and a failing bench scenario gave its reason. We
+wrote the scenario while studying a surviving mutant of the slave's start logic. With a descriptor
+write pending, a ``presetn`` pulse shorter than the slave's reset latency resets the master at once,
+and the master may start a new transfer while the old handshake is still out. The old acknowledge
+then completed the new transfer, and an error transfer to 0x44 ended with ``apb_pslverr`` low. The
+slave now keeps an owner flag for each handshake. The flag falls when the master drops ``apb_psel``
+or starts a new setup phase, and only the owner is answered. ``doc/interface.rst`` states the rule
+for such abandoned transfers, and the ``test=reset_apb,case=seams,seed=4`` run covers it. The first
+whole sign-off that passed ran on the layout of commit bbe6dbc, whose RTL is that of c8082fb, so it
+does not cover this change.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -816,7 +827,7 @@ Both lie within the required 1.3:1 to 1.6:1, wider than tall. The die adds a mar
 each side of the core.
 
 The plan put the block at about 48,000 cells, and the measured count is well off that figure.
-Synthesis of the frozen RTL gives 32,095 cells (``synth_cells`` in the sign-off of the second pass in
+Synthesis of the RTL of c8082fb gives 32,095 cells (``synth_cells`` in the sign-off of the second pass in
 ``runs/first-route.rst``). The final layout of that pass has 40,157 logic cells, 92 clock gates among
 them, plus 1,857 tap and end cells and the eight SRAMs. We therefore correct the planned size to
 about 32,000 cells after synthesis and about 40,000 logic cells after layout. The count is off the
@@ -1166,7 +1177,9 @@ on every port.
    * - ``test=reset_apb,case=seams,seed=4``
      - ``presetn`` pulses of 0.6 to 35 ns at six phases, in mid-traffic and during a pending write,
        an error transfer in the first cycle after the reset, and the entries read back, with core
-       traffic running throughout
+       traffic running throughout. A 0.4 ns pulse is then swept over a ``pclk`` cycle around a
+       write's acknowledge, and each pulse is followed at once by an error transfer or a read of
+       the written entry, which must not take the old completion.
    * - ``test=store_order,case=filter,seed=5``
      - the model's filter vectors through fills and grants, 300 random vectors under backpressure,
        then 16 rounds of directed orders on one line (see the model checking below)
@@ -1228,8 +1241,8 @@ latency assertions on every uncontended sample.
 
 The line not reached is the default arm of the tap remap table, and the two branches not reached
 are that arm and the size clamp in the projection. Mutant 28 survives. It holds ``!request`` at 1
-in the start logic of the APB slave (``rtl/tmu_apb.v``, line 46), and it is open until a test catches
-it. Three other mutants were set aside by rule and redrawn, because each changes only an SRAM's idle
+in the start logic of the APB slave (``rtl/tmu_apb.v`` at c8082fb, line 46), and it is open until a
+test catches it. Studying it led to the change of 7096a41 described under RTL freeze. Three other mutants were set aside by rule and redrawn, because each changes only an SRAM's idle
 pins, unused reads, the order of words or scan mode.
 
 Test vector files are written by the model's generator and read with ``$readmemh``. Each holds one
