@@ -328,6 +328,12 @@ that follows another closely waits a few ``pclk`` cycles more while the handshak
 The master must allow any number of wait states. A descriptor transfer needs ``clk`` running, and
 with ``clk`` stopped it waits.
 
+A descriptor transfer that the master ends without a completion is abandoned. The master ends it by
+dropping ``apb_psel`` or by starting a new setup phase (``apb_penable`` low after the access phase),
+as it does after its own reset. The handshake of an abandoned transfer still runs to its end in the
+core, so an abandoned write may land in the table. Its completion is never given to a later
+transfer, which is served after that handshake ends or after the slave's reset.
+
 A transfer to any other address does not reach the core. It completes in its first access cycle,
 with no wait state, ``apb_pslverr`` high and ``apb_prdata`` 0.
 
@@ -566,7 +572,10 @@ A descriptor transfer started after the reset completes through the handshake as
 before the core half leaves reset waits with ``apb_pready`` low and then completes. A transfer in
 progress when ``presetn`` falls either completes by ``pclk`` edge 3 or is dropped there. Whatever it
 wrote is cleared with the rest of the table, and the core half cannot repeat it after the reset,
-because it stays in reset until the ``pclk`` request flop has been cleared. After any ``presetn``
+because it stays in reset until the ``pclk`` request flop has been cleared. A master reset by a pulse
+shorter than the slave's reset latency abandons its transfer at once and may start the next one
+before edge 3. The old handshake then does not complete the new transfer (see APB transfers above),
+and an abandoned write is cleared with the table. After any ``presetn``
 pulse, however short, all entries read 0 until written. An APB reset leaves the core pipelines, the
 texel store and the ``clk`` ports as they are. Quads whose first request reads the table after it
 was cleared use the all-zero entry.
