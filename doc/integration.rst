@@ -8,51 +8,102 @@ processor's clock spine at its southeast corner. This page collects what the int
 The ports and the rules the neighbours must keep are in ``doc/interface.rst``.
 
 The block is not signed off yet. The whole sign-off of the second routed pass in
-``runs/first-route.rst`` failed on one item (ten scan outputs met logic with no buffer between), and
-the third pass, which buffers every output port, has passed only the slack and electrical checks so
-far. The figures below come from the second pass, netlist of c8082fb, unless a row says otherwise.
+``runs/first-route.rst`` failed on one item (ten scan outputs met logic with no buffer between). The
+third pass buffers every output port, and a whole sign-off then passed on the layout of commit
+bbe6dbc, which has the buffered ports and the RTL of c8082fb. One RTL change in the APB slave
+followed (``doc/specification.rst``, RTL freeze), so the layout of the changed RTL must pass again. The figures below come from the
+second pass, netlist of c8082fb, unless a row or section says otherwise.
 
 
 Views
 -----
 
-The Makefile builds the views below from a clean checkout into ``build/flow/``, which is never
-committed. The LEF, the two Liberty views and a hand-off SDC are not built yet.
+``make views`` builds the hand-off views of the routed block into ``build/views/``, which is never
+committed, from the final layout of the flow. Each step is redone only when the final layout or its
+own inputs change. The views and the figures in this section come from the layout of the RTL of
+7096a41.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
+   :widths: 18 24 58
 
    * - view
-     - made by
-     - state
+     - file
+     - content
    * - GDS
-     - ``make gds``, ``final.gds``
-     - Built. The routed DEF over the kit's cell layouts, M1 to M9. The kit has no layout for the
-       SRAM, so its eight instances are empty cells that stand for the LEF abstract.
+     - ``tmu.gds``
+     - The routed layout over the kit's cell layouts, M1 to M9. The kit has no layout for the SRAM,
+       so its eight instances are empty cells that stand for the SRAM's LEF abstract.
    * - routed database
-     - ``make final``, ``final.odb`` and ``final.def``
-     - Built, after repair on the routed database and fill.
+     - ``tmu.def``, ``tmu.odb``
+     - The final layout, after repair on the routed database and fill.
    * - netlist
-     - ``make final``, ``final.v``
-     - Built, the final Verilog netlist with the scan chains stitched.
+     - ``tmu.v``
+     - The final Verilog netlist, with the scan chains stitched.
    * - SPEF
-     - ``make final``, ``final.spef``
-     - Built by the flow's own extraction with the kit's RC rules, one set for every corner.
-       Sign-off extracts afresh.
+     - ``tmu.spef``
+     - The flow's extraction with the kit's RC rules. The kit has one set of rules, so one SPEF
+       serves both corners. Sign-off extracts afresh.
    * - LEF
-     - none
-     - Not built yet. The Makefile has no step that writes the block's abstract.
+     - ``tmu.lef``
+     - The abstract, written from the routed database with the pins as routed. M1 to M7 are
+       blocked over the whole die except a notch around each pin, as wide as the router's spacing
+       to wide metal, so that a wire of the top reaches the pin without a spacing fault. The M8
+       straps are obstructions, and the M9 straps are the ``VDD`` and ``VSS`` pins.
    * - Liberty, SS and FF
-     - none
-     - Not built yet. Once built, their SRAM arcs will be estimates, because the SRAM's timing model
-       is typical only.
+     - ``tmu_ss.lib``, ``tmu_ff.lib``
+     - Timing models, each written in a session of its own with only that corner's Liberty and the
+       SPEF loaded. The area is the outline's 16,903.6 um2. The SRAM arcs are estimates, because
+       the SRAM's timing model is typical only.
    * - SDC
-     - none
-     - Not built yet as a view. The block's constraints stand in ``constraints/func.sdc`` and
-       ``constraints/shift.sdc``, which read the other files of that folder, take their times from
-       Tcl variables and call a procedure of the sign-off installation, so the integrator cannot
-       read them as they are.
+     - ``tmu_func.sdc``, ``tmu_shift.sdc``
+     - The function and scan shift constraints, written flat against the final layout, so that
+       they need nothing outside the block's views.
+
+The models come from ``constraints/views.sdc``. It keeps the clocks, derates and exceptions of
+function mode and leaves out the port budgets and the driving cell, which the top sets on these pins
+itself. A driving cell in the block's constraints would be counted into every arc of the model.
+
+The last step of ``make views`` checks the views. A fresh session of the open timer reads the LEF and
+both models back and compares them with the routed DEF. A small top places the abstract and routes
+to pins at both ends and the middle of each pin row of the abstract. Each flat SDC is timed on the
+netlist and SPEF views. ``build/views/check.rpt`` keeps the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - outline
+     - 155.736 by 108.540 um, as in the routed DEF
+   * - pins
+     - 615, the 613 signal bits plus ``VDD`` and ``VSS``, as in the routed DEF
+   * - obstructions
+     - 139, with the 34 supply straps above M7, as in the routed DEF
+   * - arcs
+     - 1,182 in each model, on every pin except the 24 that the netlist leaves unread or ties low
+       (``apb_pwdata[31:20]``, ``apb_prdata[31:20]``)
+   * - clock to output
+     - 143 to 616 ps at SS, 78 to 321 ps at FF
+   * - ``clk`` latency
+     - 265 ps at SS, 157 ps at FF
+   * - fast against slow model
+     - below the slow model in every table
+   * - trial top
+     - routes to 15 pins on the three pin rows with no routing violation
+   * - flat SDC, both modes
+     - exactly the setup and hold slack of the committed constraints
+
+The views have these weak points:
+
+- The derates reach only the setup and hold arcs of the models, not the clock-to-output arcs.
+- The models leave out the exceptions between ``clk`` and ``pclk`` that are given with ``-to``
+  (the crossing bounds of ``constraints/crossings.sdc``).
+- Metal of other nets inside the pin notches is not checked, nor the GDS against the LEF, nor the
+  ``tmu.odb`` copy.
+- The LEF declares ``SYMMETRY X Y``, but the pin sides below are given for R0 only.
+- The SRAM arcs in both models rest on the SRAM's typical view and are estimates.
 
 
 Outline and pins
@@ -263,10 +314,10 @@ that a unit's own logic ends on, and the outputs row holds the paths to the pipe
 Every stage meets setup and hold. The tightest are the projection, the filter and the reciprocal,
 the arithmetic stages that the specification names as risks. Sign-off extracts afresh and found a
 little more room, setup +41.3 ps and hold +8.7 ps over both modes and all three corners. Paths
-through the SRAMs are estimates, because the SRAM's timing model is typical only. The database that
-the Makefile builds now is the third pass, with buffered output ports. ``make check-stages`` on it
-gives every stage positive slack, with 32.6 ps of setup at the projection and 8.4 ps of hold at FF
-in the quad LOD as the worst. Its table replaces this one once its whole sign-off has passed.
+through the SRAMs are estimates, because the SRAM's timing model is typical only. On the third pass,
+with buffered output ports, ``make check-stages`` gave every stage positive slack, with 32.6 ps of
+setup at the projection and 8.4 ps of hold at FF in the quad LOD as the worst. The table of the
+layout of the changed RTL replaces this one once its whole sign-off has passed.
 
 In the same sign-off all twelve bench runs passed on the synthesized and on the final netlist, with
 the bench asserting the 24-cycle request-to-tap latency and the 10-cycle grant-to-result latency plus
