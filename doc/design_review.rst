@@ -176,9 +176,33 @@ verified.
 
 The whole sign-off of that pass failed on one item, which none of these rows covers. Ten scan outputs
 met logic with no buffer between. The flow now buffers every output port, and the third pass passed
-the slack and electrical checks with it, but its whole sign-off is still to be run. A later whole
-run stopped on a configuration error before any check and gave no figures. The block is therefore
-not signed off yet.
+the slack and electrical checks with it. A later whole run stopped on a configuration error before
+any check and gave no figures. A whole sign-off then passed on the layout of commit bbe6dbc, with
+the RTL of c8082fb, but the RTL changed after it (below), so the block is not signed off yet.
+
+One case was found after the review, by a bench scenario written while we studied a surviving
+mutant of the APB slave's start logic. It changed the RTL after the freeze, and it stays open until
+its bench scenario is part of the run and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - With a descriptor write pending, a ``presetn`` pulse shorter than the slave's reset latency
+       resets the master, which starts a new transfer while the old handshake is still out. The old
+       acknowledge completed it, and an error transfer to 0x44 ended with ``apb_pslverr`` low.
+     - medium
+     - Commit 7096a41. An owner flag per handshake falls when the master drops ``apb_psel`` or
+       starts a new setup phase, and only the owner is answered.
+     - ``test=reset_apb,case=seams,seed=4``
+     - open
 
 The first review also worked through and found sound the stage sums of both pipelines, the tap skid
 under any ``tap_ready`` pattern, the four banks of a sample on one face, fill words at the read
