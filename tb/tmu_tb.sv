@@ -1495,16 +1495,20 @@ module tmu_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
-    @(posedge pclk);
+
+    // A master reset by presetn abandons its transfer at once and leaves the bus to the next one
+    @(posedge pclk or posedge apb_abort);
+    if (apb_abort)
+      return;
     #(1.0);
     if (apb_abort)
       return;
     apb_penable = 1'b1;
     waits = 0;
     forever begin
-      @(posedge pclk);
+      @(posedge pclk or posedge apb_abort);
       if (apb_abort)
-        break;
+        return;
       if (apb_pready === 1'b1) begin
         read_data = apb_prdata;
         error = apb_pslverr;

@@ -499,6 +499,45 @@
     end
     requests_loop = 1'b0;
     wait_idle("APB resets");
+    reset_under_handshake();
+  endtask
+
+  // A presetn pulse shorter than the slave's reset latency while a write's handshake is out, and at once a new
+  // transfer. The master has abandoned the write, so the old acknowledge must not complete the new transfer, and
+  // the write must not land after the reset. We sweep the pulse in 0.5 ns steps over the cycles around the acknowledge.
+  task automatic reset_under_handshake();
+    logic [31:0] value;
+    bit error, done;
+    for (int kind = 0; kind < 2; kind++)
+      for (int step = 0; step < 28; step++) begin
+        real offset;
+        offset = 8.25 + 0.5 * step;
+        align_pclk();
+        fork
+          apb_write(3, random32() | 32'h1, 1'b1);
+          begin
+            #(9.0 + offset);
+            pulse_apb_reset(0.4);
+          end
+        join
+
+        // Error transfer, completed before the reset reaches the slave or in the first cycle after it
+        if (kind == 0) begin
+          apb_transfer(1'b0, 8'h44, '0, 1'b1, value, error, done);
+          if (!done || !error || value !== 32'h0 || !(apb_done_fall_edge <= 3 || apb_done_edge == 7))
+            fail($sformatf("error transfer after a pulse %0.2f ns past the write's setup edge: done %b pslverr %b data %h at edge %0d after the fall",
+                           offset, done, error, value, apb_done_fall_edge));
+        end
+
+        // Descriptor read, served only after the slave's reset
+        if (kind == 1) begin
+          apb_transfer(1'b0, 8'h0C, '0, 1'b1, value, error, done);
+          if (!done || error || value !== 32'h0 || apb_done_fall_edge < 7)
+            fail($sformatf("read of entry 3 after a pulse %0.2f ns past the write's setup edge: done %b pslverr %b data %h at edge %0d after the fall",
+                           offset, done, error, value, apb_done_fall_edge));
+        end
+        apb_check(3, 1'b1);
+      end
   endtask
 
   // Filter vectors of the model, then store ordering: fills and grants on one line in either order
