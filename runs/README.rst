@@ -99,6 +99,24 @@ synthesis margin.
      - 0
      - not run
      - 6,191
+   * - `Whole sign-off of the third pass <signoff-pass.rst>`_
+     - c8082fb (layout of bbe6dbc)
+     - GDS, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,137
+   * - `APB slave change, whole sign-off <signoff-pass.rst>`_
+     - 7096a41 (layout of 8b2b7b1)
+     - GDS, SIGNOFF PASS
+     - +29.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,187
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
