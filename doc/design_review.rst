@@ -178,11 +178,13 @@ The whole sign-off of that pass failed on one item, which none of these rows cov
 met logic with no buffer between. The flow now buffers every output port, and the third pass passed
 the slack and electrical checks with it. A later whole run stopped on a configuration error before
 any check and gave no figures. A whole sign-off then passed on the layout of commit bbe6dbc, with
-the RTL of c8082fb, but the RTL changed after it (below), so the block is not signed off yet.
+the RTL of c8082fb. The RTL changed after it (below), and the whole sign-off of the changed layout,
+at commit 8b2b7b1, passed too (``runs/signoff-pass.rst``).
 
 One case was found after the review, by a bench scenario written while we studied a surviving
-mutant of the APB slave's start logic. It changed the RTL after the freeze, and it stays open until
-its bench scenario is part of the run and passes.
+mutant of the APB slave's start logic. It changed the RTL after the freeze. Its bench scenario is
+part of the reset_apb run since 8b2b7b1, fails at 19 of 28 pulse positions on the old slave and
+passes on the new one.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +204,7 @@ its bench scenario is part of the run and passes.
      - Commit 7096a41. An owner flag per handshake falls when the master drops ``apb_psel`` or
        starts a new setup phase, and only the owner is answered.
      - ``test=reset_apb,case=seams,seed=4``
-     - open
+     - closed
 
 The first review also worked through and found sound the stage sums of both pipelines, the tap skid
 under any ``tap_ready`` pattern, the four banks of a sample on one face, fill words at the read

@@ -7,12 +7,11 @@ west edge and the cache controller with its north edge, and takes its clock from
 processor's clock spine at its southeast corner. This page collects what the integrator needs.
 The ports and the rules the neighbours must keep are in ``doc/interface.rst``.
 
-The block is not signed off yet. The whole sign-off of the second routed pass in
-``runs/first-route.rst`` failed on one item (ten scan outputs met logic with no buffer between). The
-third pass buffers every output port, and a whole sign-off then passed on the layout of commit
-bbe6dbc, which has the buffered ports and the RTL of c8082fb. One RTL change in the APB slave
-followed (``doc/specification.rst``, RTL freeze), so the layout of the changed RTL must pass again. The figures below come from the
-second pass, netlist of c8082fb, unless a row or section says otherwise.
+The block is signed off. The whole sign-off of the layout of commit 8b2b7b1, which has the RTL of
+7096a41, gave SIGNOFF PASS in both modes at every corner (``runs/signoff-pass.rst``), and so did an
+earlier one of the layout of bbe6dbc, before the one RTL change in the APB slave
+(``doc/specification.rst``, RTL freeze). The figures below come from the second pass, netlist of
+c8082fb, unless a row or section says otherwise.
 
 
 Views
@@ -223,10 +222,10 @@ Slack per stage
 ---------------
 
 The table gives the worst slack of each stage of both pipelines in ps, from ``make check-stages`` on
-the routed database of the second pass in ``runs/first-route.rst`` (netlist of c8082fb), with
-parasitics extracted from the routed wires. Setup is taken at the slow corner and hold at the slow
-and the fast corner. A stage is the group of registers
-that a unit's own logic ends on, and the outputs row holds the paths to the pipeline's output ports.
+the signed-off routed database of commit 8b2b7b1 (``runs/signoff-pass.rst``), with parasitics
+extracted from the routed wires. Setup is taken at the slow corner and hold at the slow and the fast
+corner. A stage is the group of registers that a unit's own logic ends on, and the outputs row holds
+the paths to the pipeline's output ports.
 
 .. list-table::
    :header-rows: 1
@@ -241,83 +240,80 @@ that a unit's own logic ends on, and the outputs row holds the paths to the pipe
    * - address
      - ``tmu_addr_ctrl``
      - 270
-     - 99.9
-     - 39.3
-     - 13.7
+     - 76.9
+     - 33.7
+     - 10.1
    * - address
      - ``tmu_face_select``
      - 256
-     - 133.1
-     - 33.2
-     - 10.3
+     - 159.6
+     - 30.6
+     - 9.4
    * - address
      - ``tmu_recip``
      - 1,655
-     - 38.7
-     - 30.7
-     - 9.2
+     - 42.3
+     - 31.1
+     - 9.3
    * - address
      - ``tmu_project``
      - 765
-     - 33.6
-     - 32.3
-     - 10.4
+     - 27.0
+     - 31.2
+     - 9.4
    * - address
      - ``tmu_quad_lod``
      - 3,570
-     - 44.0
-     - 29.0
-     - 9.0
+     - 39.9
+     - 30.0
+     - 9.2
    * - address
      - ``tmu_tap_gen``
      - 1,093
-     - 102.6
-     - 32.0
+     - 155.7
+     - 30.1
      - 9.6
    * - address
      - outputs
      - 122
-     - 235.6
-     - 107.5
-     - 52.4
+     - 151.5
+     - 106.3
+     - 46.0
    * - filter
      - ``tmu_store_arb``
      - 456
-     - 72.4
-     - 29.4
-     - 9.6
+     - 57.2
+     - 33.1
+     - 10.1
    * - filter
      - ``tmu_texel_store``
      - 1,481
-     - 228.2
-     - 28.1
-     - 8.9
+     - 299.1
+     - 31.5
+     - 9.6
    * - filter
      - ``tmu_filter``
      - 2,943
-     - 37.0
-     - 31.0
-     - 8.9
+     - 22.4
+     - 31.1
+     - 9.8
    * - filter
      - ``tmu_result_fifo``
      - 2,090
-     - 92.2
-     - 31.3
-     - 11.0
+     - 131.8
+     - 29.0
+     - 9.7
    * - filter
      - outputs
      - 67
-     - 307.7
-     - 47.8
-     - 22.8
+     - 272.3
+     - 54.4
+     - 20.5
 
-Every stage meets setup and hold. The tightest are the projection, the filter and the reciprocal,
-the arithmetic stages that the specification names as risks. Sign-off extracts afresh and found a
-little more room, setup +41.3 ps and hold +8.7 ps over both modes and all three corners. Paths
-through the SRAMs are estimates, because the SRAM's timing model is typical only. On the third pass,
-with buffered output ports, ``make check-stages`` gave every stage positive slack, with 32.6 ps of
-setup at the projection and 8.4 ps of hold at FF in the quad LOD as the worst. The table of the
-layout of the changed RTL replaces this one once its whole sign-off has passed.
+Every stage meets setup and hold. The tightest are the filter, the projection and the quad LOD, the
+arithmetic stages that the specification names as risks. Sign-off extracts afresh and gives setup
++29.5 ps and hold +8.0 ps over both modes and all three corners. Paths through the SRAMs are
+estimates, because the SRAM's timing model is typical only.
 
 In the same sign-off all twelve bench runs passed on the synthesized and on the final netlist, with
 the bench asserting the 24-cycle request-to-tap latency and the 10-cycle grant-to-result latency plus

@@ -800,8 +800,8 @@ then completed the new transfer, and an error transfer to 0x44 ended with ``apb_
 slave now keeps an owner flag for each handshake. The flag falls when the master drops ``apb_psel``
 or starts a new setup phase, and only the owner is answered. ``doc/interface.rst`` states the rule
 for such abandoned transfers, and the ``test=reset_apb,case=seams,seed=4`` run covers it. The first
-whole sign-off that passed ran on the layout of commit bbe6dbc, whose RTL is that of c8082fb, so it
-does not cover this change.
+whole sign-off that passed ran on the layout of commit bbe6dbc, whose RTL is that of c8082fb. The
+layout of the changed RTL passed its own whole sign-off at commit 8b2b7b1 (``runs/signoff-pass.rst``).
 
 .. list-table:: Frozen outline
    :header-rows: 1
