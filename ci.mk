@@ -21,7 +21,7 @@ ci-function:
 	@touch $(CI_DIR)/passed/function
 
 # Synthesis, floorplan and placement, which stop on an unconstrained endpoint, a constraint that names no object,
-# an illegal macro or a supply that does not reach every cell
+# an illegal macro or a broken supply strap; a cell supply pin on no net fails the floorplan check
 ci-flow:
 	$(MAKE) --no-print-directory def
 	@touch $(CI_DIR)/passed/flow

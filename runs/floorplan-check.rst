@@ -16,3 +16,14 @@ It failed on three items and exited with an error::
 Turning the SRAM about its origin also moves it east by its own width, from x 36.80 to 45.16 um, across the pin
 channel and onto its partner, so the channel check fails too. The west end of the row then lies at 45.16 um, and the
 grant and fill pins west of it stand outside the row, which the pin check reports as well. The same check passes on the unchanged database, with all 19 items.
+
+Supply pins
+-----------
+
+The power grid check of the flow looks at the straps only, so a cell whose supply pin is on no net passed placement.
+The floorplan check now also holds every cell's supply pins to a net. On a copy of the placed database of 8b2b7b1
+with the ground pins of three cells taken off their net, it failed and exited with an error, and it passes on the
+unchanged database::
+
+    FAIL   supply-pins            3 cell supply pins on no net _0657_/VSS _0658_/VSS _0659_/VSS
+    check-floorplan: 1 misses

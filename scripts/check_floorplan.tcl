@@ -232,6 +232,19 @@ verdict scan-clocks [expr {[llength $wrong_clock] == 0}] "chains 0-15 on clk, 16
 verdict scan-ends [expr {[llength $first_stage_ends] == 0}] "chains ending on a synchronizer's first stage: $first_stage_ends"
 verdict scan-balance [expr {$spread <= 2}] "clk chains differ by $spread flops at most"
 
+# Supply pins of every cell on a net; the grid check sees only the straps
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {($kind eq "POWER" || $kind eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict supply-pins [expr {[llength $unconnected] == 0}] \
+    "[llength $unconnected] cell supply pins on no net [lrange $unconnected 0 4]"
+
 if {$misses} {
     puts "check-floorplan: $misses misses"
     exit 1
