@@ -94,3 +94,8 @@ max = 26
 [[goal]]
 figure = "bench_gnt_to_res_cycles"
 max = 13
+
+# The outline frozen at RTL freeze: die 155.736 x 108.540 um (aspect 1.435), from 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 16903.6
