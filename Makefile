@@ -115,6 +115,7 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 	exit $$status
 
 include checks/checks.mk
+include checks/paths.mk
 include checks/equiv.mk
 include ci.mk
 include model/murphi/model.mk
