@@ -23,7 +23,7 @@ PATHS_ENV = CHECK_DB=$(PATHS_DB) CHECK_THREADS=$(CHECK_THREADS) CHECK_SPEF= PATH
 	PATHS_SPEF_SOURCE=$(PATHS_SOURCE)
 PATHS_REPORT = $(PATHS_DIR)/worst_paths.txt
 
-.PHONY: worst-paths
+.PHONY: worst-paths unit-picture
 
 # One session for each corner; the report needs both sections with three paths each
 worst-paths:
@@ -44,3 +44,15 @@ worst-paths:
 	@[ $$(grep -c '^path [0-9]' $(PATHS_REPORT).new) -eq 6 ] || { echo "worst-paths: not three paths a section"; exit 1; }
 	@mv $(PATHS_REPORT).new $(PATHS_REPORT)
 	@echo "worst-paths: wrote $(PATHS_REPORT)"
+
+# Unit picture from the DEF that the flow writes beside the database
+UNITS_DEF ?= $(PATHS_DB:.odb=.def)
+UNITS_PICTURE = $(PATHS_DIR)/units.png
+
+unit-picture:
+	@mkdir -p $(PATHS_DIR)
+	@[ -f $(UNITS_DEF) ] || { echo "unit-picture: no DEF $(UNITS_DEF)"; exit 1; }
+	@[ ! $(PATHS_DB) -nt $(UNITS_DEF) ] || { echo "unit-picture: $(UNITS_DEF) is older than $(PATHS_DB)"; exit 1; }
+	@rm -f $(UNITS_PICTURE)
+	@UNITS_DEF=$(UNITS_DEF) UNITS_PICTURE=$(UNITS_PICTURE) $(STREAM) scripts/unit_picture.py > $(PATHS_DIR)/units.log 2>&1; \
+	  status=$$?; cat $(PATHS_DIR)/units.log; [ $$status -eq 0 ] && [ -s $(UNITS_PICTURE) ]
