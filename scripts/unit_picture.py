@@ -34,11 +34,13 @@ UNITS = [
     ("other logic of the pipelines and top", None, 0x5E3C58),
     ("clock tree", r"(clkbuf|clkload|sram_clock_buffer)", 0x6E6E6E),
     ("hold and repair buffers", r"(hold|rebuffer|input|output|load_slew|remap|split|wire)\d", 0xA8A8A8),
+    ("spare cells", r"spare_", 0x2F4F4F),
     ("fill and taps", None, 0xE4E4E4),
 ]
-RESETS = 12
-OTHER = 13
-FILL = 16
+LABELS = [label for label, pattern, colour in UNITS]
+RESETS = LABELS.index("reset synchronizers, enlarged")
+OTHER = LABELS.index("other logic of the pipelines and top")
+FILL = LABELS.index("fill and taps")
 SRAM_MASTER = "fakeram7_256x32"
 
 # Cell sizes from the kit's LEF
