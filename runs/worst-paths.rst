@@ -190,7 +190,8 @@ Units on the layout
 -------------------
 
 The unit picture (left) is drawn from the DEF that the flow writes beside the database, one colour for each unit.
-Clock tree buffers, hold and repair buffers, and fill and taps are in three greys, and the SRAMs are outlined. The
+Clock tree buffers, hold and repair buffers, spare cells (none in this layout) and fill and taps are in greys,
+and the SRAMs are outlined. The
 legend gives each unit's cell count. The 30 cells of the reset synchronizers are drawn one micron larger all round
 so that they can be seen. The routed picture (right) is the one in ``signoff-pass.rst``, which ``make final``
 writes for the same layout.
