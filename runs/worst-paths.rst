@@ -23,7 +23,8 @@ of its own, with the parasitics read before the constraints, as sign-off does, b
 reference register from the clock arrivals seen when the constraints are read. The target fails when the
 sign-off's extraction is older than the database, when a section or one of its three paths is missing, or when a
 line of the timer's report does not parse. It failed as it should when given the extraction of an earlier
-sign-off run, made before this database was written.
+sign-off run, made before this database was written, and on a scratch copy of the script that misspelt one line
+of the timer's report before parsing it.
 
 Setup at the slow corner
 ------------------------
