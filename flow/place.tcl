@@ -30,6 +30,12 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# The enable's tree must reach every scan flop and clock gate within the crossings' bound of one core period
+in_shift_mode {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::shift_repair_options
+}
 detailed_placement
 check_placement -verbose
 

@@ -2,7 +2,18 @@
 # Each DFFHQNx1-3 becomes the SDFHx of its drive under its own name, with SE on scan_en. SI stays open until the
 # chains are stitched by location.
 
-set scan_enable [[[block] findBTerm scan_en] getNet]
+# The port drives one buffer, which the enable's tree hangs from, since the port buffering of the placement skips
+# an input that the function mode holds constant
+set port_net [[[block] findBTerm scan_en] getNet]
+set scan_enable [odb::dbNet_create [block] scan_enable]
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $scan_enable
+}
+set port_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(PORT_BUFFER)] scan_enable_port_buffer]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $scan_enable
+
 set swapped 0
 foreach inst [instances_of DFFHQNx*_ASAP7_75t_L] {
     regexp {DFFHQNx([0-9]+)_} [[$inst getMaster] getName] -> drive

@@ -56,6 +56,20 @@ proc check_constraint_objects {file} {
     }
 }
 
+# The scan enable is constant in function and free in shift, where its tree and the shift and capture paths are
+# timed. A body run in shift reads that mode's constraints, and function's again after it, since reading a file
+# keeps the case analysis of the one before.
+# Repair in shift may only buffer and size up: everything else has time to spare at 100 MHz, and would otherwise
+# be swapped to slower cells that function then misses with
+set shift_repair_options {-skip_vt_swap -skip_size_down -skip_buffer_removal -skip_remap -skip_pin_swap}
+
+proc in_shift_mode {body} {
+    read_sdc $::env(SHIFT_SDC_FILE)
+    unset_case_analysis [get_ports scan_en]
+    uplevel 1 $body
+    read_sdc $::env(SDC_FILE)
+}
+
 proc set_layers {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
