@@ -8,7 +8,7 @@ export FLOW_DIR ?= build/flow
 export NETLIST = $(SYNTH_DIR)/tmu.v
 CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
 
-.PHONY: synth floorplan place def picture cts route eco final gds check-floorplan early signoff FORCE
+.PHONY: synth floorplan place def picture cts route eco final gds check-floorplan early signoff release FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -34,7 +34,7 @@ $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/report.tcl \
 	  $(CONSTRAINTS),LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_GAP SRAM_HALO \
 	  TAP_STRIP TAP_DISTANCE ROW_MIN_WIDTH CORE_WIDTH CORE_HEIGHT M8_STRAP_WIDTH HOLD_BUFFERS_PER_SRAM_INPUT FLOPS_PER_SCAN_ENABLE_BUFFER \
-	  FLOPS_PER_CLOCK_BUFFER)
+	  FLOPS_PER_CLOCK_BUFFER PORT_BUFFER)
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/report.tcl,PLACE_DENSITY PORT_BUFFER SLEW_MARGIN CAP_MARGIN \
@@ -109,10 +109,17 @@ FINAL_CHECKS = CLOCK_DB=$(FLOW_DIR)/final.odb STAGE_DB=$(FLOW_DIR)/final.odb VT_
 
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR)/final.def -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D layout=$(FLOW_DIR)/final.def -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS) || status=1; \
 	CHECK_DB=$(FLOW_DIR)/route.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(CHECKS_DIR)/equiv_final || status=1; \
 	exit $$status
+
+# Release: the same layout and checks, with the sign-off held to the release bars, where nothing may be open, and
+# the hand-off views built and checked
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/be/release
+	$(MAKE) --no-print-directory views
 
 include checks/checks.mk
 include checks/paths.mk
