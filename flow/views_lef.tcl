@@ -90,13 +90,83 @@ proc inside_pin {layer box} {
     return 0
 }
 
+# Wires and vias of the signal and supply nets, by layer
+set metal {}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [[block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia]} {
+                dict lappend metal [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                dict lappend metal [[$box getTechLayer] getName] \
+                    [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} continue
+            dict lappend metal [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+    }
+}
+
+proc overlapping {box boxes} {
+    lassign $box x1 y1 x2 y2
+    lmap other $boxes {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$ox1 >= $x2 || $ox2 <= $x1 || $oy1 >= $y2 || $oy2 <= $y1} continue
+        set other
+    }
+}
+
+# Parts of the layer's metal that lie open in the notches, pins left out
+proc exposed {name notches closed} {
+    if {![dict exists $::metal $name] || ![llength $notches]} { return {} }
+    set reach 0
+    foreach notch $notches {
+        lassign $notch x1 y1 x2 y2
+        set depth [expr {min($x2 - [$::die xMin], [$::die xMax] - $x1, $y2 - [$::die yMin], [$::die yMax] - $y1)}]
+        set reach [expr {max($reach, $depth)}]
+    }
+    set pins [expr {[dict exists $::pins $name] ? [dict get $::pins $name] : {}}]
+    set parts {}
+    foreach box [dict get $::metal $name] {
+        lassign $box x1 y1 x2 y2
+        if {$x1 >= [$::die xMin] + $reach && $x2 <= [$::die xMax] - $reach && $y1 >= [$::die yMin] + $reach && \
+            $y2 <= [$::die yMax] - $reach} continue
+        if {![llength [overlapping $box $notches]]} continue
+        set hidden [lmap other [concat [overlapping $box $closed] [overlapping $box $pins]] {
+            lassign $other ox1 oy1 ox2 oy2
+            list [expr {max($ox1, $x1)}] [expr {max($oy1, $y1)}] [expr {min($ox2, $x2)}] [expr {min($oy2, $y2)}]
+        }]
+        foreach part [slabs $box $hidden] {
+            lassign $part px1 py1 px2 py2
+            if {$px2 > $px1 && $py2 > $py1} { lappend parts $part }
+        }
+    }
+    lsort -unique $parts
+}
+
 # Obstructions
 # Every routing layer up to the block's top signal layer is closed over the whole die, less a notch around each
 # pin. The router takes an obstruction for one wide shape, so the notch is as wide as the layer's spacing to wide
 # metal. With the plain spacing, the wires of a trial top broke the rule at several pins. Above that layer only the
 # supply straps that are not pins are obstructed.
+# Metal that reaches into a notch is obstructed there, the pin's own wire beyond its pin shape too: a via of a
+# neighbouring net stood in the notches of the west pins, where the top would not have seen it.
 set top_level [[[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set obstructions {}
+set opened {}
 foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set name [$layer getName]
@@ -111,7 +181,10 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
                     [expr {min($x2 + $spacing, [$die xMax])}] [expr {min($y2 + $spacing, [$die yMax])}]]
             }
         }
-        dict set obstructions $name [cover $notches]
+        set closed [cover $notches]
+        set parts [exposed $name $notches $closed]
+        dict set obstructions $name [concat $closed $parts]
+        dict set opened $name [llength $parts]
         continue
     }
     foreach net [[block] getNets] {
@@ -168,5 +241,8 @@ puts $lef ""
 puts $lef "END LIBRARY"
 close $lef
 
-dict for {layer rects} $obstructions { puts "views: $layer obstructed by [llength $rects] rectangles" }
+dict for {layer rects} $obstructions {
+    set parts [expr {[dict exists $opened $layer] ? ", [dict get $opened $layer] of them over metal in the notches" : ""}]
+    puts "views: $layer obstructed by [llength $rects] rectangles$parts"
+}
 puts "views: $design.lef, [llength [[block] getBTerms]] pins, [lef_number [$die dx]] x [lef_number [$die dy]] um"
