@@ -38,10 +38,11 @@ proc encloses {outer inner} {
 
 proc box_of {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 
-# Outline
+# Outline, and R0 as the only orientation
 if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
     fail "LEF size [microns [$master getWidth]] x [microns [$master getHeight]] um, die [microns [$die dx]] x [microns [$die dy]] um"
 }
+if {[$master getSymmetryX] || [$master getSymmetryY] || [$master getSymmetryR90]} { fail "LEF allows orientations other than R0" }
 
 # Pins: names, directions, uses, layers and shapes as the layout has them
 set pins {}

@@ -210,7 +210,9 @@ puts $lef "  CLASS BLOCK ;"
 puts $lef "  ORIGIN 0 0 ;"
 puts $lef "  FOREIGN $design 0 0 ;"
 puts $lef "  SIZE [lef_number [$die dx]] BY [lef_number [$die dy]] ;"
-puts $lef "  SYMMETRY X Y ;"
+
+# No SYMMETRY, so the block is placed in R0 only. The integration notes give the pin sides, the clock corner and the
+# supply straps for R0, and a mirrored copy would move the straps and put the pins off the top's tracks.
 
 foreach name [lsort [lmap bterm [[block] getBTerms] { $bterm getName }]] {
     set bterm [[block] findBTerm $name]
