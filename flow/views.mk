@@ -3,12 +3,15 @@
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 4
 
+# Routed layout the views are taken from. Pointed at a copy outside the flow's folder, make leaves the flow alone.
+VIEWS_LAYOUT ?= $(FLOW_DIR)
+
 # Fresh sessions of the open timer read the views back
 VIEW_READER = openroad -exit -no_splash
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,tmu.gds tmu.lef tmu_ss.lib tmu_ff.lib tmu.v tmu.spef tmu_func.sdc tmu_shift.sdc \
 	tmu.def tmu.odb)
-VIEW_ENV = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_ENV = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(VIEWS_LAYOUT)
 VIEW_SDC_func = $(SDC_FILE)
 VIEW_SDC_shift = $(SHIFT_SDC_FILE)
 
@@ -17,8 +20,8 @@ VIEW_SDC_shift = $(SHIFT_SDC_FILE)
 views: $(VIEWS_DIR)/check.rpt
 
 # Content stamps
-$(VIEWS_DIR)/layout.sha: $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/setup.tcl)
+$(VIEWS_DIR)/layout.sha: $(VIEWS_LAYOUT)/final.odb FORCE
+	$(call stamp,$(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/final.spef flow/setup.tcl)
 
 $(VIEWS_DIR)/lef.sha: $(VIEWS_DIR)/layout.sha FORCE
 	$(call stamp,$(VIEWS_DIR)/layout.sha flow/views_lef.tcl,MAX_ROUTING_LAYER)
@@ -31,13 +34,13 @@ $(VIEWS_DIR)/sdc_func.sha $(VIEWS_DIR)/sdc_shift.sha: $(VIEWS_DIR)/layout.sha FO
 
 # Layout, routed database, netlist and parasitics as the flow left them
 # The kit has one set of extraction rules, so one SPEF serves the slow and the fast corner.
-$(VIEWS_DIR)/tmu.gds $(VIEWS_DIR)/tmu.def $(VIEWS_DIR)/tmu.odb $(VIEWS_DIR)/tmu.v: $(VIEWS_DIR)/tmu.%: $(FLOW_DIR)/final.%
+$(VIEWS_DIR)/tmu.gds $(VIEWS_DIR)/tmu.def $(VIEWS_DIR)/tmu.odb $(VIEWS_DIR)/tmu.v: $(VIEWS_DIR)/tmu.%: $(VIEWS_LAYOUT)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/tmu.spef: $(FLOW_DIR)/final.odb
+$(VIEWS_DIR)/tmu.spef: $(VIEWS_LAYOUT)/final.odb
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.spef $@
+	cp $(VIEWS_LAYOUT)/final.spef $@
 
 # Abstract
 $(VIEWS_DIR)/tmu.lef: $(VIEWS_DIR)/lef.sha
@@ -62,7 +65,7 @@ $(VIEWS_DIR)/tmu_func.sdc $(VIEWS_DIR)/tmu_shift.sdc: $(VIEWS_DIR)/tmu_%.sdc: $(
 # views and must give the slack of the committed constraints.
 VIEW_LOGS = $(addprefix $(VIEWS_DIR)/,check.log trial.log check_func.log check_shift.log)
 
-$(VIEWS_DIR)/check.rpt: $(VIEW_FILES) $(FLOW_DIR)/final.def flow/views_check.tcl flow/views_trial.tcl flow/views_check_sdc.tcl
+$(VIEWS_DIR)/check.rpt: $(VIEW_FILES) $(VIEWS_LAYOUT)/final.def flow/views_check.tcl flow/views_trial.tcl flow/views_check_sdc.tcl
 	@status=0; \
 	$(VIEW_ENV) $(VIEW_READER) flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1 || status=1; \
 	$(VIEW_ENV) $(LAYOUT) flow/views_trial.tcl > $(VIEWS_DIR)/trial.log 2>&1 || status=1; \
