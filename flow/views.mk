@@ -61,14 +61,16 @@ $(VIEWS_DIR)/tmu_func.sdc $(VIEWS_DIR)/tmu_shift.sdc: $(VIEWS_DIR)/tmu_%.sdc: $(
 
 # Checks
 # The LEF and the models are read back by the open timer and held to the routed DEF, and a small top places the
-# LEF and routes to pins at both ends and the middle of each row. Each flat SDC is timed on the netlist and SPEF
-# views and must give the slack of the committed constraints.
-VIEW_LOGS = $(addprefix $(VIEWS_DIR)/,check.log trial.log check_func.log check_shift.log)
+# LEF and routes to pins at both ends and the middle of each row. The GDS must lie within the LEF's obstructions and
+# pins. Each flat SDC is timed on the netlist and SPEF views and must give the slack of the committed constraints.
+VIEW_LOGS = $(addprefix $(VIEWS_DIR)/,check.log trial.log check_gds.log check_func.log check_shift.log)
+VIEW_CHECKS = flow/views_check.tcl flow/views_trial.tcl flow/views_gds.py flow/views_check_sdc.tcl
 
-$(VIEWS_DIR)/check.rpt: $(VIEW_FILES) $(VIEWS_LAYOUT)/final.def flow/views_check.tcl flow/views_trial.tcl flow/views_check_sdc.tcl
+$(VIEWS_DIR)/check.rpt: $(VIEW_FILES) $(VIEWS_LAYOUT)/final.def $(VIEW_CHECKS)
 	@status=0; \
 	$(VIEW_ENV) $(VIEW_READER) flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1 || status=1; \
 	$(VIEW_ENV) $(LAYOUT) flow/views_trial.tcl > $(VIEWS_DIR)/trial.log 2>&1 || status=1; \
+	$(VIEW_ENV) $(STREAM) flow/views_gds.py > $(VIEWS_DIR)/check_gds.log 2>&1 || status=1; \
 	for mode in func shift; do \
 	  $(VIEW_ENV) VIEW_MODE=$$mode $(LAYOUT) flow/views_check_sdc.tcl > $(VIEWS_DIR)/check_$$mode.log 2>&1 || status=1; \
 	done; \
