@@ -62,15 +62,25 @@ $(VIEWS_DIR)/tmu_func.sdc $(VIEWS_DIR)/tmu_shift.sdc: $(VIEWS_DIR)/tmu_%.sdc: $(
 # Checks
 # The LEF and the models are read back by the open timer and held to the routed DEF, and a small top places the
 # LEF and routes to pins at both ends and the middle of each row. The GDS must lie within the LEF's obstructions and
-# pins. Each flat SDC is timed on the netlist and SPEF views and must give the slack of the committed constraints.
-VIEW_LOGS = $(addprefix $(VIEWS_DIR)/,check.log trial.log check_gds.log check_func.log check_shift.log)
-VIEW_CHECKS = flow/views_check.tcl flow/views_trial.tcl flow/views_gds.py flow/views_check_sdc.tcl
+# pins. A top that holds each model is timed at every port against the flat block, from the netlist and SPEF views,
+# with a 5 fF load on the outputs as in the integration notes. Each flat SDC is timed on the netlist and SPEF views
+# and must give the slack of the committed constraints.
+VIEWS_PORT_LOAD ?= 5
+VIEW_LOGS = $(addprefix $(VIEWS_DIR)/,check.log trial.log check_gds.log flat_ss.log timing_ss.log flat_ff.log timing_ff.log \
+	check_func.log check_shift.log)
+VIEW_CHECKS = flow/views_check.tcl flow/views_trial.tcl flow/views_gds.py flow/views_ports.tcl flow/views_flat.tcl \
+	flow/views_timing.tcl flow/views_check_sdc.tcl constraints/views.sdc constraints/clocks.sdc constraints/crossings.sdc
 
 $(VIEWS_DIR)/check.rpt: $(VIEW_FILES) $(VIEWS_LAYOUT)/final.def $(VIEW_CHECKS)
 	@status=0; \
 	$(VIEW_ENV) $(VIEW_READER) flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1 || status=1; \
 	$(VIEW_ENV) $(LAYOUT) flow/views_trial.tcl > $(VIEWS_DIR)/trial.log 2>&1 || status=1; \
 	$(VIEW_ENV) $(STREAM) flow/views_gds.py > $(VIEWS_DIR)/check_gds.log 2>&1 || status=1; \
+	for corner in ss ff; do \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_LOAD=$(VIEWS_PORT_LOAD) $(LAYOUT) flow/views_flat.tcl > $(VIEWS_DIR)/flat_$$corner.log 2>&1 || status=1; \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_LOAD=$(VIEWS_PORT_LOAD) $(LAYOUT) flow/views_timing.tcl > $(VIEWS_DIR)/timing_$$corner.log 2>&1 || \
+	    status=1; \
+	done; \
 	for mode in func shift; do \
 	  $(VIEW_ENV) VIEW_MODE=$$mode $(LAYOUT) flow/views_check_sdc.tcl > $(VIEWS_DIR)/check_$$mode.log 2>&1 || status=1; \
 	done; \
