@@ -31,6 +31,11 @@ set file [open $model]
 set text [read $file]
 close $file
 if {![regsub {(cell \("tmu"\) \{\s*area : )[0-9.]+} $text "\\1$area" text]} { error "$model: no area of cell tmu" }
+
+# The writer puts the derates into the setup and hold arcs only, and the top derates the rest like any cell
+set rule "Setup and hold arcs include the block's OCV derates. Clock-to-output and clock tree arcs do not, so the top\
+    applies its own cell-delay derate to this cell and no cell-check derate."
+if {![regsub {\n  comment : "[^"]*";} $text "\n  comment : \"$rule\";" text]} { error "$model: no library comment" }
 set file [open $model w]
 puts -nonewline $file $text
 close $file
