@@ -37,12 +37,13 @@ $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	  FLOPS_PER_CLOCK_BUFFER)
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan_stitch.tcl flow/report.tcl,PLACE_DENSITY PORT_BUFFER SLEW_MARGIN CAP_MARGIN \
+	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/report.tcl,PLACE_DENSITY PORT_BUFFER SLEW_MARGIN CAP_MARGIN \
 	  SCAN_CHAINS_CLK SCAN_CHAINS_PCLK)
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place.sha flow/cts.tcl flow/report.tcl,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-	  CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR SLEW_MARGIN CAP_MARGIN SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SRAM_HALO SETUP_MARGIN HOLD_MARGIN)
+	$(call stamp,$(FLOW_DIR)/place.sha flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/report.tcl,CTS_ROOT_BUFFER CTS_BUFFERS \
+	  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR SLEW_MARGIN CAP_MARGIN SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
+	  SRAM_HALO SETUP_MARGIN HOLD_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK)
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$(FLOW_DIR)/cts.sha flow/route.tcl flow/report.tcl,CLOCK_MIN_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN \
@@ -69,7 +70,8 @@ $(FLOW_DIR)/place.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(FLOW_DIR)
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-# Clock tree, with timing repair and the SRAMs hung on the register tree
+# Clock tree, with the SRAMs hung on the register tree, the scan chains stitched again in clock order, and timing
+# repair
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
 	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
 	cat $(FLOW_DIR)/reports/cts_summary.rpt

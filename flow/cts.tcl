@@ -57,10 +57,6 @@ proc register_leaf_buffers {port} {
     return $leaves
 }
 
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # SRAM clock buffers
 # Each SRAM's clock pin lies at the top of its pin channel, where no row reaches, so a buffer at the channel's
 # mouth drives it over some 45 um of wire. The buffer hangs on the register tree, on the feed of the nearest leaf
@@ -156,6 +152,10 @@ detailed_placement
 # Timing with the tree
 # Port budgets count from the mean clock arrival, so the constraints are read again now that the tree is whole.
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Scan chains again, in clock order
+source flow/scan_order.tcl
 estimate_parasitics -placement
 report_stage cts_built
 

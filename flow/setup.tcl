@@ -66,6 +66,10 @@ proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
 
 proc dbu {microns} { expr {round($microns * [[block] getDbUnitsPerMicron])} }
 
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc instances_of {pattern} {
     set found {}
     foreach inst [[block] getInsts] {
