@@ -72,7 +72,8 @@ export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 20
 export SRAM_CLOCK_REACH = 40
 
-# Repair, in ps, from the clock tree on
+# Repair, in ps, from the clock tree on. Hold keeps a margin of its own because flat timing at the top reads hold
+# inside the block a few ps worse than the block timed alone.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 8
 
