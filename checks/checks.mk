@@ -18,6 +18,7 @@ SCAN_NETLIST ?= $(CHECKS_DIR)/scan/tmu.v
 CLOCK_DB ?= $(LATEST_DB)
 STAGE_DB ?= $(LATEST_DB)
 VT_DB ?= $(LATEST_DB)
+HOLD_DB ?= $(LATEST_DB)
 
 # Parasitics for the timing scripts, CORNER standing for each corner's name; empty for extraction or estimates
 CHECK_SPEF ?=
@@ -46,7 +47,8 @@ run_script = $(1) $(LAYOUT) $(2) > $(3) 2>&1; status=$$?; \
 run_bench = $(1) > $(2) 2>&1; status=$$?; tail -4 $(2); \
 	if [ $$status -ne 0 ] || ! grep -q '^$(3)' $(2); then echo "$(2): failed"; exit 1; fi
 
-.PHONY: checks check-xcheck check-xcheck-rtl check-xcheck-netlist check-scan check-clock check-vt check-stages
+.PHONY: checks check-xcheck check-xcheck-rtl check-xcheck-netlist check-scan check-clock check-vt check-stages \
+	hold-buffers
 
 checks: check-xcheck check-scan check-clock check-vt check-stages
 
@@ -111,3 +113,8 @@ STAGE_ENV = $(TIMING_ENV) CHECK_DB=$(STAGE_DB) CHECK_WORK=$(CHECKS_DIR)/stages \
 check-stages:
 	@mkdir -p $(CHECKS_DIR)/stages
 	@$(call run_script,$(STAGE_ENV),scripts/stage_slack.tcl,$(CHECKS_DIR)/stages/stages.log,check-stages)
+
+# Hold buffers of a database by path class, with its cell count and area
+hold-buffers:
+	@mkdir -p $(CHECKS_DIR)/hold
+	@$(call run_script,HOLD_DB=$(HOLD_DB),scripts/hold_buffers.tcl,$(CHECKS_DIR)/hold/hold_buffers.log,hold-buffers)
