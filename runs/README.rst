@@ -117,6 +117,15 @@ synthesis margin.
      - 0
      - 0
      - 6,187
+   * - `Scan chains in clock order, whole sign-off <hold-repair.rst>`_
+     - 7096a41 (layout of 4c0fd0a)
+     - GDS, SIGNOFF FAIL (DRC and LVS read the old GDS, scan-enable slew)
+     - +41.3
+     - 0
+     - +5.0
+     - 0
+     - not run on this GDS
+     - 5,945
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
