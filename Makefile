@@ -111,7 +111,7 @@ FINAL_CHECKS = CLOCK_DB=$(FLOW_DIR)/final.odb STAGE_DB=$(FLOW_DIR)/final.odb VT_
 
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D layout=$(FLOW_DIR)/final.def -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D layout=$(FLOW_DIR)/final.def -D gds=$(FLOW_DIR)/final.gds -D synth=$(NETLIST) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS) || status=1; \
 	CHECK_DB=$(FLOW_DIR)/route.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(CHECKS_DIR)/equiv_final || status=1; \
@@ -120,7 +120,7 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 # Release: the same layout and checks, with the sign-off held to the release bars, where nothing may be open, and
 # the hand-off views built and checked
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/be/release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" SIGNOFF_OUT=build/be/release
 	$(MAKE) --no-print-directory views
 
 include checks/checks.mk

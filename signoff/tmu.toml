@@ -10,14 +10,16 @@ to_ns = "workload_to_ns"
 [[macro]]
 name = "fakeram7_256x32"
 
-# The layout under judgement; -D layout=... picks another stage's DEF
+# The layout under judgement; -D layout=... and -D gds=... pick another stage's or another build's
 [vars]
 layout = "build/flow/final.def"
+gds = "build/flow/final.gds"
+synth = "build/synth/tmu.v"
 
 [files]
-synth = "build/synth/tmu.v"
+synth = "$synth"
 def = "$layout"
-gds = "build/flow/final.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"
