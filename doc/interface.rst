@@ -265,6 +265,12 @@ or ``res_valid`` it keeps it high, with the data unchanged, until the transfer. 
 its inputs only at the closing edge of a transfer, so a neighbour may raise or drop a valid, and
 change the data, in any cycle in which no transfer happens.
 
+While ``res_valid`` is low, ``res_rgba`` keeps the value it had in the cycle before, because its
+register loads only at an edge after which ``res_valid`` is high. The one exception is the edge at
+which the logic takes a core reset (edge 3 after ``rst_n`` falls), where it may load a result that
+the reset then drops. The register has no reset, so ``res_rgba`` is undefined until the first
+result after power-up.
+
 Each accepted request gives one tap request, and each accepted grant one result, in order.
 
 
@@ -323,7 +329,15 @@ transfer to a descriptor goes to the core domain through a four-phase request an
 ``apb_pready`` stays low until the acknowledge returns and is then high for one cycle, with
 ``apb_prdata`` holding the entry for a read. A write lands in the table in one ``clk`` cycle before
 the acknowledge returns, so a quad whose first request is accepted after the write completes uses
-the new entry. With ``clk`` at 1 GHz a transfer typically completes after three wait states, and one
+the new entry.
+
+When the handshake is idle, the slave starts it at the ``pclk`` edge that ends the setup phase, and
+the core takes the transfer at the third ``clk`` edge after that ``pclk`` edge. A write changes its
+entry at the fourth, so a quad whose first request is accepted at that edge or earlier uses the old
+entry, and one accepted at a later edge uses the new one. These counts assume that the first
+synchronizer flop takes the request at the first ``clk`` edge after it rises, as in simulation. In
+silicon a ``clk`` edge close to the ``pclk`` edge can leave it to the next edge, and the write then
+lands one edge later. With ``clk`` at 1 GHz a transfer typically completes after three wait states, and one
 that follows another closely waits a few ``pclk`` cycles more while the handshake returns to idle.
 The master must allow any number of wait states. A descriptor transfer needs ``clk`` running, and
 with ``clk`` stopped it waits.
@@ -459,7 +473,8 @@ Where requests meet
    * - a descriptor write while samples are in flight
      - each quad uses the old or the new entry whole. A quad whose first request is accepted before
        the write's setup phase uses the old entry, one accepted after the write completes uses the
-       new one, and once a quad has used the new entry all later quads do.
+       new one, and once a quad has used the new entry all later quads do. The edge at which the
+       write lands is given under APB transfers.
    * - ``presetn`` while samples are in flight
      - each quad uses the old entry or the all-zero entry whole, and the pipelines run on
    * - a quad with a position missing, for example 0, 2, 3
