@@ -368,6 +368,7 @@ module tmu_tb;
   bit requests_on = 1'b0;
   bit requests_loop = 1'b0;
   bit hold_requests = 1'b0;
+  longint request_release_cycle = -1;
   int request_end = 0;
   int gap_percent = 0;
   int gap_longest = 1;
@@ -424,6 +425,11 @@ module tmu_tb;
   // Mid-stream descriptor writes: 0 before, 1 during, 2 after
   int midstream_state = 0;
   longint midstream_done_cycle = 0;
+
+  // Quads sent at an exact edge after a descriptor write starts
+  bit landing_probe = 1'b0;
+  longint landing_start_cycle = 0;
+  longint quad_opened_cycle = -1;
 
   // Cache controller: received taps, line table, fill and grant queues
 
@@ -524,6 +530,9 @@ module tmu_tb;
   logic [119:0] tap_held_value = '0;
   bit res_held = 1'b0;
   logic [63:0] res_held_value = '0;
+
+  // res_rgba of the cycle before, for the check while res_valid is low
+  logic [63:0] res_rgba_before = '0;
 
   // APB master state
   logic [31:0] desc_shadow [0:15];
@@ -697,6 +706,13 @@ module tmu_tb;
     if (core_defined && rst_n && rise_edges >= 7)
       check_readies();
 
+    // res_rgba holds while res_valid is low. Only the edge at which the logic takes a core reset, the third after
+    // rst_n falls, may load it with a result that the reset drops.
+    if (core_defined && res_valid === 1'b0 && res_rgba !== res_rgba_before && fall_edges != 4)
+      fail($sformatf("res_rgba changed with res_valid low: %s, the cycle before %s", rgba_text(res_rgba),
+                     rgba_text(res_rgba_before)));
+    res_rgba_before = res_rgba;
+
     // Transfers into the unit: fill before grant, as the store orders them
     if (core_defined) begin
       if (fill_valid && fill_ready === 1'b1)
@@ -799,6 +815,7 @@ module tmu_tb;
       if (previous_position >= 0)
         quad_close[open_quad % RING] = cyc;
       open_quad = accepted_tail;
+      quad_opened_cycle = cyc;
       quad_close[open_quad % RING] = -1;
       quad_size[open_quad % RING] = 0;
       if (!has_alt || midstream_state == 0)
@@ -874,7 +891,10 @@ module tmu_tb;
     if (!has_alt || got !== alternate)
       mask[1] = 1'b0;
     if (mask == 2'b00) begin
-      if (quad_mask[quad % RING] == 2'b10)
+      if (landing_probe)
+        fail($sformatf("tap of request %0d, its quad accepted %0d clk edges after the pclk edge that started a descriptor write: got %s, expected %s",
+                       index, accepted_cycle[quad % RING] - landing_start_cycle, tap_text(got), tap_text(primary)));
+      else if (quad_mask[quad % RING] == 2'b10)
         fail($sformatf("tap of request %0d (after the descriptor writes): got %s, expected %s", index, tap_text(got),
                        tap_text(alternate)));
       else if (has_alt && quad_mask[quad % RING] == 2'b11)
@@ -1137,7 +1157,7 @@ module tmu_tb;
       request_idle--;
       return;
     end
-    if (hold_requests && quad_start[request_next])
+    if (hold_requests && quad_start[request_next] && cyc + 1 != request_release_cycle)
       return;
     request_shown_index = request_next;
     {req_quad, req_desc, req_x, req_y, req_z} = req_mem[request_next][101:0];

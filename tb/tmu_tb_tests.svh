@@ -296,9 +296,11 @@
     // Back-to-back transfers: each setup phase right after the last access, descriptor and error transfers mixed
     apb_burst();
 
-    // Table back to the case's values, then traffic with the alternate values written under it
+    // Table back to the case's values, the edge at which a write lands, then traffic with the alternate values
+    // written under it
     program_table();
     apb_check_all();
+    write_landing();
     set_calm();
     requests_loop = 1'b1;
     start_traffic(req_count);
@@ -312,6 +314,62 @@
     requests_loop = 1'b0;
     wait_idle("mid-stream writes");
     apb_check_all();
+  endtask
+
+  // With the handshake idle, a write starts it at the pclk edge that ends its setup phase and changes its entry at
+  // the fourth clk edge after that one. One whole quad is sent so that it is accepted at the fourth edge, and reads
+  // the old entry, and again after a second write so that it is accepted at the fifth, and reads the new one. The
+  // two writes swap the entry between the case's value and the alternate one, and both times the quad must match
+  // the case's taps.
+  task automatic write_landing();
+    int first, entry;
+    first = -1;
+    for (int i = 0; i + 3 < req_count && first < 0; i++) begin
+      bit whole, differs;
+      if (!quad_start[i])
+        continue;
+      whole = 1'b1;
+      differs = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (int'(req_mem[i + k][101:100]) != k)
+          whole = 1'b0;
+        if (tap_mem[i + k] !== tapalt_mem[i + k])
+          differs = 1'b1;
+      end
+      if (whole && differs)
+        first = i;
+    end
+    if (first < 0) begin
+      fail("bench fault: no whole quad whose taps differ between the case's entries and the alternate ones");
+      return;
+    end
+    entry = int'(req_mem[first][99:96]);
+    set_calm();
+    landing_probe = 1'b1;
+    hold_requests = 1'b1;
+    for (int edge_count = 4; edge_count <= 5; edge_count++) begin
+      request_next = first;
+      start_traffic(first + 4);
+      wait_cycles(60);
+      align_pclk();
+      fork
+        apb_write(entry, edge_count == 4 ? descalt_mem[entry] : desc_mem[entry], 1'b1);
+        begin
+          @(posedge pclk);
+          landing_start_cycle = cyc;
+          request_release_cycle = cyc + edge_count;
+        end
+      join
+      wait_idle("write landing");
+      if (quad_opened_cycle != landing_start_cycle + edge_count)
+        fail($sformatf("bench fault: landing probe quad accepted in cycle %0d, planned for %0d", quad_opened_cycle,
+                       landing_start_cycle + edge_count));
+    end
+    hold_requests = 1'b0;
+    request_release_cycle = -1;
+    landing_probe = 1'b0;
+    requests_on = 1'b0;
+    request_next = 0;
   endtask
 
   task automatic apb_burst();
