@@ -1131,7 +1131,8 @@ the seam tables from the cube's geometry and writes the test vectors in ``tests/
 self-checking testbench is written from this specification apart from the RTL. Its controller model
 keeps its own line table and follows the rules of ``doc/interface.rst``. The bench checks each tap
 request and result against the model, the latencies of uncontended samples and the ready outputs
-against the rules of ``doc/interface.rst``, and no unknown value on a control output. Each run
+against the rules of ``doc/interface.rst``, no unknown value on a control output, and in every cycle
+that ``res_rgba`` holds while ``res_valid`` is low. Each run
 starts with a fill and a grant held through the first reset, which must be accepted exactly in the
 first cycle after it.
 
@@ -1168,8 +1169,9 @@ on every port.
        and ``gnt_ready`` held low, with nothing lost and the order kept
    * - ``test=apb,case=midstream``
      - every register with the unused bits written, 12 error addresses, back-to-back descriptor and
-       error transfers, then all 16 entries written again under traffic, each quad matching the old
-       or the new entries whole
+       error transfers, a quad accepted at the fourth and at the fifth ``clk`` edge after a descriptor
+       write starts, then all 16 entries written again under traffic, each quad matching the old or
+       the new entries whole
    * - ``test=reset_core,case=seams,seed=3``
      - a long ``rst_n`` pulse in mid-traffic with every entry read back, short pulses at eight phases
        of a pending write and of a pending read, and a request, a fill and a grant held through a
