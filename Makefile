@@ -37,8 +37,8 @@ $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	  FLOPS_PER_CLOCK_BUFFER PORT_BUFFER)
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/report.tcl,PLACE_DENSITY PORT_BUFFER SLEW_MARGIN CAP_MARGIN \
-	  SCAN_CHAINS_CLK SCAN_CHAINS_PCLK)
+	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report.tcl,PLACE_DENSITY \
+	  PORT_BUFFER SLEW_MARGIN CAP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SPARE_MIX SPARE_TIE SPARE_COLUMNS SPARE_ROWS SPARE_MARGIN SRAM_HALO)
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/place.sha flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/report.tcl,CTS_ROOT_BUFFER CTS_BUFFERS \

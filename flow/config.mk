@@ -58,6 +58,16 @@ export CAP_MARGIN = 10
 export SCAN_CHAINS_CLK = 16
 export SCAN_CHAINS_PCLK = 1
 
+# Spare cells: each cluster's cells and counts, one tie cell that holds their inputs low, and a grid of columns
+# by rows over the core; a cluster is left out where it would come within the margin (um) of a keep-out. The kit
+# has no two-input mux, so AO22 with one of the inverters stands in for one.
+export SPARE_MIX = NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 \
+    AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_COLUMNS = 8
+export SPARE_ROWS = 6
+export SPARE_MARGIN = 2
+
 # Clock tree
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

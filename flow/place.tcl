@@ -36,8 +36,15 @@ in_shift_mode {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::shift_repair_options
 }
+
+# Spare cells, which the scan stitch and the reorder after the clock tree leave out
+source flow/spare_cells.tcl
 detailed_placement
 check_placement -verbose
+
+# Spares stay where legalization put them, and every later stage holds them to this record
+foreach inst [spare_instances] { $inst setPlacementStatus FIRM }
+write_spare_list $build/spare_cells.csv
 
 estimate_parasitics -placement
 report_stage place
