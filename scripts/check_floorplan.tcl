@@ -176,14 +176,32 @@ verdict supply-layers [expr {[dict exists $supply_layers M8] && [dict exists $su
     "straps on [lsort [dict keys $supply_layers]], supply pins on [lsort -unique $supply_pins]"
 
 # Scan
+# Spare flops stay off the chains, with their scan pins held low by a tie cell.
 set flops {}
+set spares {}
 set plain {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match SDFH* $name]} { lappend flops $inst }
+    if {[string match SDFH* $name]} {
+        if {[string match spare_* [$inst getName]]} { lappend spares $inst } else { lappend flops $inst }
+    }
     if {[regexp {^DFFH} $name]} { lappend plain [$inst getName] }
 }
 verdict scan-flops [expr {[llength $plain] == 0}] "[llength $flops] scan flops, [llength $plain] plain flops"
+proc held_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { return [string match TIELO* [[[$candidate getInst] getMaster] getName]] }
+    }
+    return 0
+}
+set loose {}
+foreach inst $spares {
+    if {![held_low [$inst findITerm SI]] || ![held_low [$inst findITerm SE]]} { lappend loose [$inst getName] }
+}
+verdict scan-spares [expr {[llength $loose] == 0}] \
+    "[llength $spares] spare flops off the chains, [llength $loose] without SI and SE tied low [lrange $loose 0 4]"
 set next {}
 set first {}
 set enable_ok 1

@@ -88,9 +88,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains [list [llength $flops] [expr {$inversions % 2}] $flops]
 }
 
+# Spare flops stand off the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop [$inst getMaster]]} { incr scan_flops }
+    if {[is_scan_flop [$inst getMaster]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 if {[dict size $on_chain] != $scan_flops} {
     fail "[dict size $on_chain] of $scan_flops scan flops lie on the chains"
