@@ -8,7 +8,7 @@ export FLOW_DIR ?= build/flow
 export NETLIST = $(SYNTH_DIR)/tmu.v
 CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
 
-.PHONY: synth floorplan place def picture cts route eco final gds check-floorplan early signoff release FORCE
+.PHONY: synth floorplan place def picture cts route eco final gds spare-list check-floorplan early signoff release FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -94,6 +94,10 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	$(STREAM) flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	tail -3 $(FLOW_DIR)/gds.log
+
+# Spare cells as the place stage recorded them, for the integration notes
+spare-list: $(FLOW_DIR)/place.odb
+	cp $(FLOW_DIR)/spare_cells.csv doc/spare_cells.csv
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	$(LAYOUT) scripts/check_floorplan.tcl
