@@ -126,6 +126,24 @@ synthesis margin.
      - 0
      - not run on this GDS
      - 5,945
+   * - `Spare cells, whole sign-off <spare-cells.rst>`_
+     - 7096a41 (flow of 39ff298 with spares)
+     - GDS, SIGNOFF PASS
+     - +42.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,208
+   * - `Spare cells on the scan reorder, whole sign-off <spare-cells.rst>`_
+     - 7096a41 (flow of 7b3e37f with spares)
+     - GDS, SIGNOFF FAIL (record only, as without spares)
+     - +10.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,065
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
