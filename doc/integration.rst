@@ -3,145 +3,120 @@ Integration notes
 
 Strawberry-TMU is delivered as one flat hard macro, ``tmu``, which the texture processor places 256
 times, four in each of its 64 shader clusters. Each instance faces the texture front end with its
-west edge and the cache controller with its north edge, and takes its clock from the texture
-processor's clock spine at its southeast corner. This page collects what the integrator needs.
-The ports and the rules the neighbours must keep are in ``doc/interface.rst``.
+west edge and the cache controller with its north edge, takes APB and the scan ports on its south
+edge, and takes its clock from the texture processor's clock spine at its southeast corner. The ports
+and what is seen at them are specified in ``doc/interface.rst``.
 
-The block is signed off. The whole sign-off of the layout of commit 8b2b7b1, which has the RTL of
-7096a41, gave SIGNOFF PASS in both modes at every corner (``runs/signoff-pass.rst``), and so did an
-earlier one of the layout of bbe6dbc, before the one RTL change in the APB slave
-(``doc/specification.rst``, RTL freeze). The figures below come from the second pass, netlist of
-c8082fb, unless a row or section says otherwise.
+The figures come from one layout, which the flow built from the files of commit d418ba9, before the
+spare cells were added. Each table names its source. Sign-off figures come from the whole sign-off of
+that layout (``make signoff``), the clock, stage, scan and cell figures from the project's own checks
+that ``make signoff`` runs after it, and the view figures from ``make views`` on the same layout. The
+sign-off passed every check except ``record``, which compares the figures with ``runs/signoff.csv``.
+That file was written before the scan chains were reordered after the clock tree and the scan enable
+was timed in shift mode, so cell area, wire length, setup slack, the number of exceptions and the
+counts of timed and excepted endpoints no longer match it.
 
 
-Views
------
+Outline and layers
+------------------
 
-``make views`` builds the hand-off views of the routed block into ``build/views/``, which is never
-committed, from the final layout of the flow. Each step is redone only when the final layout or its
-own inputs change. The views and the figures in this section come from the layout of the RTL of
-7096a41.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 24 58
-
-   * - view
-     - file
-     - content
-   * - GDS
-     - ``tmu.gds``
-     - The routed layout over the kit's cell layouts, M1 to M9. The kit has no layout for the SRAM,
-       so its eight instances are empty cells that stand for the SRAM's LEF abstract.
-   * - routed database
-     - ``tmu.def``, ``tmu.odb``
-     - The final layout, after repair on the routed database and fill.
-   * - netlist
-     - ``tmu.v``
-     - The final Verilog netlist, with the scan chains stitched.
-   * - SPEF
-     - ``tmu.spef``
-     - The flow's extraction with the kit's RC rules. The kit has one set of rules, so one SPEF
-       serves both corners. Sign-off extracts afresh.
-   * - LEF
-     - ``tmu.lef``
-     - The abstract, written from the routed database with the pins as routed. M1 to M7 are
-       blocked over the whole die except a notch around each pin, as wide as the router's spacing
-       to wide metal, so that a wire of the top reaches the pin without a spacing fault. The M8
-       straps are obstructions, and the M9 straps are the ``VDD`` and ``VSS`` pins.
-   * - Liberty, SS and FF
-     - ``tmu_ss.lib``, ``tmu_ff.lib``
-     - Timing models, each written in a session of its own with only that corner's Liberty and the
-       SPEF loaded. The area is the outline's 16,903.6 um2. The SRAM arcs are estimates, because
-       the SRAM's timing model is typical only.
-   * - SDC
-     - ``tmu_func.sdc``, ``tmu_shift.sdc``
-     - The function and scan shift constraints, written flat against the final layout, so that
-       they need nothing outside the block's views.
-
-The models come from ``constraints/views.sdc``. It keeps the clocks, derates and exceptions of
-function mode and leaves out the port budgets and the driving cell, which the top sets on these pins
-itself. A driving cell in the block's constraints would be counted into every arc of the model.
-
-The last step of ``make views`` checks the views. A fresh session of the open timer reads the LEF and
-both models back and compares them with the routed DEF. A small top places the abstract and routes
-to pins at both ends and the middle of each pin row of the abstract. Each flat SDC is timed on the
-netlist and SPEF views. ``build/views/check.rpt`` keeps the results.
+The outline was frozen with the RTL, and ``doc/specification.rst`` derives it (RTL freeze and
+size).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 20 20 20 20
 
-   * - check
-     - result
    * - outline
-     - 155.736 by 108.540 um, as in the routed DEF
-   * - pins
-     - 615, the 613 signal bits plus ``VDD`` and ``VSS``, as in the routed DEF
-   * - obstructions
-     - 139, with the 34 supply straps above M7, as in the routed DEF
-   * - arcs
-     - 1,182 in each model, on every pin except the 24 that the netlist leaves unread or ties low
-       (``apb_pwdata[31:20]``, ``apb_prdata[31:20]``)
-   * - clock to output
-     - 143 to 616 ps at SS, 78 to 321 ps at FF
-   * - ``clk`` latency
-     - 265 ps at SS, 157 ps at FF
-   * - fast against slow model
-     - below the slow model in every table
-   * - trial top
-     - routes to 15 pins on the three pin rows with no routing violation
-   * - flat SDC, both modes
-     - exactly the setup and hold slack of the committed constraints
+     - width
+     - height
+     - area
+     - aspect
+   * - die
+     - 155.736 um
+     - 108.540 um
+     - 16,903.6 um2
+     - 1.435
+   * - core
+     - 151.416 um
+     - 104.220 um
+     - 15,780.6 um2
+     - 1.453
 
-The views have these weak points:
+The core sits 2.16 um inside the die on every side. The eight SRAMs stand in a row along the east
+part of the north edge, from x = 37.66 to 131.98 um. Signals route on M2 to M7, and M8 and M9 carry
+the power mesh. The abstract closes M1 to M7 over the whole die except a notch around each pin, so
+nothing of the texture processor routes across the block below M8. The M8 straps are obstructions and
+the M9 straps are the supply pins.
 
-- The derates reach only the setup and hold arcs of the models, not the clock-to-output arcs.
-- The models leave out the exceptions between ``clk`` and ``pclk`` that are given with ``-to``
-  (the crossing bounds of ``constraints/crossings.sdc``).
-- Metal of other nets inside the pin notches is not checked, nor the GDS against the LEF, nor the
-  ``tmu.odb`` copy.
-- The LEF declares ``SYMMETRY X Y``, but the pin sides below are given for R0 only.
-- The SRAM arcs in both models rest on the SRAM's typical view and are estimates.
+The block is placed in R0 only. The pin sides, the clock corner and the supply straps below hold for
+R0, and the section Orientation explains why no mirrored copy is offered.
 
 
-Outline and pins
-----------------
+Pins
+----
 
-The outline was frozen with the RTL (``doc/specification.rst`` derives it). The die is 155.736 by
-108.540 um (16,904 um2, aspect 1.435), and the core 151.416 by 104.220 um. The block uses all layers
-from M1 to M9 over its whole area, so nothing of the texture processor routes across it. The pin
-sides below hold for the block placed in R0. The pins are on M4 on the west edge and on M5 on the
-north and south edges.
+Every signal pin is a 24 by 84 nm rectangle at the die's edge, at a pitch of 96 nm or more. The pins
+on the west edge are on M4 and those on the north and south edges on M5. The table gives the x or y
+range of the pin centres, measured from the die's southwest corner in the routed DEF.
 
-.. list-table::
+.. list-table:: Signal pins of the routed DEF
    :header-rows: 1
-   :widths: 20 50 10 20
+   :widths: 12 8 46 10 24
 
    * - edge
+     - layer
      - pins
      - count
-     - span (um)
+     - centres (um)
    * - west
-     - ``req_*`` on the lower half, ``res_*`` on the upper half
-     - 170
-     - 4.00 to 104.54
-   * - north, east part
-     - ``gnt_*`` and ``fill_*`` over the SRAM row, ``tap_*`` east of it
-     - 327
-     - 37.66 to 151.74
+     - M4
+     - ``req_*``
+     - 104
+     - y 4.06 to 34.87
+   * - west
+     - M4
+     - ``res_*``
+     - 66
+     - y 56.28 to 79.51
+   * - north
+     - M5
+     - ``fill_*`` and ``gnt_*``, over the SRAM row
+     - 205
+     - x 37.74 to 125.00
+   * - north
+     - M5
+     - ``tap_*``, east of the SRAM row
+     - 122
+     - x 133.07 to 144.68
    * - south
-     - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``, ``scan_*``
-     - 115
-     - 4.00 to 143.74
+     - M5
+     - ``apb_*``, ``presetn``, ``pclk``, ``scan_out[16]``
+     - 80
+     - x 4.04 to 51.76
+   * - south
+     - M5
+     - ``scan_in[16]``, ``rst_n``, ``scan_en``, ``scan_out[15:0]``
+     - 19
+     - x 51.85 to 53.58
+   * - south
+     - M5
+     - ``scan_in[15:0]``
+     - 16
+     - x 141.32 to 143.72
    * - southeast corner
+     - M5
      - ``clk``, on the south edge
      - 1
-     - 149.74 to 153.74
+     - x 149.77
+
+``VDD`` and ``VSS`` are seven M9 straps each, 1.6 um wide and running north to south from y = 2.15 to
+106.39 um. Their centres are at x = 8.76 um plus multiples of 21.6 um for ``VDD`` and 6.16 um plus
+multiples of 21.6 um for ``VSS``, up to 138.36 and 135.76 um.
 
 
-Clocks and port timing
-----------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +125,7 @@ Clocks and port timing
    * - clock
      - requirement
    * - ``clk``
-     - 1.0 GHz, at the southeast corner. The insertion delay inside the block is at most 350 ps,
+     - 1.0 GHz at the southeast corner. The insertion delay inside the block is at most 350 ps,
        matching the sibling texture units, and the skew at most 80 ps.
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``, any phase. APB transfers to the descriptors need ``clk``
@@ -158,76 +133,158 @@ Clocks and port timing
    * - scan shift
      - both clocks at 10 ns
 
-The insertion delays and skews below were measured by ``make check-clock`` on the final layout of
-the second pass, with parasitics extracted from the routed wires. The mean arrival at the port
-registers is the sign-off's figure for the same layout. The tree of ``clk`` has 544 buffers and
-inverters and 92 clock gates over 7,453 registers and the eight SRAM clock pins, and the same trees
-serve the scan shift mode.
+The tree of ``clk`` reaches 7,453 registers and the eight SRAM clock pins through 518 buffers and
+inverters and 92 clock gates. The tree of ``pclk`` reaches 57 registers through 4 buffers and
+inverters. The same trees serve the scan shift mode. The insertion delay and skew below come from
+``make check-clock`` on the layout of d418ba9, with parasitics extracted from the routed wires, and the
+mean arrivals from its whole sign-off.
 
-.. list-table::
+.. list-table:: Clock latency, layout of d418ba9
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 34 22 22 22
 
    * - figure
      - slow
      - typical
      - fast
    * - ``clk`` insertion delay, limit 350 ps
-     - 264.9 ps
-     - 198.3 ps
-     - 160.9 ps
+     - 290.3 ps
+     - 212.9 ps
+     - 168.9 ps
    * - ``clk`` skew, limit 80 ps
-     - 64.7 ps
-     - 47.1 ps
-     - 37.6 ps
-   * - ``clk`` mean arrival at the port registers
-     - 236.4 ps
-     - 176.6 ps
-     - 142.5 ps
+     - 36.3 ps
+     - 25.0 ps
+     - 19.4 ps
+   * - ``clk`` trunk, pin to first branch
+     - 93.0 ps
+     - 71.3 ps
+     - 59.0 ps
+   * - ``clk`` mean arrival at the registers (sign-off)
+     - 258.9 ps
+     - 192.4 ps
+     - 154.1 ps
    * - ``pclk`` insertion delay
-     - 66.6 ps
-     - 49.2 ps
-     - 39.2 ps
+     - 65.4 ps
+     - 48.5 ps
+     - 38.8 ps
    * - ``pclk`` skew
-     - 1.4 ps
+     - 1.5 ps
      - 1.3 ps
-     - 1.2 ps
+     - 1.3 ps
+   * - ``pclk`` mean arrival at the registers (sign-off)
+     - 59.8 ps
+     - 44.4 ps
+     - 35.6 ps
 
-The port budgets below are the specification's limits. Outside delays count from the mean clock
-arrival at the block's registers, and each port is modelled with a BUFx2_ASAP7_75t_L driver and a
-5 fF load. The minimum outside delay is 0 on all ports. The port registers of ``clk`` lie within
-10.6 ps of the mean at the slow corner.
+The worst clock slew in the sign-off is 30.8 ps at the typical corner, against a limit of 60 ps. The
+timing models give the ``clk`` latency as 268.9 ps at SS and 157.1 ps at FF.
+
+
+Port budgets
+------------
+
+The port budgets are the specification's limits. The outside delay of each port counts from the mean
+clock arrival at the block's registers, which the table above gives. Every input is driven by a
+BUFx2_ASAP7_75t_L and every output drives 5 fF. The minimum outside delay is 0 on every port.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 14 18 34
 
    * - ports
      - clock
+     - mode
      - outside delay, input and output
    * - ``req_*``, ``res_*``
      - ``clk``
+     - function
      - 450 ps
    * - ``tap_*``, ``gnt_*``
      - ``clk``
+     - function
      - 400 ps
    * - ``fill_*``
      - ``clk``
+     - function
      - 500 ps
    * - ``apb_*``
      - ``pclk``
+     - function
      - 4 ns
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - both
+     - half a period, 500 ps in function and 5 ns in shift
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``pclk``
+     - both
+     - 5 ns
+   * - ``scan_en``
+     - ``clk`` and ``pclk``
+     - shift
+     - 400 ps against each clock. In function it is held low.
+   * - ``rst_n``, ``presetn``
+     - none
+     - both
+     - none. Inside, the path to the synchronizer is bounded to 1 ns and 10 ns.
+
+Sign-off holds the registers on port paths within 50 ps of the mean arrival in function mode. On the
+layout of d418ba9 the 591 port registers of ``clk`` lie within 10.6 ps of it at the slow corner.
+
+The flow's timer and sign-off take the mean arrival from different reference registers, so the hold
+slack of a port path can differ by a few ps between them (5.4 ps on one layout in
+``runs/hold-repair.rst``). Sign-off's figure is the one that counts.
+
+
+Timing
+------
+
+Sign-off times both modes at the slow, typical and fast corners with parasitics it extracts itself,
+5% OCV, 30 ps of setup and 10 ps of hold uncertainty. The SRAM has a typical timing view only, so
+sign-off derates it by 10% instead of 5%, and every path through it is an estimate.
+
+.. list-table:: Worst slack in ps, whole sign-off of the layout of d418ba9
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - mode
+     - setup, SS
+     - setup, TT
+     - setup, FF
+     - hold, SS
+     - hold, TT
+     - hold, FF
+   * - function
+     - 37.8
+     - 202.6
+     - 272.6
+     - 27.4
+     - 12.7
+     - 7.8
+   * - shift
+     - 7.3
+     - 174.7
+     - 267.3
+     - 27.4
+     - 12.7
+     - 7.8
+
+The worst setup path in function mode lies in the blend, from ``filled_texels`` to ``product_low``. In
+shift mode it runs from ``scan_en`` to the scan enable of an APB holding register. The worst hold path
+in both modes runs from ``apb_paddr[5]`` to the APB slave's holding register.
 
 
 Slack per stage
 ---------------
 
-The table gives the worst slack of each stage of both pipelines in ps, from ``make check-stages`` on
-the signed-off routed database of commit 8b2b7b1 (``runs/signoff-pass.rst``), with parasitics
-extracted from the routed wires. Setup is taken at the slow corner and hold at the slow and the fast
-corner. A stage is the group of registers that a unit's own logic ends on, and the outputs row holds
-the paths to the pipeline's output ports.
+The table gives the worst slack of each stage of both pipelines, from ``make check-stages``
+(``scripts/stage_slack.tcl``) on the routed database of d418ba9 in function mode. It times the
+database in the layout tool with the flow's own extraction of the routed wires, which gives about
+10 ps less slack than sign-off on the worst setup path (27.9 ps here, 37.8 ps in sign-off). A stage
+is the group of registers that a unit's own logic ends on, and the outputs row holds the paths to the
+pipeline's output ports. Slacks are in ps.
 
-.. list-table::
+.. list-table:: Worst slack per stage, layout of d418ba9
    :header-rows: 1
    :widths: 12 30 14 14 14 16
 
@@ -240,135 +297,272 @@ the paths to the pipeline's output ports.
    * - address
      - ``tmu_addr_ctrl``
      - 270
-     - 76.9
-     - 33.7
-     - 10.1
+     - 72.0
+     - 39.0
+     - 12.7
    * - address
      - ``tmu_face_select``
      - 256
-     - 159.6
-     - 30.6
-     - 9.4
+     - 179.5
+     - 30.8
+     - 9.9
    * - address
      - ``tmu_recip``
      - 1,655
-     - 42.3
+     - 35.4
      - 31.1
-     - 9.3
+     - 10.0
    * - address
      - ``tmu_project``
      - 765
-     - 27.0
-     - 31.2
-     - 9.4
+     - 33.4
+     - 32.9
+     - 10.0
    * - address
      - ``tmu_quad_lod``
      - 3,570
-     - 39.9
-     - 30.0
-     - 9.2
+     - 34.1
+     - 30.1
+     - 8.8
    * - address
      - ``tmu_tap_gen``
      - 1,093
-     - 155.7
-     - 30.1
-     - 9.6
+     - 208.1
+     - 35.3
+     - 11.6
    * - address
      - outputs
      - 122
-     - 151.5
-     - 106.3
-     - 46.0
+     - 167.3
+     - 130.5
+     - 60.7
    * - filter
      - ``tmu_store_arb``
      - 456
-     - 57.2
-     - 33.1
-     - 10.1
+     - 85.6
+     - 32.4
+     - 9.6
    * - filter
      - ``tmu_texel_store``
      - 1,481
-     - 299.1
-     - 31.5
-     - 9.6
+     - 301.8
+     - 32.4
+     - 10.3
    * - filter
      - ``tmu_filter``
      - 2,943
-     - 22.4
-     - 31.1
-     - 9.8
+     - 27.9
+     - 30.9
+     - 9.5
    * - filter
      - ``tmu_result_fifo``
      - 2,090
-     - 131.8
-     - 29.0
-     - 9.7
+     - 98.1
+     - 29.6
+     - 8.7
    * - filter
      - outputs
      - 67
-     - 272.3
-     - 54.4
-     - 20.5
+     - 259.6
+     - 70.3
+     - 34.2
 
-Every stage meets setup and hold. The tightest are the filter, the projection and the quad LOD, the
-arithmetic stages that the specification names as risks. Sign-off extracts afresh and gives setup
-+29.5 ps and hold +8.0 ps over both modes and all three corners. Paths through the SRAMs are
-estimates, because the SRAM's timing model is typical only.
+Every stage meets setup and hold. The tightest are the filter, the projection, the quad LOD and the
+reciprocal, the arithmetic stages that the specification names as risks. The pipelines' own modules
+hold no registers outside their units.
 
-In the same sign-off all twelve bench runs passed on the synthesized and on the final netlist, with
-the bench asserting the 24-cycle request-to-tap latency and the 10-cycle grant-to-result latency plus
-a sample's own replays on every sample that met no stall.
+
+Latency in cycles
+-----------------
+
+``doc/interface.rst`` (Latency and throughput) defines both latencies and gives the exact cycle of
+every output. The bench checks that cycle on every sample that meets no stall and fails on any
+difference. It prints the worst latency of a whole quad sent back to back and of a grant whose reads
+no fill delays. Sign-off's gate-level runs play all twelve bench runs on the synthesized and on the
+final netlist, with no cell delays, from three random power-up states and from all ones. Every run
+passed, and the four runs of the workload on the final netlist printed the figures below.
+
+.. list-table:: Netlist bench runs, whole sign-off of the layout of d418ba9
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - limit
+     - final netlist
+     - printed as
+   * - request to tap, whole quad back to back
+     - 26 cycles
+     - 24 cycles
+     - ``FIGURE req_to_tap_cycles 24``
+   * - grant to result, with the sample's own replays
+     - 13 cycles
+     - 12 cycles
+     - ``FIGURE gnt_to_res_cycles 12``
+   * - throughput on the sustained workload
+     - 99.9%
+     - 100.00%
+     - ``FIGURE throughput_pct 100.00``
+
+The runs checked the exact latency on these samples. The counts are the same from every start.
+
+.. list-table:: Samples whose latency was checked, final netlist
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - run
+     - tap requests
+     - results
+   * - ``test=workload,case=workload``
+     - 2,000
+     - 2,001
+   * - ``test=seams,case=seams``
+     - 1,076
+     - 1,077
+   * - ``test=sizes,case=sizes``
+     - 300
+     - 355
+   * - ``test=special,case=special``
+     - 1,116
+     - 1,139
+   * - ``test=malformed,case=malformed``
+     - 135
+     - 136
+   * - ``test=backpressure,case=seams,seed=2``
+     - 15
+     - 67
+   * - ``test=apb,case=midstream``
+     - 1,920
+     - 1,921
+   * - ``test=reset_core,case=seams,seed=3``
+     - 0
+     - 12
+   * - ``test=reset_apb,case=seams,seed=4``
+     - 0
+     - 22
+   * - ``test=store_order,case=filter,seed=5``
+     - 0
+     - 56
+   * - ``test=random,case=workload,seed=7``
+     - 0
+     - 7
+   * - ``test=store_cases,seed=6``
+     - 0
+     - 138
+
+The store runs send grants and fills only, so they have no tap requests to check. The runs with
+random stalls or resets in mid-traffic check only the few samples that meet none.
 
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized inside, so they need no
-timing at the top. A pulse of any width resets its domain, so the reset nets must be free of
-glitches. ``rst_n`` must be asserted together with the cache controller's reset, and the front end
-must discard its outstanding requests whenever ``rst_n`` is asserted, including those accepted in
-the three cycles after it falls. ``presetn`` is the APB
-master's reset. Either reset can be asserted alone. ``doc/interface.rst`` gives what each does and
-the cycle in which each port first accepts afterwards.
+``rst_n`` and ``presetn`` are asynchronous and active low at the pins. Each goes through a
+synchronizer inside, so the top needs no timing for them beyond glitch-free nets. A pulse of any width
+resets its domain. Either reset can be asserted alone, and either during the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - what it resets
+     - what it keeps
+   * - ``rst_n``
+     - Both pipelines, the skids and FIFOs, all valid and ready flops, the quad framing and the
+       result credits. Requests, grants and fills accepted up to the third ``clk`` edge after
+       ``rst_n`` falls are dropped.
+     - The texel store, the descriptor table and the APB side. An APB transfer in progress completes
+       as usual, provided ``clk`` runs.
+   * - ``presetn``
+     - The APB slave and the descriptor table, whose entries all read 0 afterwards.
+     - The core pipelines, the texel store and every ``clk`` port. Quads that read the table after it
+       was cleared use the all-zero entry.
+
+``rst_n`` must be asserted together with the cache controller's reset. The front end must discard its
+outstanding requests whenever ``rst_n`` is asserted, including those accepted at the three ``clk``
+edges after it falls. No port accepts a transfer while the logic behind it is in reset.
+``doc/interface.rst`` (Resets) gives the edge at which each port stops and starts accepting.
 
 
 What the neighbours must keep
 -----------------------------
 
-The unit relies on the rules listed in ``doc/interface.rst``. In short, the front end sends each
-quad whole and in order and takes results in request order. The controller grants in tap-request
-order, offers a grant only after the fills of its lines were accepted, offers a fill that replaces a
-line only after every grant reading the old line was accepted in an earlier cycle, and is reset
-with ``rst_n``. The APB master allows any number of wait states.
+The unit relies on the rules listed in ``doc/interface.rst`` (Rules for the neighbours). In short,
+the front end sends each quad whole, in order and with one descriptor index, and takes results in
+request order. The controller grants in tap-request order and returns the tap request's fractions and
+missing bits with each grant. It offers a grant only after the fills of its lines were accepted, and
+offers a fill that replaces a line only after every grant reading the old line was accepted in an
+earlier cycle. It is reset with ``rst_n``. The APB master follows the APB protocol and allows any
+number of wait states. ``scan_en`` is low in functional mode, and both resets stay deasserted during
+scan shift and capture.
 
 
-Power
------
+Power and IR drop
+-----------------
 
-``VDD`` and ``VSS`` are the block's M9 straps, which run north to south across the whole block. The
-block has one supply domain, with no power switch and no level shifter. The sign-off of the second
-pass gives 50.9 mW on the workload run at the typical corner, about 73 mA per rail at 0.7 V. Of that,
-42.7 mW is counted for the eight SRAMs from their typical-only model and the 2.5 mW each, so the
-figure is an estimate.
+The block has one supply domain, with no power switch and no level shifter. Sign-off takes the
+activity of the workload run on the final netlist and computes power at the typical corner, 0.7 V.
+The SRAMs' power comes from their typical-only model and the specification's 2.5 mW for each
+instance, so power and IR drop are estimates.
 
-The block holds its own static IR drop, from its M9 pins to all cells and SRAMs, within 3% per rail.
-At the power above the same sign-off found 1.60% (11.2 mV) on each rail, worst at the SRAMs, with
-ideal supplies at the M9 pins. The drop in the texture processor's grid up to our M9 pins adds to
-ours, so the texture processor must keep its own share within what the chip's budget leaves after
-our 3%.
+.. list-table:: Power on the workload, whole sign-off of the layout of d418ba9
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - total
+     - 50.94 mW, about 73 mA per rail
+   * - eight SRAMs
+     - 42.70 mW
+   * - everything else
+     - 8.24 mW
+   * - leakage, SRAMs included
+     - 1.09 mW
+
+Sign-off takes the static IR drop from the M9 pins, held at ideal supplies, to every cell and SRAM.
+The drop of the texture processor's grid up to our M9 pins adds to ours, so the texture processor may
+spend only what our own drop leaves of the 3% per rail.
+
+.. list-table:: Static IR drop, whole sign-off of the layout of d418ba9
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - rail
+     - drop
+     - left for the top
+     - worst at
+   * - ``VDD``
+     - 1.60% (11.2 mV)
+     - 1.40% (9.8 mV)
+     - SRAM 5
+   * - ``VSS``
+     - 1.60% (11.2 mV)
+     - 1.40% (9.8 mV)
+     - SRAM 3
 
 
 Scan
 ----
 
 The block has full scan in 17 chains. Chains 0 to 15 are on ``clk`` and chain 16 on ``pclk``, each
-from ``scan_in[i]`` to ``scan_out[i]``, and both clocks shift at 10 ns. ``scan_en`` selects shift
-and also enables all clock gates, so all gated clocks run during shift. The chains are stitched by
-location, so their order, and any inversion along them, comes with the netlist. The three cleared
-stages of each reset synchronizer have asynchronous clears and are not on any chain. ``rst_n`` and
-``presetn`` stay deasserted during shift and capture, and ``scan_en`` is low in functional mode.
+from ``scan_in[i]`` to ``scan_out[i]``, and both clocks shift at 10 ns. ``scan_en`` selects shift and
+also enables all clock gates, so all gated clocks run during shift. ``rst_n`` and ``presetn`` stay
+deasserted during shift and capture, and ``scan_en`` is low in functional mode.
 
-.. list-table::
+The chains are stitched again after the clock tree, by clock net and in the tree's order
+(``runs/hold-repair.rst``). Their order, and any inversion along them, comes with the netlist, and
+the flow writes each chain's flops in order into ``scan_chains.txt`` beside the routed database. The
+three cleared stages of each reset synchronizer are in no chain, and neither are the spare flops.
+
+``scan_en`` is a free input in shift mode (``constraints/shift.sdc``), so shift, capture and the
+enable's own fan-out to every scan flop and clock gate are timed at 10 ns. It has a budget of 400 ps
+against each clock, because it reaches registers of both. A budget against one clock makes the path
+to the other clock's registers a crossing, which the crossing bounds hold to one core period. That
+path is the worst of shift mode, 7.3 ps at SS. The pin drives one buffer, and the flow repairs the
+tree behind it in shift mode.
+
+.. list-table:: Scan chains, layout of d418ba9
    :header-rows: 1
    :widths: 20 20 60
 
@@ -377,11 +571,478 @@ stages of each reset synchronizer have asynchronous clears and are not on any ch
      - flops
    * - 0 to 15
      - ``clk``
-     - 465 or 466 each, 7,447 in all
+     - 464 to 466 each, 7,447 in all
    * - 16
      - ``pclk``
-     - 52
+     - 54
 
-The 7,499 scan flops were counted on the final layout of the second pass, where ``make check-scan``
-traced every chain in the stitched netlist and shifted a pattern through each one in the simulator,
-inversions included.
+``make check-scan`` traced the 7,501 scan flops in the stitched netlist, found ``scan_chains.txt`` in
+agreement, and shifted a pattern through every chain in the simulator, inversions included. The
+floorplan check found every flop on its chain, every chain on one clock, no chain ending on a
+synchronizer's first stage, and the ``clk`` chains within 2 flops of each other.
+
+
+Spare cells
+-----------
+
+The block is placed 256 times, so a late fix must be possible by changing metal alone. For that the
+flow places 429 spare cells in 33 small clusters over the core (``flow/spare_cells.tcl``, settings
+``SPARE_*`` in ``flow/config.mk``). A spare sits unused with its inputs held low and its outputs open
+until an ECO wires it into the logic. The layout of d418ba9 was built before the spares came in, and
+the figures of this section come from the flow with spares (``runs/spare-cells.rst``).
+
+Every cluster holds the same thirteen cells. The gates are RVT, like most of the block's logic, and
+the flop is the block's scan flop in LVT. The kit has no two-input mux, so a mux is built from the
+AO22 and one of the inverters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - cell
+     - per cluster
+     - in the block
+     - typical use
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 66
+     - gating a term, an inverter with its inputs joined
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 66
+     - gating a term, an inverter with its inputs joined
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 66
+     - polarity fix, mux select complement
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - 33
+     - splitting a load, delay on a hold path
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 33
+     - two-input mux with an inverter
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 33
+     - inverting mux, AND-OR term
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 33
+     - adding an enable or a set term
+   * - ``OA21x2_ASAP7_75t_R``
+     - 1
+     - 33
+     - adding a clear term
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 33
+     - a register, already on the clock tree
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 33
+     - holds every input of the cluster low
+   * - all
+     - 13
+     - 429
+     - 1.443 um2 a cluster, 47.6 um2 in all
+
+The cluster centres lie on a grid of 8 columns by 6 rows over the core, at a pitch of 18.93 by
+17.37 um. A cluster is left out where its cells, with a margin of 2 um, would reach the SRAM row, its
+halo, its pin channels or the edge of the core, which leaves 15 grid points empty, all under the SRAM
+row. No point of the core outside the row is more than about 27 um (Manhattan) from a cluster's
+centre. ``doc/spare_cells.csv`` lists every spare with its cell, place and orientation, and
+``make spare-list`` copies it from the place stage's record.
+
+Each name starts with ``spare_`` and the column and row of the grid. A gate or flop adds its function
+and its index in the cluster (``spare_3_1_nand2_0``, ``spare_3_1_sdfh_0``), the tie cell is
+``spare_3_1_tie`` and the net that holds the inputs low is ``spare_3_1_low``. The tie cell drives
+every input of the cluster's gates and the flop's D, SI and SE. The flop's clock pin is on ``clk``,
+and the tree builder takes it as a sink like any register, so an ECO that needs a register finds one
+on the balanced tree without touching the tree's wires.
+
+The gates, tie cells and tie nets carry ``dont_touch``, so repair neither resizes, buffers nor
+removes them. The flops do not, because the tree builder must reconnect their clock pins, but repair
+leaves them alone since their data pins are constant. The cells are legalized once in the place stage
+and then fixed. Every later stage compares them with the place stage's record and stops on a spare
+that is missing, moved or swapped, and the floorplan check fails a spare flop whose SI or SE is not
+held low by a tie cell.
+
+Against the same netlist routed without them, the spares are 1.1% of the cells and 0.8% of the cell
+area. Setup and hold slack moved by no more than the scatter between two placements.
+
+A metal-only ECO changes only wires and vias, and keeps every cell where it is, fill included. In
+OpenROAD terms a round on a copy of the final database goes as follows.
+
+#. Read the database and the sign-off parasitics (``read_spef -corner`` for each corner), and pick the
+   spares nearest to the logic that changes.
+#. Clear ``dont_touch`` on each chosen spare and on its cluster's tie net (``setDoNotTouch 0``). The
+   database refuses to connect a pin to a net that carries it (ODB-0373).
+#. ``global_route -start_incremental``.
+#. Disconnect the spare's inputs from the tie net and connect them to the new nets, connect its
+   output to the loads, and take those loads off their old nets. An unused input stays on the tie
+   net only where low is neutral, as in an OR term. Otherwise it is joined to a used input, as for a
+   NAND2 that serves as an inverter. A spare flop's clock pin stays where it is.
+#. ``odb::dbWire_destroy`` on the wire of every net whose pins changed, the tie net included.
+#. ``global_route -end_incremental``, then ``detailed_route``.
+#. Extract, time and run sign-off as for any layout, with a ``[frozen]`` table that keeps the base
+   layers, so that sign-off proves no cell moved.
+
+The tie cell stays in place even when no pin is left on it, because removing it would change the
+base layers. The router may move neighbouring wires, so an ECO can change more metal than the nets it
+touches. One trial round put a spare buffer between an APB net and one of its loads. Routing left no
+violation, the equivalence check proved the patched netlist equal to the RTL, and sign-off's frozen,
+DRC and LVS checks passed with no cell added, removed, resized or moved and three nets rerouted
+(``runs/spare-cells.rst``).
+
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views from a routed layout into ``build/views``, which is never
+committed, and checks them. Every view comes from the same layout, so the GDS, the LEF, the netlist
+and the models describe one block. Each step is redone only when the layout or its own scripts and
+constraints change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - view
+     - file
+     - built by
+     - checked by
+   * - GDS
+     - ``tmu.gds``
+     - copy of the flow's GDS
+     - GDS against LEF
+   * - routed database
+     - ``tmu.def``, ``tmu.odb``
+     - copies of the final layout
+     - the DEF is the reference of the LEF and model read-back
+   * - netlist
+     - ``tmu.v``
+     - copy of the final netlist, scan chains stitched
+     - port count against the LEF, flat timing of the ports and SDC
+   * - SPEF
+     - ``tmu.spef``
+     - copy of the flow's extraction
+     - flat timing of the ports and SDC
+   * - LEF
+     - ``tmu.lef``
+     - ``flow/views_lef.tcl``
+     - read-back against the DEF, trial top, GDS against LEF
+   * - Liberty, SS and FF
+     - ``tmu_ss.lib``, ``tmu_ff.lib``
+     - ``flow/views.tcl``, one session a corner
+     - read-back, port timing against the flat block
+   * - SDC
+     - ``tmu_func.sdc``, ``tmu_shift.sdc``
+     - ``flow/views_sdc.tcl``
+     - slack of the committed constraints
+
+The kit has one set of RC rules, so one SPEF serves both corners. Sign-off extracts afresh. The kit
+has no layout for the SRAM, so its eight instances are empty cells in the GDS that stand for the
+SRAM's LEF abstract. The flat SDC files need nothing outside the block's views.
+
+Four variables steer ``make views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - variable
+     - default
+     - use
+   * - ``VIEWS_LAYOUT``
+     - ``$(FLOW_DIR)``
+     - Folder of the routed layout (``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
+       ``final.gds``). Pointed at a copy outside the flow's folder, make leaves the flow alone and
+       only builds the views.
+   * - ``VIEWS_DIR``
+     - ``build/views``
+     - Folder of the views, logs and ``check.rpt``.
+   * - ``VIEWS_THREADS``
+     - 4
+     - Threads of each step.
+   * - ``VIEWS_PORT_LOAD``
+     - 5
+     - Load in fF on every output when a model is compared with the flat block.
+
+For example, with a copy of the final layout in ``build/views/flow``::
+
+    make views VIEWS_LAYOUT=build/views/flow VIEWS_DIR=build/views VIEWS_THREADS=4
+
+The scripts find every pin, net, layer and port by query, so they take any routed layout of the
+block. From scratch the run takes about two and a half minutes at four threads.
+
+
+Abstract
+~~~~~~~~
+
+The LEF is written from the routed database with the pins as routed. M1 to M7 are closed over the
+whole die except a notch around each pin, as wide as the layer's spacing to wide metal, so that a
+wire of the top reaches the pin without a spacing fault. A wire that leaves a pin on its own layer
+runs on through the notch beyond the pin shape, and on M4 and M5 the vias and wire ends of nets that
+turn near the edge reach into the notches of their neighbours. The LEF writer therefore obstructs
+every part of a wire or via that lies in a notch outside the pin shapes, so the open area around each
+pin holds nothing but pin shapes. On the layout of d418ba9 that took 123 obstructions on M4 and 519
+on M5.
+
+
+Orientation
+~~~~~~~~~~~
+
+The LEF has no ``SYMMETRY`` statement, so the block is placed in R0 only, and the read-back check
+fails on any other symmetry. We do not offer mirrored copies, for two reasons. A copy mirrored about
+the y axis puts the M9 straps at other x positions, so the top's grid would differ between copies.
+The die is not a whole number of M4 and M5 track pitches high and wide, so a mirrored copy's pins fall
+off the top's tracks unless it is placed off the grid of the unmirrored ones. Neither case was
+checked. A top that needs mirrored copies must ask for them, and the LEF, the trial top and these
+notes then gain the other orientations.
+
+
+Timing models and on-chip variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model is written at one corner, in a session with only that corner's Liberty and the SPEF,
+from ``constraints/views.sdc``. That file holds the clocks, the 5% derates of
+``constraints/clocks.sdc`` (10% for the SRAM) and the block's exceptions. It leaves out the port
+budgets and the driving cell, which the top sets on these pins itself, because a driving cell in the
+block's constraints would be counted into every arc. The area is the outline's 16,903.6 um2. The
+derates reach the model's arcs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 38
+
+   * - arc
+     - block's derates
+     - the top
+   * - setup and hold
+     - included, late on the data path and early on the capture clock
+     - must not derate them again (no ``-cell_check`` derate on the block)
+   * - clock to output, early and late tables
+     - not included
+     - derates them with its own 5% cell-delay derate
+   * - clock tree path (``clk`` and ``pclk`` latency)
+     - not included
+     - reads them as the insertion delay without variation
+
+The setup and hold arcs have to carry the derates, because the late data path and the early capture
+clock cannot be told apart once they are one number. The clock-to-output arcs are a plain sum of the
+clock tree, the register and the output path, and all of these take the same derate at the top. The
+top's ordinary ``set_timing_derate -cell_delay`` on every cell therefore restores the block's
+variation exactly, early for hold and late for setup. A top that runs with the specification's 5% on
+every cell and net needs no exception for the block. A top that uses another derate must set 0.95
+and 1.05 on the block's instances. Each model states the rule in its library comment.
+
+The models leave out the exceptions between ``clk`` and ``pclk`` that are given with ``-to`` (the
+crossing bounds of ``constraints/crossings.sdc``), so they hold arcs within one clock only.
+
+
+View checks
+~~~~~~~~~~~
+
+The last step of ``make views`` runs every check, even after one has failed, and fails if any did.
+``check.rpt`` collects their result lines. The figures below come from ``make views`` on the layout of
+d418ba9.
+
+.. list-table:: View checks, layout of d418ba9
+   :header-rows: 1
+   :widths: 28 72
+
+   * - check
+     - result
+   * - LEF read back by the open timer
+     - 155.736 by 108.540 um, 615 pins (613 signal bits, ``VDD``, ``VSS``) with the routed shapes,
+       778 obstructions, the 34 supply straps above M7 covered, R0 the only orientation
+   * - models read back
+     - 1,182 arcs in each, on every pin except the 24 that the netlist leaves unread or ties low
+       (``apb_pwdata[31:20]``, ``apb_prdata[31:20]``), area 16,903.6 um2, the FF model below the SS
+       model in every table
+   * - clock to output
+     - 138.0 to 591.0 ps at SS, 76.2 to 316.1 ps at FF
+   * - trial top
+     - places the LEF and routes to 15 pins at both ends and the middle of its three pin rows with no
+       routing fault
+   * - GDS against LEF
+     - 1,236,142 shapes on M1 to M9 inside the obstructions and pins, nothing but each pin's own
+       metal in the open areas around the 613 signal pins
+   * - SS model against the flat block
+     - every port within 0.72 ps, limit 2 ps
+   * - FF model against the flat block
+     - every port within 0.30 ps, limit 2 ps
+   * - flat SDC
+     - exactly the slack of the committed constraints in the flow's timer, setup 27.855 ps
+       (function) and 13.265 ps (shift) at SS, hold 7.913 ps in both at FF
+
+The GDS check (``flow/views_gds.py``) reads the GDS and the LEF with KLayout and takes each routing
+layer of the kit in turn. Every shape of the GDS on that layer must lie inside the LEF's obstructions
+or on its pins, and the GDS must not reach beyond the LEF's outline. Each LEF pin must have metal
+under it, and each pin label of the GDS must sit on the pin of its name. Inside the open area that
+the LEF leaves around the pins, each piece of metal must touch exactly one pin and stay within that
+pin's shapes. A layer that the LEF does not describe must have no shapes in the GDS.
+
+We saw it fail on three bad inputs, made and checked by the commands below, where ``LAYOUT`` is the
+layout command that ``tools/tools.mk`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - result
+   * - the abstract before the notches were cleared (the LEF writer of commit 39ff298)
+     - 85 pieces of M4 and 440 of M5 outside the obstructions and pins. The own wire of 515 pins
+       lay open beyond its pin shape, and 58 pieces of metal in the notches touched no pin
+   * - the GDS with one M5 rectangle added beside ``tap_valid``
+     - 2 failures, the rectangle outside the obstructions and pins, and foreign metal in the open
+       area around ``tap_valid`` and 121 neighbouring pins
+   * - the LEF with the M3 obstruction cut to the lower half of the die
+     - 30,183 pieces of M3 outside the obstructions, exit 1
+
+::
+
+    mkdir -p build/views/bad
+    git show 39ff298:flow/views_lef.tcl > build/views/bad/views_lef.tcl
+    VIEWS_DIR=build/views/bad FLOW_DIR=build/views/flow THREADS=4 PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+        MAX_ROUTING_LAYER=M7 $LAYOUT build/views/bad/views_lef.tcl
+    VIEWS_DIR=build/views PLATFORM_DIR=$FLOW_HOME/platforms/asap7 VIEW_LEF=build/views/bad/tmu.lef \
+        klayout -zz -r flow/views_gds.py
+    $PYTHON_EXE -c 'import pya; layout = pya.Layout(); layout.read("build/views/tmu.gds");
+        layout.top_cell().shapes(layout.layer(50, 0)).insert(pya.DBox(137.040, 108.44, 137.064, 108.54));
+        layout.write("build/views/bad/tmu_extra.gds")'
+    VIEWS_DIR=build/views PLATFORM_DIR=$FLOW_HOME/platforms/asap7 VIEW_GDS=build/views/bad/tmu_extra.gds \
+        klayout -zz -r flow/views_gds.py
+    awk '/^    LAYER M3 ;/ {print; getline; sub(/108.54 ;/, "54.27 ;")} {print}' build/views/tmu.lef \
+        > build/views/bad/tmu_trimmed.lef
+    VIEWS_DIR=build/views PLATFORM_DIR=$FLOW_HOME/platforms/asap7 VIEW_LEF=build/views/bad/tmu_trimmed.lef \
+        klayout -zz -r flow/views_gds.py
+
+The model check builds a top that holds the model, with every pin of the block on a port of its own,
+applies 5% on every cell and net, and times every port against the flat block from the netlist and
+SPEF views at the same corner with the same constraints. Both sides give every data port a delay of
+zero on each clock and every output 5 fF, leave out the clock uncertainty and make the paths between
+``clk`` and ``pclk`` false. A port fails when its setup or hold slack on the model differs from the
+flat block's by more than 2 ps. ``rst_n`` and ``presetn`` are left out, because inside the block they
+are bound by their own exceptions, which the model does not keep. The table gives the largest
+difference of model less flat slack per interface, in ps.
+
+.. list-table:: Model against flat block, layout of d418ba9
+   :header-rows: 1
+   :widths: 26 10 16 16 16 16
+
+   * - ports
+     - count
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``req_*`` inputs
+     - 103
+     - -0.64
+     - 0.00
+     - -0.08
+     - 0.00
+   * - ``gnt_*`` inputs
+     - 65
+     - -0.24
+     - -0.02
+     - -0.18
+     - -0.01
+   * - ``fill_*`` inputs
+     - 138
+     - -0.01
+     - 0.00
+     - 0.00
+     - 0.00
+   * - ``apb_*`` inputs
+     - 43
+     - +0.01
+     - 0.00
+     - -0.01
+     - 0.00
+   * - ``tap_*`` outputs
+     - 121
+     - -0.55
+     - -0.72
+     - -0.30
+     - -0.26
+   * - ``res_*`` outputs
+     - 65
+     - -0.36
+     - -0.48
+     - -0.21
+     - -0.21
+   * - ``apb_*`` outputs
+     - 34
+     - -0.18
+     - -0.18
+     - -0.06
+     - -0.04
+   * - ready ports facing the other way
+     - 5
+     - -0.09
+     - -0.41
+     - -0.08
+     - -0.19
+   * - ``scan_*`` inputs
+     - 18
+     - 0.00
+     - 0.00
+     - +0.01
+     - -0.01
+   * - ``scan_*`` outputs
+     - 17
+     - -0.32
+     - -0.43
+     - -0.21
+     - -0.21
+
+The check fails as it should when the rule is broken. With the top's derate set to 1.0 on the block,
+as a top would do that took the model for fully derated, 456 port figures failed at each corner on an
+earlier layout. The outputs read up to 31.4 ps more setup slack and 29.7 ps more hold slack than the
+flat block at SS, which would hide hold misses at the top. We made that top from a copy of the
+check::
+
+    sed 's/^set_timing_derate -late -net_delay 1.05$/&\nset_timing_derate -early -cell_delay 1.0 [get_cells block]\nset_timing_derate -late -cell_delay 1.0 [get_cells block]/' \
+        flow/views_timing.tcl > build/views/bad/views_timing_exempt.tcl
+    VIEWS_DIR=build/views FLOW_DIR=build/views/flow THREADS=2 PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+        VIEW_CORNER=ss VIEW_LOAD=5 $LAYOUT build/views/bad/views_timing_exempt.tcl
+
+
+What the view checks leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM has no layout in the kit, so its eight instances are empty cells in the GDS and the GDS
+  check cannot see their metal. Their pins and obstructions reach M4 and lie under the LEF's closed
+  M1 to M4.
+- The cut layers are not compared, because the abstract describes none.
+- The notch check joins metal on one layer only. Metal of a pin's own net that reaches the notch
+  through another layer counts as foreign, which is the safe side, and the LEF writer obstructs it.
+- The models are compared with the flat block at one load (5 fF) and zero input slew. The other
+  table points are not.
+- The models leave out the exceptions between ``clk`` and ``pclk`` that are given with ``-to``, so
+  paths between the clocks through the ports are not in them. The comparison makes those paths
+  false on both sides.
+- Timed by the open timer, the flat netlist of an earlier layout gave up to 14.5 ps other slack than
+  the flow's timer on some ``gnt_*`` and ``fill_*`` inputs, 13 ps of it in one AO32 cell on the
+  ``fill_valid`` path. The comparison runs both sides in the flow's timer, where the models match,
+  and the cause of the difference is not known.
+- The SRAM arcs in both models rest on its typical view and are estimates.
+- ``tmu.odb`` is a plain copy of the final database and is not read back.
+- The trial top routes R0 only, to 15 pins.
+
+
+Rebuilding
+----------
+
+Every view comes from the committed files. From a clean checkout, ``make signoff`` runs the flow from
+synthesis to the GDS, the whole sign-off of the final layout and the project's own checks (four-state
+runs, scan shift, clock, threshold mix, stage slacks, floorplan check and the equivalence of the
+routed netlist with the RTL). ``make views`` then builds and checks the views of that layout.
+``make release`` does both, with the sign-off held to the release bars, where nothing may be open.
+The build takes about five minutes at eight threads, the sign-off about half an hour, and the views
+about two and a half minutes.
