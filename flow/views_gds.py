@@ -2,7 +2,7 @@
 
 # Seen failing on three bad inputs: the abstract whose notches held open metal, a GDS copy with one M5 rectangle
 # added beside a north pin, and a LEF copy with the M3 obstruction cut to the die's lower half. The hand-off notes
-# (doc/views.rst, Checks) give the commands.
+# (doc/integration.rst, View checks) give the commands.
 
 import os
 import re
