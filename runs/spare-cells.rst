@@ -1,8 +1,9 @@
 Spare cells
 ===========
 
-The layout now carries 429 spare cells in 33 clusters for metal-only changes (``doc/spare_cells.rst``). These
-runs decided how the spare flops are clocked, measured what the spares cost, and showed the new checks failing.
+The layout now carries 429 spare cells in 33 clusters for metal-only changes (``doc/integration.rst``, Spare
+cells). These runs decided how the spare flops are clocked, measured what the spares cost, and showed the new checks
+failing.
 
 Clock of the spare flops
 ------------------------
@@ -120,10 +121,10 @@ Trial ECO
 ---------
 
 On a copy of the first final layout with spares, we put the spare buffer ``spare_0_0_buf_0`` between
-the APB net ``u_apb._032_`` and its load ``u_apb._105_/B1``, by the steps in ``doc/spare_cells.rst``. Detailed
-routing ended with no violation, and the flow's slack stayed at +38.3 ps setup and +8.3 ps hold. The equivalence
-check proved the patched netlist equal to the RTL. Sign-off run with ``--only frozen,drc,lvs`` and a ``[frozen]``
-table that keeps the base layers, ports, pins and outline passed all three, with these figures::
+the APB net ``u_apb._032_`` and its load ``u_apb._105_/B1``, by the steps in ``doc/integration.rst`` (Spare
+cells). Detailed routing ended with no violation, and the flow's slack stayed at +38.3 ps setup and +8.3 ps hold.
+The equivalence check proved the patched netlist equal to the RTL. Sign-off run with ``--only frozen,drc,lvs``
+and a ``[frozen]`` table that keeps the base layers, ports, pins and outline passed all three, with these figures::
 
     cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 3, drc_violations 0
 
