@@ -670,7 +670,8 @@ that is missing, moved or swapped, and the floorplan check fails a spare flop wh
 held low by a tie cell.
 
 Against the same netlist routed without them, the spares are 1.1% of the cells and 0.8% of the cell
-area. Setup and hold slack moved by no more than the scatter between two placements.
+area. The flow's setup slack was +27.9 ps without them and +31.7 ps with them, and its hold slack
++7.9 and +8.0 ps.
 
 A metal-only ECO changes only wires and vias, and keeps every cell where it is, fill included. In
 OpenROAD terms a round on a copy of the final database goes as follows.
