@@ -203,3 +203,59 @@ a routed one with a name pattern that matches no cell::
     hold-buffers: no cell named by ^hold_[0-9]+$ in build/scan-order/before/final.odb
 
 Both exited with an error, and the count passes on the routed databases above.
+
+In the release layout
+---------------------
+
+The release layout (``release.rst``) keeps this order and adds the spare cells and the scan enable's shift-mode
+repair. Its whole sign-off passed. We counted its hold buffers with ``make hold-buffers`` on its routed database
+and took the rest from that sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (8b2b7b1)
+     - Release layout (319876c)
+   * - hold buffers on scan inputs
+     - 3,457
+     - 192
+   * - hold buffers on SRAM inputs
+     - 27
+     - 160
+   * - hold buffers, functional
+     - 2,866
+     - 2,694
+   * - hold buffers, all (area, um2)
+     - 6,350 (507.1)
+     - 3,046 (253.6)
+   * - placed cells
+     - 41,098
+     - 38,336
+   * - standard-cell area (um2)
+     - 6,187.2
+     - 6,064.7
+   * - leakage with the SRAMs (mW), estimate
+     - 1.076
+     - 1.075
+   * - total power on the workload (mW), estimate
+     - 50.96
+     - 51.13
+   * - setup WNS, slow, func (ps)
+     - +29.5
+     - +41.7
+   * - hold WNS, fast (ps)
+     - +8.0
+     - +8.0
+
+The three faults of the run above are gone. The sign-off configuration now takes the GDS and the synthesized
+netlist as variables like the DEF, and ``make signoff`` passes all three. The scan enable is free in shift mode,
+so its tree is timed there and the flow repairs it (``scan-enable.rst``), and sign-off's slew check passes. Hold
+at the ports came out at +8.0 ps, the margin, on this layout.
+
+The scan inputs keep 192 buffers, on shifts that still cross high in the tree and on the chains' first flops.
+The SRAM inputs rose to 160 buffers. The flow hangs each SRAM's clock on the tree net that brings it nearest 20 ps
+ahead of the registers' mean, and here it chose a net for ``u_sram_1`` that clocks it 32 ps ahead by the
+placement's estimate (``cts.log``), so the SRAM's inputs need more delay than the others'. The functional buffers
+remain the largest class, almost all on register-to-register copies whose flops hang on different leaves, which a
+tree that clusters such pairs would cut.
