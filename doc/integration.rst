@@ -7,14 +7,13 @@ west edge and the cache controller with its north edge, takes APB and the scan p
 edge, and takes its clock from the texture processor's clock spine at its southeast corner. The ports
 and what is seen at them are specified in ``doc/interface.rst``.
 
-The figures come from one layout, which the flow built from the files of commit d418ba9, before the
-spare cells were added. Each table names its source. Sign-off figures come from the whole sign-off of
-that layout (``make signoff``), the clock, stage, scan and cell figures from the project's own checks
-that ``make signoff`` runs after it, and the view figures from ``make views`` on the same layout. The
-sign-off passed every check except ``record``, which compares the figures with ``runs/signoff.csv``.
-That file was written before the scan chains were reordered after the clock tree and the scan enable
-was timed in shift mode, so cell area, wire length, setup slack, the number of exceptions and the
-counts of timed and excepted endpoints no longer match it.
+The figures come from the release layout, which the flow built from the files of commit 319876c.
+Each table names its source. Sign-off figures come from the whole sign-off of that layout
+(``make signoff``, run with ``--record``). It gave SIGNOFF PASS with 28 checks passed and six not
+applicable (frozen, antenna, rebuilt, levels, faults and record), and its figures are the ones
+recorded in ``runs/signoff.csv``. The clock, stage, scan and cell figures come from the project's own
+checks that ``make signoff`` runs after it, and the view figures from ``make views`` on the same
+layout.
 
 
 Outline and layers
@@ -58,7 +57,8 @@ Pins
 
 Every signal pin is a 24 by 84 nm rectangle at the die's edge, at a pitch of 96 nm or more. The pins
 on the west edge are on M4 and those on the north and south edges on M5. The table gives the x or y
-range of the pin centres, measured from the die's southwest corner in the routed DEF.
+range of the pin centres, measured from the die's southwest corner in the routed DEF of the release
+layout.
 
 .. list-table:: Signal pins of the routed DEF
    :header-rows: 1
@@ -133,13 +133,13 @@ Clocks
    * - scan shift
      - both clocks at 10 ns
 
-The tree of ``clk`` reaches 7,453 registers and the eight SRAM clock pins through 518 buffers and
-inverters and 92 clock gates. The tree of ``pclk`` reaches 57 registers through 4 buffers and
-inverters. The same trees serve the scan shift mode. The insertion delay and skew below come from
-``make check-clock`` on the layout of d418ba9, with parasitics extracted from the routed wires, and the
-mean arrivals from its whole sign-off.
+The tree of ``clk`` reaches 7,486 registers, the 33 spare flops among them, and the eight SRAM clock
+pins through 555 buffers and inverters and 92 clock gates. The tree of ``pclk`` reaches 57 registers
+through 4 buffers and inverters. The same trees serve the scan shift mode. The insertion delay, skew
+and trunk below come from ``make check-clock`` on the release layout, with parasitics extracted from
+the routed wires, and the mean arrivals from its whole sign-off.
 
-.. list-table:: Clock latency, layout of d418ba9
+.. list-table:: Clock latency, release layout
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -148,35 +148,35 @@ mean arrivals from its whole sign-off.
      - typical
      - fast
    * - ``clk`` insertion delay, limit 350 ps
-     - 290.3 ps
-     - 212.9 ps
-     - 168.9 ps
+     - 287.7 ps
+     - 211.5 ps
+     - 168.3 ps
    * - ``clk`` skew, limit 80 ps
-     - 36.3 ps
-     - 25.0 ps
-     - 19.4 ps
+     - 60.9 ps
+     - 41.2 ps
+     - 30.1 ps
    * - ``clk`` trunk, pin to first branch
-     - 93.0 ps
-     - 71.3 ps
-     - 59.0 ps
+     - 86.6 ps
+     - 65.9 ps
+     - 54.0 ps
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 258.9 ps
-     - 192.4 ps
-     - 154.1 ps
+     - 258.2 ps
+     - 191.3 ps
+     - 152.9 ps
    * - ``pclk`` insertion delay
-     - 65.4 ps
-     - 48.5 ps
-     - 38.8 ps
+     - 68.0 ps
+     - 50.2 ps
+     - 40.2 ps
    * - ``pclk`` skew
-     - 1.5 ps
-     - 1.3 ps
+     - 1.6 ps
+     - 1.4 ps
      - 1.3 ps
    * - ``pclk`` mean arrival at the registers (sign-off)
-     - 59.8 ps
-     - 44.4 ps
-     - 35.6 ps
+     - 61.7 ps
+     - 45.7 ps
+     - 36.6 ps
 
-The worst clock slew in the sign-off is 30.8 ps at the typical corner, against a limit of 60 ps. The
+The worst clock slew in the sign-off is 31.2 ps at the typical corner, against a limit of 60 ps. The
 timing models give the ``clk`` latency as 268.9 ps at SS and 157.1 ps at FF.
 
 
@@ -229,7 +229,7 @@ BUFx2_ASAP7_75t_L and every output drives 5 fF. The minimum outside delay is 0 o
      - none. Inside, the path to the synchronizer is bounded to 1 ns and 10 ns.
 
 Sign-off holds the registers on port paths within 50 ps of the mean arrival in function mode. On the
-layout of d418ba9 the 591 port registers of ``clk`` lie within 10.6 ps of it at the slow corner.
+release layout the 592 port registers of ``clk`` lie within 10.0 ps of it at the slow corner.
 
 The flow's timer and sign-off take the mean arrival from different reference registers, so the hold
 slack of a port path can differ by a few ps between them (5.4 ps on one layout in
@@ -243,7 +243,7 @@ Sign-off times both modes at the slow, typical and fast corners with parasitics 
 5% OCV, 30 ps of setup and 10 ps of hold uncertainty. The SRAM has a typical timing view only, so
 sign-off derates it by 10% instead of 5%, and every path through it is an estimate.
 
-.. list-table:: Worst slack in ps, whole sign-off of the layout of d418ba9
+.. list-table:: Worst slack in ps, whole sign-off of the release layout
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -255,36 +255,38 @@ sign-off derates it by 10% instead of 5%, and every path through it is an estima
      - hold, TT
      - hold, FF
    * - function
-     - 37.8
-     - 202.6
-     - 272.6
-     - 27.4
-     - 12.7
-     - 7.8
+     - 41.7
+     - 232.7
+     - 290.1
+     - 29.4
+     - 13.6
+     - 8.0
    * - shift
-     - 7.3
-     - 174.7
-     - 267.3
-     - 27.4
-     - 12.7
-     - 7.8
+     - 10.0
+     - 176.8
+     - 269.0
+     - 29.4
+     - 13.6
+     - 8.0
 
-The worst setup path in function mode lies in the blend, from ``filled_texels`` to ``product_low``. In
-shift mode it runs from ``scan_en`` to the scan enable of an APB holding register. The worst hold path
-in both modes runs from ``apb_paddr[5]`` to the APB slave's holding register.
+The worst setup path in function mode at SS runs from the reciprocal's output register ``out_recip``
+to ``stage1_sc_high`` in the projection. In shift mode it runs from ``scan_en`` to the scan enable of
+an APB holding register. The worst hold path in both modes runs from ``apb_pwdata[8]`` to the APB
+slave's holding register at the typical and fast corners. At the slow corner it is a scan path
+between two flops of one result FIFO entry.
 
 
 Slack per stage
 ---------------
 
 The table gives the worst slack of each stage of both pipelines, from ``make check-stages``
-(``scripts/stage_slack.tcl``) on the routed database of d418ba9 in function mode. It times the
-database in the layout tool with the flow's own extraction of the routed wires, which gives about
-10 ps less slack than sign-off on the worst setup path (27.9 ps here, 37.8 ps in sign-off). A stage
-is the group of registers that a unit's own logic ends on, and the outputs row holds the paths to the
+(``scripts/stage_slack.tcl``) on the routed database of the release layout in function mode. It times
+the database in the layout tool with the flow's own extraction of the routed wires, which gives about 10
+ps less slack than sign-off on the worst setup path (31.7 ps here, 41.7 ps in sign-off). A stage is the
+group of registers that a unit's own logic ends on, and the outputs row holds the paths to the
 pipeline's output ports. Slacks are in ps.
 
-.. list-table:: Worst slack per stage, layout of d418ba9
+.. list-table:: Worst slack per stage, release layout
    :header-rows: 1
    :widths: 12 30 14 14 14 16
 
@@ -297,77 +299,77 @@ pipeline's output ports. Slacks are in ps.
    * - address
      - ``tmu_addr_ctrl``
      - 270
-     - 72.0
-     - 39.0
-     - 12.7
+     - 101.8
+     - 40.7
+     - 14.1
    * - address
      - ``tmu_face_select``
      - 256
-     - 179.5
-     - 30.8
-     - 9.9
+     - 165.0
+     - 30.5
+     - 9.5
    * - address
      - ``tmu_recip``
      - 1,655
-     - 35.4
-     - 31.1
-     - 10.0
+     - 41.9
+     - 34.4
+     - 11.7
    * - address
      - ``tmu_project``
      - 765
-     - 33.4
-     - 32.9
-     - 10.0
+     - 31.7
+     - 34.4
+     - 11.1
    * - address
      - ``tmu_quad_lod``
      - 3,570
-     - 34.1
-     - 30.1
-     - 8.8
+     - 39.8
+     - 33.2
+     - 10.0
    * - address
      - ``tmu_tap_gen``
      - 1,093
-     - 208.1
-     - 35.3
-     - 11.6
+     - 99.5
+     - 37.5
+     - 12.6
    * - address
      - outputs
      - 122
-     - 167.3
-     - 130.5
-     - 60.7
+     - 146.3
+     - 124.1
+     - 57.2
    * - filter
      - ``tmu_store_arb``
      - 456
-     - 85.6
-     - 32.4
-     - 9.6
+     - 68.0
+     - 32.7
+     - 10.4
    * - filter
      - ``tmu_texel_store``
      - 1,481
-     - 301.8
-     - 32.4
-     - 10.3
+     - 285.0
+     - 33.4
+     - 10.7
    * - filter
      - ``tmu_filter``
      - 2,943
-     - 27.9
-     - 30.9
-     - 9.5
+     - 40.8
+     - 31.0
+     - 9.2
    * - filter
      - ``tmu_result_fifo``
      - 2,090
-     - 98.1
-     - 29.6
-     - 8.7
+     - 113.6
+     - 30.1
+     - 9.1
    * - filter
      - outputs
      - 67
-     - 259.6
-     - 70.3
-     - 34.2
+     - 261.8
+     - 56.4
+     - 24.9
 
-Every stage meets setup and hold. The tightest are the filter, the projection, the quad LOD and the
+Every stage meets setup and hold. The tightest are the projection, the quad LOD, the filter and the
 reciprocal, the arithmetic stages that the specification names as risks. The pipelines' own modules
 hold no registers outside their units.
 
@@ -382,7 +384,7 @@ no fill delays. Sign-off's gate-level runs play all twelve bench runs on the syn
 final netlist, with no cell delays, from three random power-up states and from all ones. Every run
 passed, and the four runs of the workload on the final netlist printed the figures below.
 
-.. list-table:: Netlist bench runs, whole sign-off of the layout of d418ba9
+.. list-table:: Netlist bench runs, whole sign-off of the release layout
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -431,8 +433,8 @@ The runs checked the exact latency on these samples. The counts are the same fro
      - 15
      - 67
    * - ``test=apb,case=midstream``
-     - 1,920
-     - 1,921
+     - 1,928
+     - 1,929
    * - ``test=reset_core,case=seams,seed=3``
      - 0
      - 12
@@ -505,26 +507,26 @@ activity of the workload run on the final netlist and computes power at the typi
 The SRAMs' power comes from their typical-only model and the specification's 2.5 mW for each
 instance, so power and IR drop are estimates.
 
-.. list-table:: Power on the workload, whole sign-off of the layout of d418ba9
+.. list-table:: Power on the workload, whole sign-off of the release layout
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - total
-     - 50.94 mW, about 73 mA per rail
+     - 51.13 mW, about 73 mA per rail
    * - eight SRAMs
      - 42.70 mW
    * - everything else
-     - 8.24 mW
+     - 8.43 mW
    * - leakage, SRAMs included
-     - 1.09 mW
+     - 1.07 mW
 
 Sign-off takes the static IR drop from the M9 pins, held at ideal supplies, to every cell and SRAM.
 The drop of the texture processor's grid up to our M9 pins adds to ours, so the texture processor may
 spend only what our own drop leaves of the 3% per rail.
 
-.. list-table:: Static IR drop, whole sign-off of the layout of d418ba9
+.. list-table:: Static IR drop, whole sign-off of the release layout
    :header-rows: 1
    :widths: 16 20 20 44
 
@@ -559,10 +561,10 @@ three cleared stages of each reset synchronizer are in no chain, and neither are
 enable's own fan-out to every scan flop and clock gate are timed at 10 ns. It has a budget of 400 ps
 against each clock, because it reaches registers of both. A budget against one clock makes the path
 to the other clock's registers a crossing, which the crossing bounds hold to one core period. That
-path is the worst of shift mode, 7.3 ps at SS. The pin drives one buffer, and the flow repairs the
-tree behind it in shift mode.
+path is the worst of shift mode, 10.0 ps at SS (``runs/scan-enable.rst``). The pin drives one
+buffer, and the flow repairs the tree behind it in shift mode.
 
-.. list-table:: Scan chains, layout of d418ba9
+.. list-table:: Scan chains, release layout
    :header-rows: 1
    :widths: 20 20 60
 
@@ -571,7 +573,7 @@ tree behind it in shift mode.
      - flops
    * - 0 to 15
      - ``clk``
-     - 464 to 466 each, 7,447 in all
+     - 465 or 466 each, 7,447 in all
    * - 16
      - ``pclk``
      - 54
@@ -579,7 +581,8 @@ tree behind it in shift mode.
 ``make check-scan`` traced the 7,501 scan flops in the stitched netlist, found ``scan_chains.txt`` in
 agreement, and shifted a pattern through every chain in the simulator, inversions included. The
 floorplan check found every flop on its chain, every chain on one clock, no chain ending on a
-synchronizer's first stage, and the ``clk`` chains within 2 flops of each other.
+synchronizer's first stage, and the ``clk`` chains within 1 flop of each other. It also found the 33
+spare flops off the chains, each with SI and SE tied low.
 
 
 Spare cells
@@ -588,8 +591,8 @@ Spare cells
 The block is placed 256 times, so a late fix must be possible by changing metal alone. For that the
 flow places 429 spare cells in 33 small clusters over the core (``flow/spare_cells.tcl``, settings
 ``SPARE_*`` in ``flow/config.mk``). A spare sits unused with its inputs held low and its outputs open
-until an ECO wires it into the logic. The layout of d418ba9 was built before the spares came in, and
-the figures of this section come from the flow with spares (``runs/spare-cells.rst``).
+until an ECO wires it into the logic. The release layout holds all 429, and the flow's final report
+counts them in place.
 
 Every cluster holds the same thirteen cells. The gates are RVT, like most of the block's logic, and
 the flop is the block's scan flop in LVT. The kit has no two-input mux, so a mux is built from the
@@ -669,9 +672,10 @@ and then fixed. Every later stage compares them with the place stage's record an
 that is missing, moved or swapped, and the floorplan check fails a spare flop whose SI or SE is not
 held low by a tie cell.
 
-Against the same netlist routed without them, the spares are 1.1% of the cells and 0.8% of the cell
-area. The flow's setup slack was +27.9 ps without them and +31.7 ps with them, and its hold slack
-+7.9 and +8.0 ps.
+Against the same netlist routed without them (``runs/spare-cells.rst``), the spares are 1.1% of the
+cells and 0.8% of the cell area. The flow's setup slack was +27.9 ps without them and +31.7 ps with
+them, and its hold slack +7.9 and +8.0 ps. The release layout gives the same flow figures as the
+layout with spares there.
 
 A metal-only ECO changes only wires and vias, and keeps every cell where it is, fill included. In
 OpenROAD terms a round on a copy of the final database goes as follows.

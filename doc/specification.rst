@@ -777,11 +777,12 @@ the cycle after ``ce_in``. Clock gates take ``scan_en`` on their test enable, so
 run during shift. Valid and control flops are not gated.
 
 The block has full scan in 17 chains, chains 0 to 15 on ``clk`` and chain 16 on ``pclk``. The flops
-are swapped for scan flops after the floorplan and the chains are stitched by location after the
-first global placement. No chain ends on the first stage of a synchronizer. Until stitching,
-``scan_out`` is tied low in the RTL. At the final layout of the second pass in
-``runs/first-route.rst`` the chains on ``clk`` hold 465 or 466 flops and the chain on ``pclk`` 52,
-7,499 in all, and ``make check-scan`` shifts a pattern through every chain of the stitched netlist.
+are swapped for scan flops after the floorplan. The chains are stitched by location after the first
+global placement and again in the clock tree stage, in the tree's order (``runs/hold-repair.rst``).
+No chain ends on the first stage of a synchronizer, and the spare flops are on no chain. Until
+stitching, ``scan_out`` is tied low in the RTL. In the release layout, which the flow built from
+commit 319876c, the chains on ``clk`` hold 465 or 466 flops and the chain on ``pclk`` 54, 7,501 in
+all, and ``make check-scan`` shifts a pattern through every chain of the stitched netlist.
 
 
 RTL freeze and size
@@ -882,9 +883,9 @@ floorplan of the netlist of c8082fb in ``runs/first-route.rst``.
      - about 171 x 118 um
      - 151.416 x 104.220 um
 
-The scan swap takes a DFFHQNx1 (0.292 um2) to an SDFHx1 (0.365 um2). At the final layout of the second
-pass the utilization is 57.2% of the core, with 6,214.7 um2 of cells and taps and 2,809.0 um2 of SRAMs
-(``make check-vt``). The flow thus added 3.1 points to the start.
+The scan swap takes a DFFHQNx1 (0.292 um2) to an SDFHx1 (0.365 um2). In the release layout the
+utilization is 56.6% of the core, with 6,118.8 um2 of cells and taps and 2,809.0 um2 of SRAMs
+(``make check-vt``). The floorplan check allows the flow to add at most 6 points to the start.
 
 The SRAMs (8.36 by 42 um, pins on one long side, on M4) stand in a row along the east part of the
 north edge, flush with the core edge, in four facing pairs with a pin channel of 6.048 um between the
@@ -979,8 +980,7 @@ ways we tried.
 The plan's trunk estimate came from M7's 12.5 ohm/um and 0.147 fF/um. The plan's 289 um of
 unbuffered M7 alone has an Elmore delay of about 77 ps before any driver, and repeaters were expected
 to bring the trunk to about 110 ps, almost a third of the insertion budget. The measured figures below
-come from ``make check-clock`` on the final layout of the second pass in ``runs/first-route.rst``
-(netlist of c8082fb), with parasitics extracted from the routed wires.
+come from ``make check-clock`` on the release layout, with parasitics extracted from the routed wires.
 
 .. list-table:: Clock ``clk``, plan and measured
    :header-rows: 1
@@ -993,27 +993,28 @@ come from ``make check-clock`` on the final layout of the second pass in ``runs/
      - measured, fast
    * - trunk, from the pin to the first branch
      - about 110 ps
-     - 102.0 ps
-     - 78.6 ps
-     - 65.6 ps
+     - 86.6 ps
+     - 65.9 ps
+     - 54.0 ps
    * - insertion delay, limit 350 ps
      - about 275 ps
-     - 264.9 ps
-     - 198.3 ps
-     - 160.9 ps
+     - 287.7 ps
+     - 211.5 ps
+     - 168.3 ps
    * - skew, limit 80 ps
      - 50 ps aimed at
-     - 64.7 ps
-     - 47.1 ps
-     - 37.6 ps
+     - 60.9 ps
+     - 41.2 ps
+     - 30.1 ps
 
-The tree of ``clk`` reaches 7,453 registers and the eight SRAM clock pins through 544 buffers and
-inverters and 92 clock gates. ``pclk`` reaches 55 registers with 66.6 ps of insertion delay and 1.4 ps
-of skew at the slow corner. Both limits hold at every corner. The skew at the slow corner is above
-the 50 ps we aimed at, so 15.3 ps of the 80 ps limit is left as margin rather than 30 ps. The port
-budgets count from the mean clock arrival, so registers on port paths must lie within 30 ps of it.
-In the sign-off of the same pass they lie within 10.6 ps at the slow corner, and the worst clock slew
-is 25.4 ps against 60 ps at the typical corner.
+The tree of ``clk`` reaches 7,486 registers, the 33 spare flops among them, and the eight SRAM clock
+pins through 555 buffers and inverters and 92 clock gates. ``pclk`` reaches 57 registers with 68.0 ps
+of insertion delay and 1.6 ps of skew at the slow corner. Both limits hold at every corner. The skew
+at the slow corner is above the 50 ps we aimed at, so 19.1 ps of the 80 ps limit is left as margin
+rather than 30 ps. The port budgets count from the mean clock arrival, so registers on port paths
+must lie within 30 ps of it. In the whole sign-off of the release layout they lie within 10.0 ps at
+the slow corner, and the worst clock slew is 31.2 ps against 60 ps at the typical corner.
+``doc/integration.rst`` gives the mean arrivals and the ``pclk`` figures at every corner.
 
 
 Timing budgets
@@ -1061,13 +1062,16 @@ path has the macro's clock-to-output of 218 ps, then the 8:1 crossbar and the wi
 the lanes, registered at the crossbar. The SRAM's timing model is typical only, so its figures are
 estimates, and sign-off derates that instance by 10%.
 
-The sign-off of the second pass in ``runs/first-route.rst`` met setup by 41.3 ps and hold by 8.7 ps
-in both modes at the slow, typical and fast corners, with extracted parasitics and 5% OCV. The worst
-setup path lies in the blend, from ``filled_texels`` to ``product_high``, and the worst hold path ends
-on a scan input of the store's write data registers. The flow's own extraction, which the stage table
-in ``doc/integration.rst`` uses, is a little more pessimistic. There the tightest stages are the
-projection (33.6 ps), the filter (37.0 ps) and the reciprocal (38.7 ps), so the arithmetic stages
-named above as risks are still the ones with the least room. Paths through the SRAMs remain estimates.
+The whole sign-off of the release layout met timing at the slow, typical and fast corners, with
+extracted parasitics and 5% OCV. Setup is met by 41.7 ps in function mode and by 10.0 ps in shift
+mode, whose worst path is the scan enable's fan-out, and hold by 8.0 ps in both modes. The worst setup
+path of function mode runs from the reciprocal's output register ``out_recip`` to ``stage1_sc_high``
+in the projection, and the worst hold path runs from ``apb_pwdata[8]`` to the APB slave's holding
+register at the fast corner. The flow's own extraction, which the stage table in
+``doc/integration.rst`` uses, is a little more pessimistic. There the tightest stages are the
+projection (31.7 ps), the quad LOD (39.8 ps), the filter (40.8 ps) and the reciprocal (41.9 ps), so
+the arithmetic stages named above as risks are still the ones with the least room. Paths through the
+SRAMs remain estimates.
 
 
 Power grid and IR drop
@@ -1104,12 +1108,12 @@ over the row must give each SRAM at least 20 such stacks in parallel on each rai
 drop in the texture processor's grid above our M9 pins is not part of this budget, and
 ``doc/integration.rst`` gives the share.
 
-The sign-off of the second pass in ``runs/first-route.rst`` takes its activity from the workload run
-and gives 50.9 mW at the typical corner. It counts 42.7 mW of that for the eight SRAMs, from their
-typical-only model and the 2.5 mW each, and 8.2 mW for the rest of the block, against about 10 mW in
-the plan. At that power the static drop is 1.60% (11.2 mV) on each rail, worst at SRAMs 5 and 3,
-against the 3% limit. The 11.2 mV is 1.8% of 0.63 V, the supply we budgeted at. Both the power and
-the drop are estimates, because they rest on the SRAM's typical-only model.
+The whole sign-off of the release layout takes its activity from the workload run and gives 51.1 mW at
+the typical corner. It counts 42.7 mW of that for the eight SRAMs, from their typical-only model and the
+2.5 mW each, and 8.4 mW for the rest of the block, against about 10 mW in the plan. At that power the
+static drop is 1.60% (11.2 mV) on each rail, worst at SRAMs 5 and 3, against the 3% limit. The 11.2 mV
+is 1.8% of 0.63 V, the supply we budgeted at. Both the power and the drop are estimates, because they
+rest on the SRAM's typical-only model.
 
 
 Cells and threshold voltages
@@ -1117,10 +1121,10 @@ Cells and threshold voltages
 
 SLVT may make up at most 35% of the cells, for the product's leakage budget. LVT is unrestricted.
 Synthesis chooses among the kit's LVT, RVT and SLVT cells by timing, with every flop in LVT, and timing
-repair in the layout steps may use any of the three. At the final layout of the second pass in
-``runs/first-route.rst`` the 40,157 logic cells are 14,037 LVT, 24,595 RVT and 1,525 SLVT, an SLVT
-share of 3.8%. ``make check-vt`` counts the share after each placement, leaving tap, end and filler
-cells out. The size against the plan is discussed under RTL freeze above.
+repair in the layout steps may use any of the three. In the release layout the 38,336 logic cells are
+13,830 LVT, 23,142 RVT and 1,364 SLVT, an SLVT share of 3.6%. ``make check-vt`` counts the share after
+each placement, leaving tap, end and filler cells out. The size against the plan is discussed under RTL
+freeze above.
 
 
 Verification
@@ -1199,8 +1203,8 @@ The throughput figure is 100 x results / (cycles from the first to the last resu
 the fill and replay slots). The latency figures are the largest latencies of samples that met no
 stall.
 
-The figures below come from the whole sign-off of the second pass in ``runs/first-route.rst`` (RTL
-and netlist of c8082fb), in which all twelve runs passed on the RTL. The same runs passed on the
+The figures below come from the whole sign-off of the release layout (commit 319876c), in which all
+twelve runs passed on the RTL. The same runs passed on the
 synthesized and on the final netlist, each from three random start states and from all ones, with the
 latency assertions on every uncontended sample.
 
@@ -1229,23 +1233,24 @@ latency assertions on every uncontended sample.
      -
      - ``test=workload,case=workload``
    * - lines covered
-     - 99.9% (787 of 788)
+     - 99.9% (799 of 800)
      - 90%
      - all twelve runs
    * - branches covered
-     - 99.5% (389 of 391)
+     - 99.5% (394 of 396)
      - 90%
      - all twelve runs
    * - mutants caught
-     - 29 of 30, and 20 of 20 in control logic
+     - 30 of 30, and 20 of 20 in control logic
      - 26 of 30, 14 of 20
      - all twelve runs
 
 The line not reached is the default arm of the tap remap table, and the two branches not reached
-are that arm and the size clamp in the projection. Mutant 28 survives. It holds ``!request`` at 1
-in the start logic of the APB slave (``rtl/tmu_apb.v`` at c8082fb, line 46), and it is open until a
-test catches it. Studying it led to the change of 7096a41 described under RTL freeze. Three other mutants were set aside by rule and redrawn, because each changes only an SRAM's idle
-pins, unused reads, the order of words or scan mode.
+are that arm and the size clamp in the projection. Three mutants were set aside by rule and redrawn,
+because each changes only an SRAM's idle pins, unused reads, the order of words or scan mode. In the
+sign-off of the second pass in ``runs/first-route.rst`` (RTL of c8082fb), mutant 28 survived. It held
+``!request`` at 1 in the start logic of the APB slave (``rtl/tmu_apb.v`` at c8082fb, line 46), and
+studying it led to the change of 7096a41 described under RTL freeze.
 
 Test vector files are written by the model's generator and read with ``$readmemh``. Each holds one
 item per line in fixed-width hexadecimal, MSB first, after an optional first line starting with
