@@ -15,6 +15,11 @@ recorded in ``runs/signoff.csv``. The clock, stage, scan and cell figures come f
 checks that ``make signoff`` runs after it, and the view figures from ``make views`` on the same
 layout.
 
+``make release`` then ran the whole sign-off of the same layout again at the release bars. It gave
+SIGNOFF PASS with 29 checks passed and five not applicable. The 29 include ``record``, which found
+every figure as recorded. The project's own checks and ``make views`` passed in the same run, and the
+sign-off and check figures below are the same in both runs.
+
 
 Outline and layers
 ------------------
@@ -177,7 +182,7 @@ the routed wires, and the mean arrivals from its whole sign-off.
      - 36.6 ps
 
 The worst clock slew in the sign-off is 31.2 ps at the typical corner, against a limit of 60 ps. The
-timing models give the ``clk`` latency as 268.9 ps at SS and 157.1 ps at FF.
+timing models give the ``clk`` latency as 266.4 ps at SS and 156.5 ps at FF.
 
 
 Port budgets
@@ -792,7 +797,7 @@ wire of the top reaches the pin without a spacing fault. A wire that leaves a pi
 runs on through the notch beyond the pin shape, and on M4 and M5 the vias and wire ends of nets that
 turn near the edge reach into the notches of their neighbours. The LEF writer therefore obstructs
 every part of a wire or via that lies in a notch outside the pin shapes, so the open area around each
-pin holds nothing but pin shapes. On the layout of d418ba9 that took 123 obstructions on M4 and 519
+pin holds nothing but pin shapes. On the release layout that took 117 obstructions on M4 and 535
 on M5.
 
 
@@ -851,10 +856,10 @@ View checks
 ~~~~~~~~~~~
 
 The last step of ``make views`` runs every check, even after one has failed, and fails if any did.
-``check.rpt`` collects their result lines. The figures below come from ``make views`` on the layout of
-d418ba9.
+``check.rpt`` collects their result lines. The figures below come from ``make views`` on the release
+layout, which passed every check.
 
-.. list-table:: View checks, layout of d418ba9
+.. list-table:: View checks, release layout
    :header-rows: 1
    :widths: 28 72
 
@@ -862,26 +867,26 @@ d418ba9.
      - result
    * - LEF read back by the open timer
      - 155.736 by 108.540 um, 615 pins (613 signal bits, ``VDD``, ``VSS``) with the routed shapes,
-       778 obstructions, the 34 supply straps above M7 covered, R0 the only orientation
+       788 obstructions, the 34 supply straps above M7 covered, R0 the only orientation
    * - models read back
      - 1,182 arcs in each, on every pin except the 24 that the netlist leaves unread or ties low
        (``apb_pwdata[31:20]``, ``apb_prdata[31:20]``), area 16,903.6 um2, the FF model below the SS
        model in every table
    * - clock to output
-     - 138.0 to 591.0 ps at SS, 76.2 to 316.1 ps at FF
+     - 142.1 to 616.4 ps at SS, 78.4 to 319.1 ps at FF
    * - trial top
      - places the LEF and routes to 15 pins at both ends and the middle of its three pin rows with no
        routing fault
    * - GDS against LEF
-     - 1,236,142 shapes on M1 to M9 inside the obstructions and pins, nothing but each pin's own
+     - 1,252,208 shapes on M1 to M9 inside the obstructions and pins, nothing but each pin's own
        metal in the open areas around the 613 signal pins
    * - SS model against the flat block
-     - every port within 0.72 ps, limit 2 ps
+     - every port within 0.64 ps, limit 2 ps
    * - FF model against the flat block
      - every port within 0.30 ps, limit 2 ps
    * - flat SDC
-     - exactly the slack of the committed constraints in the flow's timer, setup 27.855 ps
-       (function) and 13.265 ps (shift) at SS, hold 7.913 ps in both at FF
+     - exactly the slack of the committed constraints in the flow's timer, setup 31.746 ps
+       (function) and 8.064 ps (shift) at SS, hold 8.144 ps in both at FF
 
 The GDS check (``flow/views_gds.py``) reads the GDS and the LEF with KLayout and takes each routing
 layer of the kit in turn. Every shape of the GDS on that layer must lie inside the LEF's obstructions
@@ -935,7 +940,7 @@ flat block's by more than 2 ps. ``rst_n`` and ``presetn`` are left out, because 
 are bound by their own exceptions, which the model does not keep. The table gives the largest
 difference of model less flat slack per interface, in ps.
 
-.. list-table:: Model against flat block, layout of d418ba9
+.. list-table:: Model against flat block, release layout
    :header-rows: 1
    :widths: 26 10 16 16 16 16
 
@@ -947,64 +952,64 @@ difference of model less flat slack per interface, in ps.
      - hold, FF
    * - ``req_*`` inputs
      - 103
-     - -0.64
-     - 0.00
-     - -0.08
+     - -0.24
+     - -0.01
+     - -0.09
      - 0.00
    * - ``gnt_*`` inputs
      - 65
-     - -0.24
-     - -0.02
      - -0.18
-     - -0.01
+     - 0.00
+     - -0.08
+     - 0.00
    * - ``fill_*`` inputs
      - 138
      - -0.01
      - 0.00
-     - 0.00
+     - +0.01
      - 0.00
    * - ``apb_*`` inputs
      - 43
      - +0.01
      - 0.00
-     - -0.01
+     - +0.01
      - 0.00
    * - ``tap_*`` outputs
      - 121
-     - -0.55
-     - -0.72
+     - -0.57
+     - -0.64
      - -0.30
-     - -0.26
+     - -0.29
    * - ``res_*`` outputs
      - 65
-     - -0.36
+     - -0.35
      - -0.48
-     - -0.21
+     - -0.22
      - -0.21
    * - ``apb_*`` outputs
      - 34
+     - -0.19
      - -0.18
-     - -0.18
-     - -0.06
-     - -0.04
+     - -0.07
+     - -0.05
    * - ready ports facing the other way
      - 5
      - -0.09
      - -0.41
-     - -0.08
+     - -0.11
      - -0.19
    * - ``scan_*`` inputs
      - 18
      - 0.00
      - 0.00
-     - +0.01
-     - -0.01
+     - 0.00
+     - 0.00
    * - ``scan_*`` outputs
      - 17
      - -0.32
-     - -0.43
-     - -0.21
-     - -0.21
+     - -0.50
+     - -0.20
+     - -0.22
 
 The check fails as it should when the rule is broken. With the top's derate set to 1.0 on the block,
 as a top would do that took the model for fully derated, 456 port figures failed at each corner on an
