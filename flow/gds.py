@@ -41,7 +41,9 @@ empty = sorted({layout.cell(index).name for index in top.each_child_cell() if la
 print(f"top {top.name}, {len(list(top.each_child_cell()))} cells used, {len(unused)} unused library cells left out")
 print(f"cells without layout: {', '.join(empty) if empty else 'none'}")
 if any(not name.startswith("fakeram7_") for name in empty):
-    raise SystemExit("a cell other than the SRAM has no layout")
+    # Under the viewer a message given to SystemExit ends the script with status 0
+    print("a cell other than the SRAM has no layout", flush=True)
+    raise SystemExit(1)
 
 layout.write(os.path.join(build, "final.gds"))
 print(f"wrote {os.path.join(build, 'final.gds')}")
