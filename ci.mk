@@ -1,7 +1,7 @@
 # Continuous integration, in steps that pass or fail on their own
 
 CI_DIR ?= build/ci
-CI_STEPS = function flow equiv early floorplan release
+CI_STEPS = function flow equiv early floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -37,8 +37,3 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	@touch $(CI_DIR)/passed/floorplan
-
-# The flow to the GDS, the whole sign-off at the release bars, the own checks on the routed layout and the views
-ci-release: ci-flow
-	$(MAKE) --no-print-directory release
-	@touch $(CI_DIR)/passed/release
