@@ -118,3 +118,10 @@ check-stages:
 hold-buffers:
 	@mkdir -p $(CHECKS_DIR)/hold
 	@$(call run_script,HOLD_DB=$(HOLD_DB),scripts/hold_buffers.tcl,$(CHECKS_DIR)/hold/hold_buffers.log,hold-buffers)
+
+# Windows of the die that the DRC of the given sign-off runs checked, each run drawn with its own --seed
+DRC_RUNS ?= $(SIGNOFF_OUT)
+
+.PHONY: drc-windows
+drc-windows:
+	@DRC_RUNS='$(DRC_RUNS)' $(STREAM) scripts/drc_windows.py
