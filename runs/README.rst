@@ -144,6 +144,33 @@ synthesis margin.
      - 0
      - 0
      - 6,065
+   * - `Scan enable timed in shift, timing only <scan-enable.rst>`_
+     - 7096a41 (flow of 7062c0c)
+     - GDS, timing checks pass
+     - +12.3 (shift)
+     - 0
+     - +8.5
+     - 0
+     - not run
+     - 6,259 (flow)
+   * - `Release layout, whole sign-off <release.rst>`_
+     - 7096a41 (layout of e55da42)
+     - GDS, SIGNOFF PASS, figures recorded
+     - +41.7 (func), +10.0 (shift)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,065
+   * - `Release layout, release bars <release.rst>`_
+     - 7096a41 (layout of 319876c)
+     - GDS, SIGNOFF PASS at the release bars
+     - +41.7 (func), +10.0 (shift)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,065
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
