@@ -302,11 +302,11 @@ the core domain.
      - meaning
    * - [3:0]
      - ``log2_size``
-     - log2 of the face size, 0 to 10 for 1 to 1024. Values 11 to 15 are stored and read back as
-       written and used as 10.
+     - log2 of the face size, 0 to 10 for 1 to 1024. In release 1.0, values 11 to 15 are stored and
+       read back as written and used as 10. Release 1.1 refuses a write of such a value.
    * - [7:4]
      - ``min_level``
-     - lowest mip level
+     - lowest mip level. Release 1.1 refuses a write with ``min_level`` above ``max_level``.
    * - [11:8]
      - ``max_level``
      - highest mip level
@@ -319,6 +319,15 @@ the core domain.
 
 Each entry resets to 0: a 1x1 face, levels 0 to 0, bias 0. Any transfer with ``apb_paddr[7:6]`` or
 ``apb_paddr[1:0]`` not zero completes with ``apb_pslverr`` high, writes nothing and reads 0.
+
+Descriptor rule (release 1.1). A write to ``DESC`` i whose ``log2_size`` is above 10, or whose
+``min_level`` is above its ``max_level``, is refused, so that a driver fault shows at the write and
+not later as a wrong mip level. The rule looks only at bits [11:0] of ``apb_pwdata``, which the
+master holds through the transfer. A refused write is handled exactly as a transfer to an unmapped address: it
+writes nothing, starts no handshake into the core and completes with ``apb_pslverr`` high. For
+example, 0x0000000B (``log2_size`` 11) and 0x00000510 (``min_level`` 1, ``max_level`` 5, size 1) are
+refused, while 0x0000000A and 0x00000550 are written. Reads are never refused, and the entry keeps
+the value it had. Release 1.0 has no such rule and writes every word.
 
 
 APB transfers
@@ -348,8 +357,12 @@ as it does after its own reset. The handshake of an abandoned transfer still run
 core, so an abandoned write may land in the table. Its completion is never given to a later
 transfer, which is served after that handshake ends or after the slave's reset.
 
-A transfer to any other address does not reach the core. It completes in its first access cycle,
-with no wait state, ``apb_pslverr`` high and ``apb_prdata`` 0.
+A transfer to any other address, and in release 1.1 a refused descriptor write, does not reach the
+core. It completes with ``apb_pslverr`` high and ``apb_prdata`` 0. When the slave is idle, it
+completes in its first access cycle, with no wait state. Otherwise it waits like any other transfer.
+Behind the handshake of an abandoned transfer it is taken at the first ``pclk`` edge after that
+handshake has ended, and it completes at the next edge. Behind the slave's reset it is taken at
+``pclk`` edge 6 after ``presetn`` rises and completes at edge 7 (see Resets below).
 
 
 Latency and throughput

@@ -716,9 +716,12 @@ Special inputs and range ends
    * - max_level above L
      - hi = L
    * - min_level above max_level (or above L)
-     - lo = hi, so the quad always takes level hi
+     - lo = hi, so the quad always takes level hi. From release 1.1 on, min_level above max_level
+       can no longer be written (the write is refused), and the core handles the value as before
+       where an entry holds it.
    * - ``log2_size`` 11 to 15
-     - stored and read back as written, used as 10
+     - release 1.0: stored and read back as written, used as 10. From release 1.1 on, such a write
+       is refused, and the core still uses any such value as 10.
    * - max_level 0
      - all quads take level 0
    * - a grant with two or more missing bits
@@ -836,6 +839,23 @@ plan because the plan's estimate of the logic, made before any RTL existed, was 
 standard-cell area is low by about the same share (5,456 um2 after the scan swap, against the plan's
 7,940 um2), so the average cell is as large as planned. No function was added or cut to move the
 count. The RTL implements this whole specification, and the bench runs below check it.
+
+Release 1.1: descriptor rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 refuses an APB write of a descriptor that the core cannot use as written, so that a
+driver fault shows at the write as ``apb_pslverr`` and not later as a wrong mip level. A write to
+``DESC`` i whose ``log2_size`` is above 10, or whose ``min_level`` is above its ``max_level``, is
+handled exactly as a transfer to an unmapped address. ``doc/interface.rst`` gives the rule and its
+timing. The rule lives in the ``pclk`` domain only: the APB slave ORs it into its address decode.
+Reads, accepted writes, resets and the core pipelines are those of release 1.0.
+
+The macro already stands 256 times in the chip's database, so the change is a metal-only ECO. The
+release 1.0 RTL, testbench, constraints and flow scripts stay as they are, and ``make`` still
+rebuilds the 1.0 layout. The RTL, bench and case generator changes are patches in ``eco/`` that
+``make`` applies to a copy, and the gates of the rule are made from spare cells of the 1.0 final
+database by the ``flow/metal_eco.tcl`` stage. ``runs/release-1.1.rst`` records the change and its
+sign-off.
 
 ``BANKS`` stays at 8. At commit 919b06f synthesis gave 31,503 cells with 8 banks and 31,316 with 4
 (``runs/first-placement.rst``, which also gives the cells by unit). The difference is 0.6%, and 8
