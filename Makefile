@@ -133,3 +133,4 @@ include checks/equiv.mk
 include ci.mk
 include model/murphi/model.mk
 include flow/views.mk
+include eco/eco.mk

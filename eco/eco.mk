@@ -1,0 +1,32 @@
+# Release 1.1: a metal-only change on the release 1.0 layout
+# The patches in eco/ change a copy of the RTL, bench, model and case generator. The 1.0 files stay as they are.
+
+ECO_DIR ?= build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = rtl tb model tests design.json
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/tmu.v
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SOURCE)/design.json
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_DIR)/source.sha: FORCE
+	$(call stamp,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) eco/eco.mk)
+
+# Copy, patches, the cases from the patched generator, and the design's file list pointed at the copy
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for file in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$file || exit 1; done
+	python3 $(ECO_SOURCE)/model/gen_cases.py > $(ECO_DIR)/cases.log
+	python3 eco/relocate.py $(ECO_SOURCE)
+
+# Synthesis of the patched RTL, the reference for the equivalence checks of the changed layout
+$(ECO_NETLIST): $(ECO_SOURCE)/design.json FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
