@@ -1,0 +1,37 @@
+include = ["signoff/tmu.limits.toml", "signoff/tmu.common.toml"]
+name = "tmu-1.1"
+design = "build/eco/source/design.json"
+
+# The release 1.1 layout, and the release 1.0 final layout that it was changed from
+[vars]
+layout = "build/eco/flow/final.def"
+gds = "build/eco/flow/final.gds"
+synth = "build/eco/synth/tmu.v"
+start = "build/flow/final.def"
+
+[files]
+synth = "$synth"
+def = "$layout"
+gds = "$gds"
+
+# Metal only
+[frozen]
+start = "$start"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.0 stands 256 times in the chip's database, so release 1.1 reconnects spare cells of its final layout (repair cells and fill included) with new wires and changes no base layer, pin, outline or clock tree"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
