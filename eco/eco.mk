@@ -13,7 +13,6 @@ ECO_FLOW_DIR = $(ECO_DIR)/flow
 .PHONY: eco-source eco-synth
 
 eco-source: $(ECO_SOURCE)/design.json
-eco-synth: $(ECO_NETLIST)
 
 $(ECO_DIR)/source.sha: FORCE
 	$(call stamp,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) eco/eco.mk)
@@ -28,5 +27,6 @@ $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
 	python3 eco/relocate.py $(ECO_SOURCE)
 
 # Synthesis of the patched RTL, the reference for the equivalence checks of the changed layout
-$(ECO_NETLIST): $(ECO_SOURCE)/design.json FORCE
+# The synthesis stage decides from its inputs' content whether to run again, so this target always asks it.
+eco-synth: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
