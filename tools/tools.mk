@@ -5,6 +5,7 @@ LAYOUT = laypnr -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 SIGNOFF = signoff
 STREAM = klayout -zz -r
+LAYOUT_COMPARE = strmcmp
 
 # Commands the steps above need, checked before a CI run
 TOOL_COMMANDS = signoff gatesyn laypnr eqcheck openroad klayout verilator
