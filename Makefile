@@ -8,7 +8,8 @@ export FLOW_DIR ?= build/flow
 export NETLIST = $(SYNTH_DIR)/tmu.v
 CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
 
-.PHONY: synth floorplan place def picture cts route eco final gds spare-list check-floorplan early signoff release FORCE
+.PHONY: synth floorplan place def picture cts route eco final gds spare-list check-floorplan early signoff signoff-1.0 \
+	signoff-1.1 release FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -105,27 +106,48 @@ check-floorplan: $(FLOW_DIR)/place.odb
 early: $(FLOW_DIR)/placed.def
 	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def
 
-# Sign-off of the final layout, then the project's own checks on it
-# Every part runs whatever an earlier one gave, and the target fails if any failed. The floorplan check reads the
-# routed database before fill, since it counts every cell into the utilization.
-SIGNOFF_CONFIG ?= signoff/tmu.toml
+# Sign-off of both releases' layouts, one after the other, each followed by the project's own checks on it
+# Every part runs whatever an earlier one gave, and the target fails if any failed. The floorplan check leaves fill
+# out of the utilization.
 SIGNOFF_OUT ?= build/be/signoff
-FINAL_CHECKS = CLOCK_DB=$(FLOW_DIR)/final.odb STAGE_DB=$(FLOW_DIR)/final.odb VT_DB=$(FLOW_DIR)/final.odb \
-	SCAN_DB=$(FLOW_DIR)/final.odb
+SIGNOFF_OUT_1_1 = $(SIGNOFF_OUT)-1.1
+layout_checks = CLOCK_DB=$(1)/final.odb STAGE_DB=$(1)/final.odb VT_DB=$(1)/final.odb SCAN_DB=$(1)/final.odb \
+	CHECK_DB=$(1)/final.odb
 
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+signoff:
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D layout=$(FLOW_DIR)/final.def -D gds=$(FLOW_DIR)/final.gds -D synth=$(NETLIST) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS) || status=1; \
-	CHECK_DB=$(FLOW_DIR)/route.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(CHECKS_DIR)/equiv_final || status=1; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	exit $$status
 
-# Release: the same layout and checks, with the sign-off held to the release bars, where nothing may be open, and
-# the hand-off views built and checked
+signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+	@status=0; \
+	$(SIGNOFF) run signoff/tmu.toml $(SIGNOFF_FLAGS) -D layout=$(FLOW_DIR)/final.def -D gds=$(FLOW_DIR)/final.gds \
+	  -D synth=$(NETLIST) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan $(call layout_checks,$(FLOW_DIR)) || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(CHECKS_DIR)/equiv_final || status=1; \
+	$(MAKE) --no-print-directory release-1.0-compare || status=1; \
+	exit $$status
+
+# The release 1.1 layout against the patched RTL, with the checks' own folder
+signoff-1.1: eco-layout
+	@status=0; \
+	$(SIGNOFF) run signoff/tmu_1_1.toml $(SIGNOFF_FLAGS) -D layout=$(ECO_FLOW_DIR)/final.def -D gds=$(ECO_FLOW_DIR)/final.gds \
+	  -D synth=$(ECO_NETLIST) -D start=$(FLOW_DIR)/final.def -j $(THREADS) --out $(SIGNOFF_OUT_1_1) || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan $(call layout_checks,$(ECO_FLOW_DIR)) CHECKS_DIR=$(ECO_DIR)/checks \
+	  RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FLOW_DIR)/final.v EQUIV_DIR=$(ECO_DIR)/checks/equiv_final \
+	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) || status=1; \
+	exit $$status
+
+# Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and
+# the hand-off views of both layouts built and checked
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" SIGNOFF_OUT=build/be/release
-	$(MAKE) --no-print-directory views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" SIGNOFF_OUT=build/be/release || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-1.1 || status=1; \
+	exit $$status
 
 include checks/checks.mk
 include checks/paths.mk

@@ -1,7 +1,7 @@
 # Continuous integration, in steps that pass or fail on their own
 
 CI_DIR ?= build/ci
-CI_STEPS = function flow equiv early floorplan
+CI_STEPS = function function-1.1 flow equiv early floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -19,6 +19,12 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
 	@touch $(CI_DIR)/passed/function
+
+# The same on the release 1.1 copy, with the patched RTL, bench and cases
+ci-function-1.1:
+	$(MAKE) --no-print-directory eco-source
+	$(SIGNOFF) run signoff/tmu_1_1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function-1.1
+	@touch $(CI_DIR)/passed/function-1.1
 
 # Synthesis, floorplan and placement, which stop on an unconstrained endpoint, a constraint that names no object,
 # an illegal macro or a broken supply strap; a cell supply pin on no net fails the floorplan check

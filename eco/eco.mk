@@ -30,3 +30,25 @@ $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
 # The synthesis stage decides from its inputs' content whether to run again, so this target always asks it.
 eco-synth: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The release 1.1 layout, as sign-off and the hand-off views take it
+.PHONY: eco-layout views-1.1 release-1.0-compare
+
+eco-layout: $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.png
+
+views-1.1: eco-layout
+	$(MAKE) --no-print-directory views VIEWS_DIR=build/views-1.1 VIEWS_LAYOUT=$(ECO_FLOW_DIR)
+
+# Release 1.0 rebuilt from its own commit, whose DEF and GDS must equal the ones that this checkout builds
+RELEASE_1_0 = 319876c
+RELEASE_1_0_DIR = build/release-1.0
+
+release-1.0-compare: $(FLOW_DIR)/final.gds
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) -C $(RELEASE_1_0_DIR) --no-print-directory gds > $(RELEASE_1_0_DIR)/build.log 2>&1 || \
+	  { tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1; }
+	cmp $(RELEASE_1_0_DIR)/build/flow/final.def $(FLOW_DIR)/final.def
+	$(LAYOUT_COMPARE) $(RELEASE_1_0_DIR)/build/flow/final.gds $(FLOW_DIR)/final.gds
+	@echo "release 1.0 ($(RELEASE_1_0)) rebuilt: DEF and GDS equal to this checkout's"
