@@ -35,3 +35,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Release 1.1 refuses every APB write whose log2_size is above 10, and an APB reset clears the table to 0, so no
+# entry can hold such a size and the clamp in the core's read of the table never takes its upper arm.
+[[coverage.exclude]]
+module = "tmu_addr_ctrl"
+text = ["(size > 4'd10) ? 4'd10 : size"]
+reason = "the descriptor rule refuses a write of log2_size above 10 and the APB reset clears every entry, so the clamp's upper arm is unreachable from release 1.1 on; release 1.0 reached it through the special case's entries of size 11 to 15"
