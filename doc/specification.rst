@@ -1300,6 +1300,90 @@ item per line in fixed-width hexadecimal, MSB first, after an optional first lin
    * - ``NAME.count.hex``
      - one line of 8 digits, the number of lines in the ``.req.hex`` or ``.flt.hex`` file
 
+Release 1.1 bench
+~~~~~~~~~~~~~~~~~
+
+The release 1.1 bench, case generator and model are patches in ``eco/`` that ``make eco-source``
+applies to the copy, which keeps the twelve runs above. The bench reads the cases that the patched
+generator writes into the copy. Its APB write task predicts the descriptor rule on every write of
+every run. A refused write must complete with ``apb_pslverr`` high and ``apb_prdata`` 0, with no
+wait state when the slave is idle, and the bench's copy of the table keeps the old entry, which
+every later read checks. A taken write must complete without ``apb_pslverr``. The generator stops
+on a descriptor table that the rule would refuse. Of the cases only special had such entries. The
+workload draws its levels at random, but its table passes the rule and is unchanged, so its
+activity for power is that of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - run
+     - what release 1.1 adds
+   * - every run
+     - the rule predicted on each write. The apb, reset_core and reset_apb runs wrote random words,
+       and each word is now changed to one that the rule takes, with no extra draw, so every run
+       but apb and reset_apb keeps the traffic of release 1.0 cycle for cycle.
+   * - ``test=special,case=special``
+     - entries 1 and 5 to 9, which held sizes 11 to 15 or ``min_level`` above ``max_level``, now
+       hold the values that the core used for them (size 10, levels 3 to 3 for entry 5). Only the
+       case's table changes, and every tap stays the same.
+   * - ``test=apb,case=midstream``
+     - on every entry, back to back: size 10 taken and 11 refused, ``min_level`` equal to
+       ``max_level`` taken and one above it refused, both faults at once refused, and each refused
+       write followed at once by a read of the old entry. Then the examples of the descriptor rule,
+       every size, every pair of levels, random words mixed with error transfers and reads, and
+       refused writes to the entries in use during traffic, with every quad's taps those of the
+       case's entries.
+   * - ``test=reset_apb,case=seams,seed=4``
+     - a third sweep of the 0.4 ns pulse around a write's acknowledge, followed at once by a
+       refused write to entry 3, which must complete as the error transfer of the first sweep does
+       and leave the entry at 0. Then four pulses of 30 to 62 ns, each followed by a refused write
+       started as ``presetn`` rises, which must complete at ``pclk`` edge 7, a read of the cleared
+       entry, and a taken and a refused write back to back.
+
+The figures below come from the function checks of the copy at commit 4bbba71 (``signoff run
+signoff/tmu_1_1.toml --only design,bench,coverage,mutants``). All twelve runs passed on the
+release 1.1 RTL, and the release 1.0 bench still passed all twelve on the release 1.0 RTL. The
+netlist runs of release 1.1 were not part of these checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - release 1.1 (4bbba71)
+     - release 1.0 (319876c)
+     - limit
+   * - bench items passed
+     - 16 of 16
+     - 16 of 16
+     - all
+   * - ``throughput_pct``, ``req_to_tap_cycles``, ``gnt_to_res_cycles``
+     - 100.00, 24, 12
+     - 100.00, 24, 12
+     - one sample per cycle, 26, 13
+   * - lines covered
+     - 99.9% (798 of 799)
+     - 99.9% (799 of 800)
+     - 90%
+   * - branches covered
+     - 99.5% (392 of 394)
+     - 99.5% (394 of 396)
+     - 90%
+   * - mutants caught
+     - 30 of 30, and 20 of 20 in control logic
+     - 30 of 30, and 20 of 20 in control logic
+     - 26 of 30, 14 of 20
+
+The rule makes the upper arm of the size clamp in ``tmu_addr_ctrl`` unreachable, because no entry
+can hold a size above 10, so ``signoff/tmu_1_1.toml`` excludes it from coverage with that reason.
+The line and the two branches not reached are those of release 1.0. The default draw holds one
+mutant of the rule, which makes every write refused and so fails every run, and
+``tests/mutants/README.rst`` gives three more draws. Each new check was also seen to fail on the
+release 1.0 RTL, which has no rule, and on copies of the rule that take size 11, refuse size 10,
+refuse equal levels or drop either condition, and on copies of the slave that answer every error
+transfer with the write data on ``apb_prdata`` or after a wait state.
+
 Store model checking
 ~~~~~~~~~~~~~~~~~~~~
 
