@@ -325,7 +325,7 @@ Descriptor rule (release 1.1). A write to ``DESC`` i whose ``log2_size`` is abov
 not later as a wrong mip level. The rule looks only at bits [11:0] of ``apb_pwdata``, which the
 master holds through the transfer. A refused write is handled exactly as a transfer to an unmapped address: it
 writes nothing, starts no handshake into the core and completes with ``apb_pslverr`` high. For
-example, 0x0000000B (``log2_size`` 11) and 0x00000510 (``min_level`` 1, ``max_level`` 5, size 1) are
+example, 0x0000000B (``log2_size`` 11) and 0x00000150 (``min_level`` 5, ``max_level`` 1, size 1) are
 refused, while 0x0000000A and 0x00000550 are written. Reads are never refused, and the entry keeps
 the value it had. Release 1.0 has no such rule and writes every word.
 
