@@ -30,3 +30,21 @@ $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
 # The synthesis stage decides from its inputs' content whether to run again, so this target always asks it.
 eco-synth: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Gates of the patch
+# The rule and its OR into the decode are synthesized onto the spare cells' types alone, and listed pin by pin.
+ECO_GATES_DIR = $(ECO_DIR)/gates
+ECO_GATES = $(ECO_GATES_DIR)/gates.csv
+ECO_GATES_RTL = eco/tmu_desc_rule_splice.v $(ECO_SOURCE)/rtl/tmu_desc_rule.v
+
+.PHONY: eco-gates
+
+eco-gates: $(ECO_GATES)
+
+$(ECO_GATES_DIR)/gates.sha: $(ECO_SOURCE)/design.json FORCE
+	$(call stamp,$(ECO_GATES_RTL) tools/eco_gates.tcl eco/gate_list.tcl,SPARE_MIX SPARE_TIE)
+
+$(ECO_GATES): $(ECO_GATES_DIR)/gates.sha
+	ECO_GATES_DIR=$(ECO_GATES_DIR) ECO_GATES_RTL="$(ECO_GATES_RTL)" $(ECO_GATE_SYNTHESIS) > $(ECO_GATES_DIR)/synth.log 2>&1 || \
+	  { tail -20 $(ECO_GATES_DIR)/synth.log; exit 1; }
+	tclsh eco/gate_list.tcl $(ECO_GATES_DIR)/gates.v $@
