@@ -48,3 +48,33 @@ $(ECO_GATES): $(ECO_GATES_DIR)/gates.sha
 	ECO_GATES_DIR=$(ECO_GATES_DIR) ECO_GATES_RTL="$(ECO_GATES_RTL)" $(ECO_GATE_SYNTHESIS) > $(ECO_GATES_DIR)/synth.log 2>&1 || \
 	  { tail -20 $(ECO_GATES_DIR)/synth.log; exit 1; }
 	tclsh eco/gate_list.tcl $(ECO_GATES_DIR)/gates.v $@
+
+# The metal-only stage on the release 1.0 final database, then its GDS and pictures
+.PHONY: eco-metal
+
+eco-metal: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.png $(ECO_FLOW_DIR)/metal_eco.png
+
+$(ECO_FLOW_DIR)/metal_eco.sha: $(FLOW_DIR)/final.odb $(ECO_GATES) FORCE
+	$(call stamp,$(FLOW_DIR)/eco.sha $(ECO_GATES) flow/metal_eco.tcl flow/spares.tcl flow/setup.tcl flow/report.tcl \
+	  $(CONSTRAINTS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT)
+
+# The stage's report holds the layout to the place stage's record of the spares, so the record comes along.
+$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/metal_eco_spares.csv &: \
+  $(ECO_FLOW_DIR)/metal_eco.sha
+	cp $(FLOW_DIR)/spare_cells.csv $(ECO_FLOW_DIR)/spare_cells.csv
+	FLOW_DIR=$(ECO_FLOW_DIR) ECO_START_DIR=$(FLOW_DIR) ECO_GATES=$(ECO_GATES) $(LAYOUT) flow/metal_eco.tcl \
+	  > $(ECO_FLOW_DIR)/metal_eco.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/metal_eco.log; exit 1; }
+	head -17 $(ECO_FLOW_DIR)/reports/metal_eco.rpt
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def flow/gds.py
+	FLOW_DIR=$(ECO_FLOW_DIR) $(STREAM) flow/gds.py > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/gds.log; exit 1; }
+	tail -3 $(ECO_FLOW_DIR)/gds.log
+
+$(ECO_FLOW_DIR)/final.png: $(ECO_FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(ECO_FLOW_DIR)/final.def $(PICTURE) flow/picture.tcl > $(ECO_FLOW_DIR)/picture.log 2>&1 || \
+	  { tail -20 $(ECO_FLOW_DIR)/picture.log; exit 1; }
+
+# The change's nets, highlighted
+$(ECO_FLOW_DIR)/metal_eco.png: $(ECO_FLOW_DIR)/final.def flow/metal_eco_picture.tcl
+	FLOW_DIR=$(ECO_FLOW_DIR) $(HIGHLIGHT_PICTURE) flow/metal_eco_picture.tcl > $(ECO_FLOW_DIR)/metal_eco_picture.log 2>&1 || \
+	  { tail -20 $(ECO_FLOW_DIR)/metal_eco_picture.log; exit 1; }
