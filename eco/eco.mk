@@ -78,3 +78,17 @@ $(ECO_FLOW_DIR)/final.png: $(ECO_FLOW_DIR)/final.def flow/picture.tcl
 $(ECO_FLOW_DIR)/metal_eco.png: $(ECO_FLOW_DIR)/final.def flow/metal_eco_picture.tcl
 	FLOW_DIR=$(ECO_FLOW_DIR) $(HIGHLIGHT_PICTURE) flow/metal_eco_picture.tcl > $(ECO_FLOW_DIR)/metal_eco_picture.log 2>&1 || \
 	  { tail -20 $(ECO_FLOW_DIR)/metal_eco_picture.log; exit 1; }
+
+# Spare cells of the release 1.1 layout, free or in use
+# The list is copied into doc/ only when the spares in use are exactly those that the stage took.
+ECO_SPARE_DB ?= $(ECO_FLOW_DIR)/final.odb
+SPARE_LIST_ENV = FLOW_DIR=$(ECO_FLOW_DIR) SPARE_DB=$(ECO_SPARE_DB) SPARE_LIST=$(ECO_FLOW_DIR)/spare_use.csv \
+	SPARE_RECORD=$(ECO_FLOW_DIR)/metal_eco_spares.csv
+
+.PHONY: eco-spare-list
+
+eco-spare-list: $(ECO_SPARE_DB) $(ECO_FLOW_DIR)/metal_eco_spares.csv
+	$(SPARE_LIST_ENV) $(LAYOUT) flow/spare_list.tcl > $(ECO_FLOW_DIR)/spare_list.log 2>&1 || \
+	  { tail -5 $(ECO_FLOW_DIR)/spare_list.log; exit 1; }
+	tail -2 $(ECO_FLOW_DIR)/spare_list.log
+	cp $(ECO_FLOW_DIR)/spare_use.csv doc/spare_cells_1_1.csv
