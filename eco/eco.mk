@@ -92,3 +92,15 @@ eco-spare-list: $(ECO_SPARE_DB) $(ECO_FLOW_DIR)/metal_eco_spares.csv
 	  { tail -5 $(ECO_FLOW_DIR)/spare_list.log; exit 1; }
 	tail -2 $(ECO_FLOW_DIR)/spare_list.log
 	cp $(ECO_FLOW_DIR)/spare_use.csv doc/spare_cells_1_1.csv
+
+# Equivalence of the release 1.1 netlist with the patched RTL, guided by the patched RTL's synthesis stages
+# The settings are private to this target: handed down to the netlist's own prerequisites, the copy's RTL would
+# rebuild the release 1.0 layout from the patched source.
+.PHONY: eco-equiv
+
+eco-equiv: private RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv: private EQUIV_NETLIST = $(ECO_FLOW_DIR)/final.v
+eco-equiv: private EQUIV_DIR = $(ECO_DIR)/equiv
+eco-equiv: private EQUIV_HINTS = $(ECO_SYNTH_DIR)/stages
+eco-equiv: $(ECO_FLOW_DIR)/final.v eco-synth
+	@$(EQUIV_ENV) $(EQUIVALENCE)
