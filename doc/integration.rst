@@ -706,6 +706,11 @@ violation, the equivalence check proved the patched netlist equal to the RTL, an
 DRC and LVS checks passed with no cell added, removed, resized or moved and three nets rerouted
 (``runs/spare-cells.rst``).
 
+Release 1.1 is such a change (``make eco-metal``, ``flow/metal_eco.tcl``). It puts the descriptor rule on 14
+spare gates of the five clusters nearest the APB slave and changes no cell. ``doc/spare_cells_1_1.csv`` lists the
+spares of that layout, with 382 gates and flops still free, and ``make eco-spare-list`` writes it from the release
+1.1 database. The release 1.0 list stays in ``doc/spare_cells.csv``.
+
 
 Hand-off views
 --------------

@@ -171,6 +171,15 @@ synthesis margin.
      - 0
      - 0
      - 6,065
+   * - `Release 1.1, metal only <release-1-1-metal.rst>`_
+     - 7096a41 with the release 1.1 patch (layout of 857c379)
+     - GDS; equiv, rtl, frozen, structure, crossings, slack, electrical, routing and placement pass
+     - +41.7 (func), +9.6 (shift)
+     - 0
+     - +8.7
+     - 0
+     - not run
+     - 6,065
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
