@@ -130,14 +130,15 @@ signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 	exit $$status
 
 # The release 1.1 layout against the patched RTL, with the checks' own folder
-signoff-1.1: eco-layout
+# Only the checks' own variables name the copy's RTL and netlist, since RTL_FILES and NETLIST handed to a sub-make
+# would rebuild the release 1.0 layout from the patched source.
+signoff-1.1: eco-metal eco-synth
 	@status=0; \
 	$(SIGNOFF) run signoff/tmu_1_1.toml $(SIGNOFF_FLAGS) -D layout=$(ECO_FLOW_DIR)/final.def -D gds=$(ECO_FLOW_DIR)/final.gds \
 	  -D synth=$(ECO_NETLIST) -D start=$(FLOW_DIR)/final.def -j $(THREADS) --out $(SIGNOFF_OUT_1_1) || status=1; \
 	$(MAKE) --no-print-directory -k checks check-floorplan $(call layout_checks,$(ECO_FLOW_DIR)) CHECKS_DIR=$(ECO_DIR)/checks \
-	  RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(ECO_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FLOW_DIR)/final.v EQUIV_DIR=$(ECO_DIR)/checks/equiv_final \
-	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) || status=1; \
+	  XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status
 
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and
