@@ -18,3 +18,22 @@ tmu,setup_slack_ns,0.010002
 tmu,synth_cells,32289
 tmu,timed_endpoints,38905
 tmu,wire_length_um,256551
+tmu-1.1,bench_cycles,7961
+tmu-1.1,bench_gnt_to_res_cycles,12
+tmu-1.1,bench_req_to_tap_cycles,24
+tmu-1.1,bench_throughput_pct,100
+tmu-1.1,bench_workload_from_ns,1030
+tmu-1.1,bench_workload_to_ns,7960
+tmu-1.1,cell_area_um2,6064.7
+tmu-1.1,core_area_um2,15780.6
+tmu-1.1,die_area_um2,16903.6
+tmu-1.1,excepted_endpoints,16734
+tmu-1.1,exceptions,9
+tmu-1.1,hold_slack_ns,0.008691
+tmu-1.1,max_delays_ns,11
+tmu-1.1,period_ns,1
+tmu-1.1,power_mw,51.1278
+tmu-1.1,setup_slack_ns,0.009574
+tmu-1.1,synth_cells,32164
+tmu-1.1,timed_endpoints,38905
+tmu-1.1,wire_length_um,257215
