@@ -18,7 +18,8 @@ gds = "$gds"
 [frozen]
 start = "$start"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.0 stands 256 times in the chip's database, so release 1.1 reconnects spare cells of its final layout (repair cells and fill included) with new wires and changes no base layer, pin, outline or clock tree"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.0 stands 256 times in the chip's database, so release 1.1 reconnects spare cells of its final layout (repair cells and fill included) with new wires and changes no base layer, pin, outline or clock tree; its wires stay on M1 to M6, so the masks from V6 up are those of release 1.0"
 
 [[goal]]
 figure = "cells_added"
