@@ -206,6 +206,70 @@ passes on the new one.
      - ``test=reset_apb,case=seams,seed=4``
      - closed
 
+Release 1.1 changes the design as a metal-only ECO on the release 1.0 layout (see the specification,
+section "Release 1.1: descriptor rule"), and the change was reviewed in the same way. Each case below
+has its test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The 1.0 bench writes descriptors that the rule refuses (entry 1 of ``special`` has
+       ``log2_size`` 15, and the ``apb`` and reset runs write random words), so it fails on the
+       patched RTL before any new check is added.
+     - high
+     - The patched bench predicts the refusal from the rule in its APB write task, the runs that
+       wrote random words write words the rule takes, and ``special`` is generated from entries that
+       pass the rule.
+     - The 1.0 bench on the patched RTL failed ``special``, ``apb``, ``reset_core`` and
+       ``reset_apb`` ("APB write to entry 1 completed with pslverr"). The patched bench passes all
+       twelve runs in ``make ci`` (step function-1.1) and in the release 1.1 sign-off.
+     - closed
+   * - E2
+     - A refused write behind an abandoned transfer's handshake, or during the slave's reset, waits
+       as an unmapped transfer does, so "no wait state" holds only when the slave is idle.
+     - medium
+     - The interface states the rule so: no wait state with the slave idle, taken after the handshake
+       ends or at ``pclk`` edge 6 after ``presetn`` rises otherwise.
+     - ``test=reset_apb,case=seams,seed=4`` (a refused write behind the abandoned handshake at 28
+       pulse positions, timed as the error transfer there, and one in the first cycle after four
+       long resets)
+     - closed
+   * - E3
+     - The spare gates and their tie nets are dont_touch, so reconnecting their inputs fails unless
+       the flag is cleared on those instances and nets first.
+     - medium
+     - The ECO stage clears dont_touch only on the spare gates it uses and on their clusters' tie
+       nets, reconnects them and sets the flag again, and prints that it does.
+     - ``flow/metal_eco.tcl`` (its report lists the instances and nets), and the release 1.1
+       sign-off
+     - closed
+   * - E4
+     - A spare list copied from the place stage counts used spares as free, and the next ECO would
+       take one that is already in use.
+     - medium
+     - The release 1.1 spare list is written from the ECO's own database, and a spare counts as free
+       only when every input is on its cluster's tie net and its output has no load.
+     - ``make eco-spare-list`` (``doc/spare_cells_1_1.csv``), which fails on the place stage's
+       database because it counts the 14 spares that the change took as free
+     - closed
+   * - E5
+     - The database that was signed off is the final one, after repair and fill. An ECO or a
+       ``[frozen]`` table that starts from the routing stage's database fails base layers on every
+       filler and repair cell, and is not metal-only against the placed copies.
+     - high
+     - The ECO starts from the release 1.0 final database, and the ``[frozen]`` table's start is the
+       release 1.0 final DEF.
+     - the release 1.1 sign-off's frozen check (``runs/release-1.1.rst``)
+     - closed
+
 The first review also worked through and found sound the stage sums of both pipelines, the tap skid
 under any ``tap_ready`` pattern, the four banks of a sample on one face, fill words at the read
 addresses, store accesses in acceptance order, result credits, ``presetn`` alone in mid-handshake,
