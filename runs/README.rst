@@ -171,7 +171,7 @@ synthesis margin.
      - 0
      - 0
      - 6,065
-   * - `Release 1.1, metal only <release-1-1-metal.rst>`_
+   * - `Release 1.1, metal only <release-1.1.rst>`_
      - 7096a41 with the release 1.1 patch (layout of 857c379)
      - GDS; equiv, rtl, frozen, structure, crossings, slack, electrical, routing and placement pass
      - +41.7 (func), +9.6 (shift)
@@ -179,6 +179,24 @@ synthesis margin.
      - +8.7
      - 0
      - not run
+     - 6,065
+   * - `Release 1.1 layout, whole sign-off <release-1.1.rst>`_
+     - 7096a41 with the release 1.1 patch (layout of 99d3381)
+     - GDS, SIGNOFF PASS, figures recorded as tmu-1.1
+     - +41.7 (func), +9.6 (shift)
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,065
+   * - `Release 1.1 and 1.0, release bars <release-1.1.rst>`_
+     - 7096a41, and its copy with the release 1.1 patch (layouts of 06718f8)
+     - GDS, both SIGNOFF PASS at the release bars, views of both
+     - +41.7 (func), +9.6 (shift) for 1.1
+     - 0
+     - +8.7 for 1.1
+     - 0
+     - 0
      - 6,065
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,

@@ -1,243 +1,0 @@
-Release 1.1, metal only
-=======================
-
-Release 1.1 refuses an APB write whose log2_size is above 10 or whose min_level is above its max_level, like a
-transfer to an unmapped address. The RTL change is ``eco/rtl.patch``. The release 1.0 layout stands 256 times in
-the chip's database, so ``make eco-metal`` makes the change on its final database with spare gates and new wires
-alone. This run built the release 1.0 layout from 7096a41's RTL and the flow of 857c379, then the change, with
-the scripts of 40498ab.
-
-Gates and spares
-----------------
-
-In the release 1.0 netlist ``apb_paddr[7]`` reaches a single pin, ``u_apb._074_/D`` (the OR4 of the address
-decode), through its port buffer ``input1391`` and net ``net1391``. Replacing that net by ``apb_paddr[7]`` ORed
-with the rule therefore gives ``address_error`` of release 1.1, and the equivalence check below confirms it for
-the whole block. Synthesis of the patched rule with that OR, onto the spare gates' cells alone, gave 14 gates.
-Each gate took the spare of its cell nearest the APB slave, measured (Manhattan) from the spare's centre to the
-centroid of the slave's 122 cells at (15.0, 3.9) um. A cluster has one AO21, so the five AO21 gates spread over
-five clusters.
-
-.. list-table::
-   :header-rows: 1
-
-   * - gate
-     - cell
-     - spare
-     - distance (um)
-   * - _14_
-     - AO21x1
-     - spare_0_0_ao21_0
-     - 11.37
-   * - _15_
-     - INVx2
-     - spare_0_0_inv_1
-     - 9.91
-   * - _16_
-     - INVx2
-     - spare_0_0_inv_0
-     - 10.12
-   * - _17_
-     - INVx2
-     - spare_1_0_inv_0
-     - 22.36
-   * - _18_
-     - NOR2x1
-     - spare_0_0_nor2_1
-     - 10.29
-   * - _19_
-     - AO21x1
-     - spare_1_0_ao21_0
-     - 22.03
-   * - _20_
-     - INVx2
-     - spare_1_0_inv_1
-     - 22.57
-   * - _21_
-     - NAND2x1
-     - spare_0_0_nand2_1
-     - 11.10
-   * - _22_
-     - OA21x2
-     - spare_0_0_oa21_0
-     - 11.02
-   * - _23_
-     - AO22x1
-     - spare_0_0_ao22_0
-     - 8.59
-   * - _24_
-     - AO21x1
-     - spare_0_1_ao21_0
-     - 28.70
-   * - _25_
-     - OA21x2
-     - spare_1_0_oa21_0
-     - 22.81
-   * - _26_
-     - AO21x1
-     - spare_1_1_ao21_0
-     - 39.15
-   * - _27_ (output)
-     - AO21x1
-     - spare_2_0_ao21_0
-     - 40.88
-
-The stage cleared ``dont_touch`` on these 14 spares and on the tie nets of clusters 0_0, 1_0, 2_0, 0_1 and 1_1,
-and set it again once they were connected. It touched 33 nets: the 13 buffered APB inputs that the rule reads
-(``apb_pwrite``, ``apb_pwdata[11:0]``), ``net1391``, the five tie nets, 13 new nets inside the patch and its
-output ``u_apb.u_desc_rule.unmapped_or_refused``. Detailed routing took 0.5 s and ended with no violation. It
-also moved the wires of two neighbouring nets (``net1657``, ``u_desc._0888_``), so 35 nets differ from release
-1.0, which sign-off's frozen check counts too. The router stop on an unreachable pin (DRT-1231) did not occur.
-The whole stage took 5 s, and ``make eco-metal`` 40 s with the GDS and the pictures.
-
-.. image:: release-1-1-metal.png
-   :width: 600
-
-Timing and power
-----------------
-
-The flow's figures, from its extraction of each layout, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - worst slack
-     - corner
-     - release 1.0
-     - release 1.1
-   * - setup, block
-     - SS
-     - +31.7
-     - +31.7
-   * - setup, ``apb_pwdata`` into the slave
-     - SS
-     - +5,823.4
-     - +5,009.1
-   * - setup, ``apb_paddr`` into the slave
-     - SS
-     - +5,462.9
-     - +5,356.6
-   * - setup, block
-     - FF
-     - +284.9
-     - +284.9
-   * - setup, ``apb_pwdata`` into the slave
-     - FF
-     - +5,899.4
-     - +5,510.3
-   * - setup, ``apb_paddr`` into the slave
-     - FF
-     - +5,728.0
-     - +5,674.7
-   * - hold, block
-     - SS
-     - +29.4
-     - +29.5
-   * - hold, ``apb_pwdata`` into the slave
-     - SS
-     - +29.4
-     - +29.5
-   * - hold, ``apb_paddr`` into the slave
-     - SS
-     - +32.7
-     - +32.7
-   * - hold, ``apb_pwdata`` into the slave
-     - FF
-     - +8.0
-     - +8.7
-   * - hold, ``apb_paddr`` into the slave
-     - FF
-     - +8.9
-     - +8.9
-   * - hold, block
-     - FF
-     - +8.0
-     - +8.7
-
-The longest path through the patch runs from ``apb_pwdata[5]`` through eight spare gates and the decode to
-``u_apb.hold_data[15]``. The spare gates take 419 ps of it at SS, and it keeps 5.0 ns of slack. The worst hold path of
-release 1.0 ran from ``apb_pwdata[8]``, whose net now carries the patch's loads as well. Sign-off's own slack
-moved as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - sign-off item
-     - release 1.0
-     - release 1.1
-   * - setup, func, SS
-     - +41.7
-     - +41.7
-   * - setup, shift, SS (``scan_en`` to ``u_apb.hold_data[7]/SE``)
-     - +10.0
-     - +9.6
-   * - hold, func, FF
-     - +8.0
-     - +8.7
-
-No cell was added, removed, moved or resized, so the cell area stays at 6,118.8 um2 in the flow's count. The 14
-spares now switch, and their leakage at SS fell from 18.4 to 11.9 nW, since their inputs are no longer all low.
-
-Proofs
-------
-
-``make eco-equiv`` proved the release 1.1 netlist equal to the patched RTL in 11 s::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-
-It takes its hints from the synthesis of the patched copy. With the release 1.0 stages as hints the same proof ran
-out of its 1,200 s with 148 points undecided, all outside the APB slave. Against the release 1.0 RTL the check
-failed, as it must::
-
-    Found difference for PO: apb_pslverr (index 0)
-    Verdict: NOT-EQUIVALENT (exit 1)
-
-Sign-off with ``signoff/tmu_1_1.toml``, run by group::
-
-    PASS  structure    7 of 7 items passed, 24 s
-    PASS  crossings    12 of 12 items passed, 62 s
-    PASS  equiv        6 of 6 items passed, 65 s
-    PASS  frozen       7 of 7 items passed, 72 s
-    PASS  rtl          7 of 7 items passed, 301 s
-    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 35
-
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 12 s
-    PASS  electrical   13 of 13 items passed, 81 s
-    PASS  slack        42 of 42 items passed, 82 s
-    PASS  routing      6 of 6 items passed, 112 s
-
-The rtl check notes that 1,186 of 23,097 points rest on random cycles, 405 in the address path and 781 in the
-filter, none in the APB slave that the change reaches. The bench, gate simulation, DRC, LVS, grid, power and drop were not run on the release 1.1 layout
-here.
-
-Checks seen failing
--------------------
-
-The stage stopped with exit 1 in each of these runs, and wrote no layout:
-
-- started from its own result, where the spares it wants are taken::
-
-      spare spare_0_0_ao21_0, wanted for gate _14_, is already in use
-
-- with a cell resized after routing (``u_apb._074_`` to OR4x2)::
-
-      metal_eco: 1 cells changed: {u_apb._074_ from {OR4x1_ASAP7_75t_R 6210 2430 MX PLACED} to
-      {OR4x2_ASAP7_75t_R 6210 2430 MX PLACED}}
-
-- with the wires of one patch net removed after routing::
-
-      metal_eco: 1 nets unrouted u_apb.u_desc_rule._05_, 0 routing violations
-
-``make eco-spare-list`` writes ``doc/spare_cells_1_1.csv`` (382 free, 14 in use, 33 tie cells). On the place
-stage's database it counts the 14 used spares as free and fails, since the change took them::
-
-    spare cells in build/flow/place.odb: 396 free, 0 in use, 33 tie cells
-    taken by the change but counted free: 14 spare_0_0_ao21_0 spare_0_0_inv_1 ...
-
-Two builds of ``make eco-metal`` after removing the synthesis, flow and release 1.1 folders gave the same DEF of
-release 1.1, in 109 and 83 s from synthesis on.
-
-Note that ``make equiv`` with ``RTL_FILES`` set to the copy's files and the release 1.1 netlist rebuilt the release
-1.0 layout from the patched RTL, since the netlist's prerequisites read the same variable. ``make eco-equiv``
-keeps that setting to itself.
