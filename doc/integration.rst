@@ -18,7 +18,8 @@ layout.
 ``make release`` then ran the whole sign-off of the same layout again at the release bars. It gave
 SIGNOFF PASS with 29 checks passed and five not applicable. The 29 include ``record``, which found
 every figure as recorded. The project's own checks and ``make views`` passed in the same run, and the
-sign-off and check figures below are the same in both runs.
+sign-off and check figures below are the same in both runs. Release 1.1 changes metal only, and the
+section "Release 1.1" below gives what differs.
 
 
 Outline and layers
@@ -706,10 +707,60 @@ violation, the equivalence check proved the patched netlist equal to the RTL, an
 DRC and LVS checks passed with no cell added, removed, resized or moved and three nets rerouted
 (``runs/spare-cells.rst``).
 
-Release 1.1 is such a change (``make eco-metal``, ``flow/metal_eco.tcl``). It puts the descriptor rule on 14
-spare gates of the five clusters nearest the APB slave and changes no cell. ``doc/spare_cells_1_1.csv`` lists the
-spares of that layout, with 382 gates and flops still free, and ``make eco-spare-list`` writes it from the release
-1.1 database. The release 1.0 list stays in ``doc/spare_cells.csv``.
+Release 1.1 is such a change, and the section below describes it.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0 macro with one register rule added by a metal-only ECO. A write to
+``DESC`` i whose ``log2_size`` is above 10, or whose ``min_level`` is above its ``max_level``, is
+refused like a transfer to an unmapped address: it writes nothing and completes with
+``apb_pslverr`` high (``doc/interface.rst``, "Descriptor rule"). The driver therefore sees a bad
+descriptor at the write. Reads, accepted writes, resets, the pipelines and every port's timing
+budget stay as in release 1.0.
+
+For the integrator the base layers are those of release 1.0, so the macro's placements in the chip
+stay valid and only metal masks change. The views compare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - release 1.1 against release 1.0
+   * - LEF abstract
+     - identical (pins, obstructions and outline)
+   * - GDS
+     - new wires and vias on M1 to M6 and V1 to V5; base layers and everything from V6 up unchanged
+   * - netlist
+     - the same cells, with 14 spare gates connected and 13 new nets
+   * - SPEF
+     - changed on the rerouted nets
+   * - Liberty at SS and FF
+     - the same 1,182 arcs. Clock-to-output ranges and the clock latency are within 0.1 ps of
+       release 1.0, and each model times every port within 2 ps of its own flat block
+   * - SDC per mode
+     - the same constraints. The clk port budgets name another reference register
+       (``u_address.u_quad.slot[12].word[13]`` in place of ``word[41]``), because the committed
+       constraints pick it on the extracted clock tree, as sign-off does
+   * - routed database
+     - the release 1.1 ECO database
+
+The change took 14 of the 396 spare gates and flops, all in the five clusters nearest the APB slave
+(``spare_0_0``, ``spare_1_0``, ``spare_2_0``, ``spare_0_1`` and ``spare_1_1``). ``doc/spare_cells_1_1.csv``
+lists every spare of the release 1.1 layout as free, used or tie, written by ``make eco-spare-list``
+from that layout's own database. A spare counts as free only when every input other than a flop's
+clock is on its cluster's tie net and its output drives nothing. 382 remain free, and the tie cells of
+the five clusters still hold their unused spares low. The release 1.0 list stays in
+``doc/spare_cells.csv``.
+
+The next metal-only ECO starts from the release 1.1 final database (``build/eco/flow/final.odb``,
+with its DEF beside it), which ``make eco-metal`` rebuilds from the committed files, and from the
+release 1.1 list of spares, never from the place stage's record. It takes a new stage of its own
+beside ``flow/metal_eco.tcl``, its own patches in ``eco/`` on top of the release 1.1 ones and its own
+sign-off configuration whose ``[frozen]`` start is the release 1.1 final DEF. ``runs/release-1.1.rst``
+records the release 1.1 round.
 
 
 Hand-off views
@@ -1057,7 +1108,7 @@ Rebuilding
 Every view comes from the committed files. From a clean checkout, ``make signoff`` runs the flow from
 synthesis to the GDS, the whole sign-off of the final layout and the project's own checks (four-state
 runs, scan shift, clock, threshold mix, stage slacks, floorplan check and the equivalence of the
-routed netlist with the RTL). ``make views`` then builds and checks the views of that layout.
-``make release`` does both, with the sign-off held to the release bars, where nothing may be open.
-The build takes about five minutes at eight threads, the sign-off about half an hour, and the views
-about two and a half minutes.
+routed netlist with the RTL), then the same for release 1.1 on the ECO layout. ``make views`` and
+``make views-1.1`` then build and check the views of each layout. ``make release`` does all of it,
+with the sign-off held to the release bars, where nothing may be open. From a clean checkout at
+eight threads, ``make release`` takes about half an hour, most of it in the two sign-offs.
