@@ -109,7 +109,7 @@ index 2213a06..2594f7f 100644
      run_test();
      finish_run();
 diff --git a/tb/tmu_tb_tests.svh b/tb/tmu_tb_tests.svh
-index 4e62de4..30a562d 100644
+index 4e62de4..14dc032 100644
 --- a/tb/tmu_tb_tests.svh
 +++ b/tb/tmu_tb_tests.svh
 @@ -277,7 +277,7 @@
@@ -250,15 +250,16 @@ index 4e62de4..30a562d 100644
            begin
              align_pclk();
              #(10.0 + delay[p]);
-@@ -558,6 +631,7 @@
+@@ -558,6 +631,8 @@
      requests_loop = 1'b0;
      wait_idle("APB resets");
      reset_under_handshake();
 +    refused_after_reset();
++    taken_after_reset();
    endtask
  
    // A presetn pulse shorter than the slave's reset latency while a write's handshake is out, and at once a new
-@@ -566,13 +640,13 @@
+@@ -566,13 +641,13 @@
    task automatic reset_under_handshake();
      logic [31:0] value;
      bit error, done;
@@ -274,7 +275,7 @@ index 4e62de4..30a562d 100644
            begin
              #(9.0 + offset);
              pulse_apb_reset(0.4);
-@@ -594,10 +668,49 @@
+@@ -594,10 +669,86 @@
              fail($sformatf("read of entry 3 after a pulse %0.2f ns past the write's setup edge: done %b pslverr %b data %h at edge %0d after the fall",
                             offset, done, error, value, apb_done_fall_edge));
          end
@@ -317,6 +318,43 @@ index 4e62de4..30a562d 100644
 +      apb_check(entry, 1'b1);
 +      apb_write(entry, taken_word(random32() | 32'h1), 1'b1);
 +      apb_write(entry, refused_word((p + 1) % 3, random32()), 1'b1);
++      apb_check(entry, 1'b1);
++    end
++  endtask
++
++  // A descriptor read or a taken write started as presetn rises, so that apb_psel is high at the edges at which the
++  // slave is still in reset. The slave must start the handshake only at edge 6, and the transfer then completes as
++  // one started at an idle slave does. A request set while the slave is in reset would run a handshake that no
++  // transfer owns and delay the completion.
++  task automatic taken_after_reset();
++    real delay [4];
++    real width [4];
++    delay = '{0.4, 3.7, 6.2, 8.8};
++    width = '{30.5, 35.0, 47.7, 62.0};
++    for (int p = 0; p < 8; p++) begin
++      logic [31:0] written, value;
++      bit error, done;
++      int entry, usual;
++      entry = (7 * p + 4) % 16;
++      written = taken_word(random32() | 32'h1);
++
++      // Wait states of the same transfer at an idle slave
++      repeat (5)
++        align_pclk();
++      if (p % 2 == 0)
++        apb_check(entry, 1'b1);
++      else
++        apb_write(entry, written, 1'b1);
++      usual = apb_waits;
++      align_pclk();
++      #(delay[p / 2]);
++      pulse_apb_reset(width[p / 2]);
++      apb_transfer(p % 2, 8'(entry * 4), written, 1'b1, value, error, done);
++      if (!done || error || (p % 2 == 0 && value !== 32'h0) || apb_done_edge != 7 + usual)
++        fail($sformatf("%s of entry %0d started as presetn rose after a %0.1f ns pulse: done %b pslverr %b data %h at edge %0d after the rise, expected edge %0d",
++                       p % 2 ? "write" : "read", entry, width[p / 2], done, error, value, apb_done_edge, 7 + usual));
++      if (done && p % 2 == 1)
++        desc_shadow[entry] = {12'h0, written[19:0]};
 +      apb_check(entry, 1'b1);
 +    end
 +  endtask
