@@ -596,17 +596,20 @@ quad, and all 16 result entries are free.
      - the table and the core half leave reset, about 6 ns after ``pclk`` edge 5 with ``clk`` at 1 GHz,
        so before ``pclk`` edge 6
 
-A descriptor transfer started after the reset completes through the handshake as usual. One started
-before the core half leaves reset waits with ``apb_pready`` low and then completes. A transfer in
-progress when ``presetn`` falls either completes by ``pclk`` edge 3 or is dropped there. Whatever it
-wrote is cleared with the rest of the table, and the core half cannot repeat it after the reset,
-because it stays in reset until the ``pclk`` request flop has been cleared. A master reset by a pulse
-shorter than the slave's reset latency abandons its transfer at once and may start the next one
-before edge 3. The old handshake then does not complete the new transfer (see APB transfers above),
-and an abandoned write is cleared with the table. After any ``presetn``
-pulse, however short, all entries read 0 until written. An APB reset leaves the core pipelines, the
-texel store and the ``clk`` ports as they are. Quads whose first request reads the table after it
-was cleared use the all-zero entry.
+A descriptor transfer started after the reset completes through the handshake as usual. One whose
+``apb_psel`` is already high while the slave is in reset starts no handshake there. The slave takes
+it at edge 6 after ``presetn`` rises, and it then completes with the wait states of a transfer
+started at an idle slave, at edge 10 with ``clk`` at 1 GHz. If the core half is still in reset at
+edge 6, as with a slow or stopped ``clk``, the transfer waits with ``apb_pready`` low and then
+completes. A transfer in progress when ``presetn`` falls either completes by ``pclk`` edge 3 or is
+dropped there. Whatever it wrote is cleared with the rest of the table, and the core half cannot
+repeat it after the reset, because it stays in reset until the ``pclk`` request flop has been
+cleared. A master reset by a pulse shorter than the slave's reset latency abandons its transfer at
+once and may start the next one before edge 3. The old handshake then does not complete the new
+transfer (see APB transfers above), and an abandoned write is cleared with the table. After any
+``presetn`` pulse, however short, all entries read 0 until written. An APB reset leaves the core
+pipelines, the texel store and the ``clk`` ports as they are. Quads whose first request reads the
+table after it was cleared use the all-zero entry.
 
 While either reset is asserted, no port accepts a transfer that depends on logic in reset. The two
 resets are independent, and either can be asserted during the other.
