@@ -1325,8 +1325,10 @@ activity for power is that of release 1.0.
        but apb and reset_apb keeps the traffic of release 1.0 cycle for cycle.
    * - ``test=special,case=special``
      - entries 1 and 5 to 9, which held sizes 11 to 15 or ``min_level`` above ``max_level``, now
-       hold the values that the core used for them (size 10, levels 3 to 3 for entry 5). Only the
-       case's table changes, and every tap stays the same.
+       hold the values that the core used for them (size 10, levels 3 to 3 for entry 5), and every
+       earlier tap stays the same. Then 46 quads on 1024 faces in which one bit after the leading
+       one of a pair's N, held at 0 or 1, changes the level. They show all 60 such faults (two
+       pairs, five byte groups of N, three bits, two values) and bring the case to 2,412 requests.
    * - ``test=apb,case=midstream``
      - on every entry, back to back: size 10 taken and 11 refused, ``min_level`` equal to
        ``max_level`` taken and one above it refused, both faults at once refused, and each refused
@@ -1339,19 +1341,25 @@ activity for power is that of release 1.0.
        refused write to entry 3, which must complete as the error transfer of the first sweep does
        and leave the entry at 0. Then four pulses of 30 to 62 ns, each followed by a refused write
        started as ``presetn`` rises, which must complete at ``pclk`` edge 7, a read of the cleared
-       entry, and a taken and a refused write back to back.
+       entry, and a taken and a refused write back to back. Last, a descriptor read and a taken
+       write started as ``presetn`` rises after each of four pulses of 30.5 to 62 ns, with
+       ``apb_psel`` high while the slave is in reset. Each must complete at edge 7 plus the wait
+       states of the same transfer at an idle slave (edge 10), the read with 0 and the write
+       landed.
 
-The figures below come from the function checks of the copy at commit 4bbba71 (``signoff run
-signoff/tmu_1_1.toml --only design,bench,coverage,mutants``). All twelve runs passed on the
-release 1.1 RTL, and the release 1.0 bench still passed all twelve on the release 1.0 RTL. The
-netlist runs of release 1.1 were not part of these checks.
+The figures below come from the function checks of the copy at commit d4a6a5a (``signoff run
+signoff/tmu_1_1.toml --only design,bench,coverage,mutants``), which adds the special case's LOD
+quads and the reset_apb run's transfers after the reset to the bench and cases of 4bbba71. All
+twelve runs passed on the release 1.1 RTL. The release 1.0 bench passed all twelve on the release
+1.0 RTL at 4bbba71 and is unchanged since. The netlist runs of release 1.1 were not part of these
+checks.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - figure
-     - release 1.1 (4bbba71)
+     - release 1.1 (d4a6a5a)
      - release 1.0 (319876c)
      - limit
    * - bench items passed
@@ -1379,10 +1387,13 @@ The rule makes the upper arm of the size clamp in ``tmu_addr_ctrl`` unreachable,
 can hold a size above 10, so ``signoff/tmu_1_1.toml`` excludes it from coverage with that reason.
 The line and the two branches not reached are those of release 1.0. The default draw holds one
 mutant of the rule, which makes every write refused and so fails every run, and
-``tests/mutants/README.rst`` gives three more draws. Each new check was also seen to fail on the
-release 1.0 RTL, which has no rule, and on copies of the rule that take size 11, refuse size 10,
-refuse equal levels or drop either condition, and on copies of the slave that answer every error
-transfer with the write data on ``apb_prdata`` or after a wait state.
+``tests/mutants/README.rst`` gives three more draws. Those with seeds 7 and 11 left mutants 6 and
+26 until the LOD quads and the transfers after the reset were added, and now catch 30 of 30 and 20
+of 20. The draw with seed 3 leaves mutant 91 of release 1.0. Each check of the rule was also seen
+to fail on the release 1.0 RTL, which has no rule, and on copies of the rule that take size 11,
+refuse size 10, refuse equal levels or drop either condition, and on copies of the slave that
+answer every error transfer with the write data on ``apb_prdata`` or after a wait state. The
+transfers after the reset were seen to fail on a copy of the slave whose request flop has no reset.
 
 Store model checking
 ~~~~~~~~~~~~~~~~~~~~
