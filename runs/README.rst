@@ -190,7 +190,7 @@ synthesis margin.
      - 0
      - 6,065
    * - `Release 1.1 and 1.0, release bars <release-1.1.rst>`_
-     - 7096a41, and its copy with the release 1.1 patch (layouts of 06718f8)
+     - 7096a41, and its copy with the release 1.1 patch (layouts of 06718f8 and 98d8782)
      - GDS, both SIGNOFF PASS at the release bars, views of both
      - +41.7 (func), +9.6 (shift) for 1.1
      - 0

@@ -337,26 +337,30 @@ Release runs
 
 A clean checkout of 06718f8 ran ``make release`` with a fresh HOME. It built both layouts, ran both sign-offs at
 the release bars, the own checks on both, both equivalence proofs, the rebuild of the release 1.0 commit and the
-views of both layouts, in 27 minutes. Release 1.1's sign-off::
+views of both layouts, in 27 minutes, and passed. The release 1.1 bench and cases then gained checks for two
+mutants that seeded draws had left alive (``tests/mutants/README.rst``), and a clean checkout of 98d8782 ran
+``make release`` again, in 29 minutes, with exit status 0. Its release 1.1 sign-off::
 
-    PASS  frozen       13 of 13 items passed, 136 s
-    PASS  slack        42 of 42 items passed, 136 s
-    PASS  equiv        6 of 6 items passed, 156 s
-    PASS  bench        16 of 16 items passed, 204 s
-    PASS  lvs          7 of 7 items passed, 222 s
-    PASS  gatesim      24 of 24 items passed, 494 s
-    PASS  drc          3 of 3 items passed, 523 s
-    PASS  rtl          7 of 7 items passed, 531 s
+    PASS  equiv        6 of 6 items passed, 172 s
+    PASS  slack        42 of 42 items passed, 180 s
+    PASS  frozen       13 of 13 items passed, 184 s
+    PASS  coverage     4 of 4 items passed, 245 s
+    PASS  lvs          7 of 7 items passed, 263 s
+    PASS  bench        16 of 16 items passed, 265 s
+    PASS  gatesim      24 of 24 items passed, 562 s
+    PASS  drc          3 of 3 items passed, 634 s
+    PASS  mutants      2 of 2 items passed, 662 s
+    PASS  rtl          7 of 7 items passed, 735 s
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS tmu-1.1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Release 1.0's gave ``SIGNOFF PASS tmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
 with its record 21 of 21, and the comparison printed ``release 1.0 (319876c) rebuilt: DEF and GDS equal to this
-checkout's``. The own checks, both equivalence proofs and the view checks of both
-layouts passed. The lock is not applicable in a checkout outside the project's folder. In the project's folder it
-passed in the runs above. The same clean checkout state ran ``.ci/run`` with an empty HOME: ``6 passed, 0 failed``
-in 6 minutes 39 seconds, the release 1.1 bench, coverage and mutants among them.
+checkout's``. The own checks, both equivalence proofs and the view checks of both layouts passed. The lock is not
+applicable in a checkout outside the project's folder. In the project's folder it passed in the runs above.
+A clean checkout of 98d8782 then ran ``.ci/run`` with an empty HOME: ``6 passed, 0 failed`` in 4 minutes 14
+seconds, the release 1.1 bench, coverage and mutants among them (6 minutes 39 seconds at 06718f8).
 
 Not run
 -------
