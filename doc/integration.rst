@@ -713,10 +713,10 @@ Release 1.1 is such a change, and the section below describes it.
 Release 1.1
 -----------
 
-Release 1.1 is the release 1.0 macro with one register rule added by a metal-only ECO. A write to
-``DESC`` i whose ``log2_size`` is above 10, or whose ``min_level`` is above its ``max_level``, is
-refused like a transfer to an unmapped address: it writes nothing and completes with
-``apb_pslverr`` high (``doc/interface.rst``, "Descriptor rule"). The driver therefore sees a bad
+Release 1.1, commit 98d8782, is the release 1.0 macro with one register rule added by a metal-only
+ECO. A write to ``DESC`` i whose ``log2_size`` is above 10, or whose ``min_level`` is above its
+``max_level``, is refused like a transfer to an unmapped address: it writes nothing and completes
+with ``apb_pslverr`` high (``doc/interface.rst``, "Descriptor rule"). The driver therefore sees a bad
 descriptor at the write. Reads, accepted writes, resets, the pipelines and every port's timing
 budget stay as in release 1.0.
 
