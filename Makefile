@@ -142,12 +142,11 @@ signoff-1.1: eco-metal eco-synth
 	exit $$status
 
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and
-# the hand-off views of both layouts built and checked
+# the hand-off views of both layouts built and checked (make views builds both)
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" SIGNOFF_OUT=build/be/release || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-1.1 || status=1; \
 	exit $$status
 
 include checks/checks.mk

@@ -1108,7 +1108,7 @@ Rebuilding
 Every view comes from the committed files. From a clean checkout, ``make signoff`` runs the flow from
 synthesis to the GDS, the whole sign-off of the final layout and the project's own checks (four-state
 runs, scan shift, clock, threshold mix, stage slacks, floorplan check and the equivalence of the
-routed netlist with the RTL), then the same for release 1.1 on the ECO layout. ``make views`` and
-``make views-1.1`` then build and check the views of each layout. ``make release`` does all of it,
+routed netlist with the RTL), then the same for release 1.1 on the ECO layout. ``make views`` then
+builds and checks the views of both layouts, into ``build/views`` and ``build/views-1.1``. ``make release`` does all of it,
 with the sign-off held to the release bars, where nothing may be open. From a clean checkout at
 eight threads, ``make release`` takes about half an hour, most of it in the two sign-offs.

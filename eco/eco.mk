@@ -111,6 +111,11 @@ eco-equiv: $(ECO_FLOW_DIR)/final.v eco-synth
 views-1.1: eco-metal
 	$(MAKE) --no-print-directory views VIEWS_DIR=build/views-1.1 VIEWS_LAYOUT=$(ECO_FLOW_DIR)
 
+# make views builds both releases' views; the release 1.1 pass is the same target on another folder
+ifeq ($(VIEWS_DIR),build/views)
+views: views-1.1
+endif
+
 # Release 1.0 rebuilt from its own commit, whose DEF and GDS must equal the ones that this checkout builds
 RELEASE_1_0 = 319876c
 RELEASE_1_0_DIR = build/release-1.0
