@@ -7,9 +7,9 @@ file mkdir $out
 
 set_thread_count $::env(THREADS)
 
-# Slow corner, LVT first (flops and clock gates), then SLVT and RVT
+# Slow corner, LVT first (flops and clock gates), then the other thresholds (SLVT and RVT unless the settings say)
 set libraries {}
-foreach vt {LVT SLVT RVT} {
+foreach vt $::env(SYNTH_VTS) {
     foreach kind {SEQ_${vt}_SS_nldm_220123.lib INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
                   AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz} {
         lappend libraries $nldm/asap7sc7p5t_[subst $kind]
