@@ -1,6 +1,10 @@
 # Strawberry-TMU build
 
 include flow/config.mk
+# A grade's own settings, by stage, over those above (the 1.2 GHz grade's: grade/grade.mk)
+ifneq ($(FLOW_SETTINGS),)
+include $(FLOW_SETTINGS)
+endif
 include tools/tools.mk
 
 export SYNTH_DIR ?= build/synth
@@ -29,7 +33,7 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),BANKS DONT_USE SYNTH_EFFORT SYNTH_EXTRA_DERATE THREADS)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),BANKS DONT_USE SYNTH_EFFORT SYNTH_EXTRA_DERATE SYNTH_VTS THREADS)
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/report.tcl \
@@ -156,3 +160,4 @@ include ci.mk
 include model/murphi/model.mk
 include flow/views.mk
 include eco/eco.mk
+include grade/grade.mk

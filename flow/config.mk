@@ -12,6 +12,9 @@ export SHIFT_SDC_FILE = constraints/shift.sdc
 # left, all LVT; latches, negative-edge flops, scan flops and the platform's thin cells are out.
 export SYNTH_EFFORT = medium
 
+# Thresholds that synthesis may use, the first for flops and clock gates
+export SYNTH_VTS = LVT SLVT RVT
+
 # Synthesis builds paths 10% longer than layout times them, as room for the clock tree's skew and derates
 export SYNTH_EXTRA_DERATE = 0.10
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG* DFF*_75t_R DFF*_75t_SL

@@ -1,0 +1,52 @@
+# The 1.2 GHz grade (release 2.0): release 1.1's function in a layout of its own, clk at 833 ps
+# Its source is a copy made as the release 1.1 copy is (the 1.0 files with the eco/ patches), then the patches in
+# grade/, if any. The copy's design file has clk at 0.833 ns; the release 1.1 copy keeps 1.0 ns. Its flow settings
+# that differ from flow/config.mk stand in flow/config_1g2.mk, and it builds in a folder of its own.
+
+GRADE_DIR ?= build/grade
+GRADE_SOURCE = $(GRADE_DIR)/source
+GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+GRADE_PERIOD_NS = 0.833
+GRADE_SETTINGS = flow/config_1g2.mk
+GRADE_RTL_FILES = $(sort $(wildcard $(GRADE_SOURCE)/rtl/*.v))
+GRADE_SYNTH_DIR = $(GRADE_DIR)/synth
+GRADE_NETLIST = $(GRADE_SYNTH_DIR)/tmu.v
+GRADE_FLOW_DIR = $(GRADE_DIR)/flow
+
+# The grade's flow is the release 1.0 flow on the copy's RTL, with the grade's settings and folders
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=$(GRADE_SETTINGS) SYNTH_DIR=$(GRADE_SYNTH_DIR) \
+	FLOW_DIR=$(GRADE_FLOW_DIR) RTL_FILES="$(GRADE_RTL_FILES)"
+
+.PHONY: grade-source grade-synth grade-place grade-def grade-final
+
+grade-source: $(GRADE_SOURCE)/design.json
+
+$(GRADE_DIR)/source.sha: FORCE
+	$(call stamp,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) $(GRADE_PATCHES) eco/relocate.py \
+	  grade/design_file.py grade/grade.mk,GRADE_PERIOD_NS)
+
+# Copy, the release 1.1 patches, the grade's patches, the cases from the patched generator, and the design file
+# pointed at the copy with the grade's period
+$(GRADE_SOURCE)/design.json: $(GRADE_DIR)/source.sha
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r $(ECO_COPIED) $(GRADE_SOURCE)/
+	for file in $(ECO_PATCHES) $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SOURCE) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	python3 $(GRADE_SOURCE)/model/gen_cases.py > $(GRADE_DIR)/cases.log
+	python3 eco/relocate.py $(GRADE_SOURCE)
+	python3 grade/design_file.py $@ $(GRADE_PERIOD_NS) constraints/func_1g2.sdc $(GRADE_SETTINGS)
+
+# The stages decide from their inputs' content whether to run again, so these targets always ask them.
+grade-synth: grade-source
+	$(GRADE_MAKE) synth
+
+grade-place: grade-source
+	$(GRADE_MAKE) place
+
+grade-def: grade-source
+	$(GRADE_MAKE) def picture
+
+grade-final: grade-source
+	$(GRADE_MAKE) final gds
