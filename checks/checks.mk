@@ -114,6 +114,36 @@ check-stages:
 	@mkdir -p $(CHECKS_DIR)/stages
 	@$(call run_script,$(STAGE_ENV),scripts/stage_slack.tcl,$(CHECKS_DIR)/stages/stages.log,check-stages)
 
+# Mean clock arrival against release 1.1's, one session for each corner and database
+# The port budgets count from the block's own mean clock arrival, and the neighbours' budgets from release 1.1's,
+# so a new layout must keep both that mean and the mean at its port registers near release 1.1's. Each database
+# is read with its own constraints, and with its own parasitics file where given (CORNER standing for the
+# corner's name), else with an extraction of its routed wires.
+ARRIVAL_DB ?= $(LATEST_DB)
+ARRIVAL_SDC ?= constraints/func_1g2.sdc
+ARRIVAL_SPEF ?=
+ARRIVAL_REF_DB ?= build/eco/flow/final.odb
+ARRIVAL_REF_SDC ?= constraints/func.sdc
+ARRIVAL_REF_SPEF ?=
+ARRIVAL_LIMIT_PS ?= 10
+ARRIVAL_DIR = $(CHECKS_DIR)/arrival
+arrival_env = CHECK_THREADS=$(CHECK_THREADS) ARRIVAL_LIMIT_PS=$(ARRIVAL_LIMIT_PS) CHECK_CORNER=$$corner CHECK_DB=$(1) \
+	SDC_FILE=$(2) CHECK_SPEF=$(3) CHECK_WORK=$(ARRIVAL_DIR)/$(4)_$$corner ARRIVAL_FIGURES=$(ARRIVAL_DIR)/$(4)_$$corner.txt \
+	ARRIVAL_REF_FIGURES=$(5)
+ARRIVAL_REF_ENV = $(call arrival_env,$(ARRIVAL_REF_DB),$(ARRIVAL_REF_SDC),$(ARRIVAL_REF_SPEF),reference,)
+ARRIVAL_ENV = $(call arrival_env,$(ARRIVAL_DB),$(ARRIVAL_SDC),$(ARRIVAL_SPEF),layout,$(ARRIVAL_DIR)/reference_$$corner.txt)
+
+.PHONY: check-arrival
+
+check-arrival:
+	@mkdir -p $(ARRIVAL_DIR)
+	@status=0; for corner in slow fast; do \
+	  rm -f $(ARRIVAL_DIR)/reference_$$corner.txt $(ARRIVAL_DIR)/layout_$$corner.txt; \
+	  ( $(call run_script,$(ARRIVAL_REF_ENV),scripts/check_arrival.tcl,$(ARRIVAL_DIR)/reference_$$corner.log,check-arrival) ) \
+	    || status=1; \
+	  ( $(call run_script,$(ARRIVAL_ENV),scripts/check_arrival.tcl,$(ARRIVAL_DIR)/layout_$$corner.log,check-arrival) ) || status=1; \
+	done; exit $$status
+
 # Hold buffers of a database by path class, with its cell count and area
 hold-buffers:
 	@mkdir -p $(CHECKS_DIR)/hold
