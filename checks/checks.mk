@@ -144,6 +144,34 @@ check-arrival:
 	  ( $(call run_script,$(ARRIVAL_ENV),scripts/check_arrival.tcl,$(ARRIVAL_DIR)/layout_$$corner.log,check-arrival) ) || status=1; \
 	done; exit $$status
 
+# The stage table of a layout beside another's, each database with its own constraints and parasitics
+# Both are check-stages runs in folders of their own, and a run that fails fails the target, after the joined
+# table. A run also fails on its own misses below STAGE_SLACK_MIN_PS, which a placed database has on hold before
+# repair.
+STAGE_COMPARE_DB ?= $(GRADE_FLOW_DIR)/place.odb
+STAGE_COMPARE_SDC ?= constraints/func_1g2.sdc
+STAGE_COMPARE_SPEF ?=
+STAGE_REF_DB ?= build/flow/place.odb
+STAGE_REF_SDC ?= constraints/func.sdc
+STAGE_REF_SPEF ?=
+STAGE_COMPARE_DIR = $(CHECKS_DIR)/stages_compare
+STAGE_COMPARE_ENV = STAGE_REF_DB=$(STAGE_REF_DB) STAGE_REF_SDC=$(STAGE_REF_SDC) \
+	STAGE_REF_REPORT=$(STAGE_COMPARE_DIR)/reference/stages/stage_slack.rpt STAGE_COMPARE_DB=$(STAGE_COMPARE_DB) \
+	STAGE_COMPARE_SDC=$(STAGE_COMPARE_SDC) STAGE_COMPARE_REPORT=$(STAGE_COMPARE_DIR)/layout/stages/stage_slack.rpt \
+	STAGE_COMPARE_OUT=$(STAGE_COMPARE_DIR)/stage_compare.rpt
+
+.PHONY: check-stages-compare
+
+check-stages-compare:
+	@rm -f $(STAGE_COMPARE_DIR)/*/stages/stage_slack.rpt $(STAGE_COMPARE_DIR)/stage_compare.rpt
+	@failed=""; \
+	$(MAKE) --no-print-directory check-stages STAGE_DB=$(STAGE_REF_DB) SDC_FILE=$(STAGE_REF_SDC) CHECK_SPEF=$(STAGE_REF_SPEF) \
+	  CHECKS_DIR=$(STAGE_COMPARE_DIR)/reference || failed="$$failed, the reference's run"; \
+	$(MAKE) --no-print-directory check-stages STAGE_DB=$(STAGE_COMPARE_DB) SDC_FILE=$(STAGE_COMPARE_SDC) \
+	  CHECK_SPEF=$(STAGE_COMPARE_SPEF) CHECKS_DIR=$(STAGE_COMPARE_DIR)/layout || failed="$$failed, the layout's run"; \
+	$(STAGE_COMPARE_ENV) tclsh scripts/stage_compare.tcl || failed="$$failed, the joined table"; \
+	[ -z "$$failed" ] || { echo "check-stages-compare: failed in$${failed#,}"; exit 1; }
+
 # Hold buffers of a database by path class, with its cell count and area
 hold-buffers:
 	@mkdir -p $(CHECKS_DIR)/hold
