@@ -79,6 +79,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 40
 export CTS_NDR = root_only
 
+# Repair of the scan enable in shift mode once the tree is built (0: at placement and on the routed database only)
+export CTS_SHIFT_REPAIR = 0
+
 # SRAM clock buffers: cell, how far ahead of the registers' mean the SRAMs are clocked (ps), and how far from the
 # pin channel's mouth a feed may be taken (um)
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L

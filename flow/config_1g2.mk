@@ -4,4 +4,9 @@
 export SDC_FILE = constraints/func_1g2.sdc
 
 # Synthesis
-export SYNTH_VTS = LVT SLVT RVT
+# LVT is the base threshold and SLVT goes on the worst cones; RVT is left out.
+export SYNTH_VTS = LVT SLVT
+
+# Clock tree
+# The scan enable's paths into the pclk registers are repaired once more with the built tree.
+export CTS_SHIFT_REPAIR = 1
