@@ -32,6 +32,9 @@ ASPECT_MIN ?= 1.3
 ASPECT_MAX ?= 1.6
 STAGE_SLACK_MIN_PS ?= 0
 
+# Worst setup paths printed for each stage below that limit
+STAGE_PATHS ?= 0
+
 # The plan's share of the clock trunk, reported beside the figure
 CLOCK_TRUNK_PLAN_PS ?= 110
 
@@ -108,7 +111,8 @@ check-vt:
 
 # Worst slack per stage of both pipelines
 STAGE_ENV = $(TIMING_ENV) CHECK_DB=$(STAGE_DB) CHECK_WORK=$(CHECKS_DIR)/stages \
-	STAGE_SLACK_MIN_PS=$(STAGE_SLACK_MIN_PS) STAGE_REPORT=$(CHECKS_DIR)/stages/stage_slack.rpt
+	STAGE_SLACK_MIN_PS=$(STAGE_SLACK_MIN_PS) STAGE_REPORT=$(CHECKS_DIR)/stages/stage_slack.rpt \
+	STAGE_PATHS=$(STAGE_PATHS) STAGE_PATHS_REPORT=$(CHECKS_DIR)/stages/stage_paths.rpt
 
 check-stages:
 	@mkdir -p $(CHECKS_DIR)/stages

@@ -53,6 +53,7 @@ proc stage_of {endpoint} {
 # Worst slack of every endpoint, one path each
 set worst {}
 set count {}
+set setup_ends {}
 foreach {corner delay column} {slow max setup_slow slow min hold_slow fast min hold_fast} {
     set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 10000000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -63,7 +64,10 @@ foreach {corner delay column} {slow max setup_slow slow min hold_slow fast min h
         set key [stage_of $owner]
         if {$key eq ""} continue
         set slack [expr {[$end slack] * 1e12}]
-        if {$column eq "setup_slow"} { dict incr count $key }
+        if {$column eq "setup_slow"} {
+            dict incr count $key
+            dict lappend setup_ends $key [list $slack $name]
+        }
         if {![dict exists $worst $key $column] || $slack < [dict get $worst $key $column]} {
             dict set worst $key $column $slack
         }
@@ -102,6 +106,26 @@ set out [open $::env(STAGE_REPORT) w]
 puts $out [join $lines \n]
 close $out
 puts "$check: [join $lines \n]"
+
+# Worst setup paths of each stage below the limit, where asked for
+set path_count [expr {[info exists ::env(STAGE_PATHS)] ? $::env(STAGE_PATHS) : 0}]
+if {$path_count > 0} {
+    set out [open $::env(STAGE_PATHS_REPORT) w]
+    foreach {pipeline stage pattern required} $stages {
+        set key "$pipeline $stage"
+        if {![dict exists $worst $key setup_slow] || [dict get $worst $key setup_slow] >= $limit} continue
+        set ends [lrange [lsort -real -index 0 [dict get $setup_ends $key]] 0 [expr {$path_count - 1}]]
+        foreach end $ends {
+            puts $out [format "==== %s %s: %.1f ps at %s" $pipeline $stage {*}$end]
+            with_output_to_variable report {
+                report_checks -to [lindex $end 1] -path_delay max -corner slow -format full -fields {fanout cap slew}
+            }
+            puts $out $report
+        }
+    }
+    close $out
+    puts "$check: worst setup paths of the stages below $limit ps in $::env(STAGE_PATHS_REPORT)"
+}
 
 if {[llength $misses]} {
     puts [join $misses \n]
