@@ -161,11 +161,10 @@ report_stage cts_built
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Scan enable against the built tree
 # The enable's budget counts from the core clock's mean arrival, which placement took as zero, so its paths into
-# the pclk registers lose the tree's insertion delay here.
+# the pclk registers lose the tree's insertion delay here. Function is repaired after it.
 if {$::env(CTS_SHIFT_REPAIR)} {
     in_shift_mode {
         estimate_parasitics -placement
@@ -173,6 +172,7 @@ if {$::env(CTS_SHIFT_REPAIR)} {
     }
     estimate_parasitics -placement
 }
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
