@@ -143,6 +143,7 @@ signoff-1.1: eco-metal eco-synth
 	$(MAKE) --no-print-directory -k checks check-floorplan $(call layout_checks,$(ECO_FLOW_DIR)) CHECKS_DIR=$(ECO_DIR)/checks \
 	  XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory release-1.1-compare || status=1; \
 	exit $$status
 
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and

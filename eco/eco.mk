@@ -116,6 +116,22 @@ ifeq ($(VIEWS_DIR),build/views)
 views: views-1.1
 endif
 
+# Release 1.1 rebuilt from its own commit, whose DEF and GDS must equal the ones that this checkout builds
+RELEASE_1_1 = 98d8782
+RELEASE_1_1_DIR = build/release-1.1
+
+.PHONY: release-1.1-compare
+
+release-1.1-compare: $(ECO_FLOW_DIR)/final.gds
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory eco-metal > $(RELEASE_1_1_DIR)/build.log 2>&1 || \
+	  { tail -20 $(RELEASE_1_1_DIR)/build.log; exit 1; }
+	cmp $(RELEASE_1_1_DIR)/build/eco/flow/final.def $(ECO_FLOW_DIR)/final.def
+	$(LAYOUT_COMPARE) $(RELEASE_1_1_DIR)/build/eco/flow/final.gds $(ECO_FLOW_DIR)/final.gds
+	@echo "release 1.1 ($(RELEASE_1_1)) rebuilt: DEF and GDS equal to this checkout's"
+
 # Release 1.0 rebuilt from its own commit, whose DEF and GDS must equal the ones that this checkout builds
 RELEASE_1_0 = 319876c
 RELEASE_1_0_DIR = build/release-1.0
