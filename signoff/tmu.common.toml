@@ -1,4 +1,5 @@
-# Sign-off settings shared by release 1.0 and release 1.1, which differ only in their RTL and layout
+# Sign-off settings shared by release 1.0, release 1.1 and the 1.2 GHz grade
+# Each configuration names its own modes, since the grade times function mode with constraints of its own.
 
 # Activity for power comes from the sustained stream, between its first request and last result
 [power]
@@ -8,14 +9,6 @@ to_ns = "workload_to_ns"
 
 [[macro]]
 name = "fakeram7_256x32"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Scan ports, clock and reset drivers, and every port in shift mode
 [[timing.port]]

@@ -14,6 +14,15 @@ synth = "$synth"
 def = "$layout"
 gds = "$gds"
 
+# Function at 1 GHz, and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # Metal only
 [frozen]
 start = "$start"
