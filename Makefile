@@ -13,7 +13,7 @@ export NETLIST = $(SYNTH_DIR)/tmu.v
 CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
 
 .PHONY: synth floorplan place def picture cts route eco final gds spare-list check-floorplan early signoff signoff-1.0 \
-	signoff-1.1 release FORCE
+	signoff-1.1 signoff-1g2 release FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -110,11 +110,12 @@ check-floorplan: $(FLOW_DIR)/place.odb
 early: $(FLOW_DIR)/placed.def
 	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def
 
-# Sign-off of both releases' layouts, one after the other, each followed by the project's own checks on it
+# Sign-off of the three layouts, one after the other, each followed by the project's own checks on it
 # Every part runs whatever an earlier one gave, and the target fails if any failed. The floorplan check leaves fill
 # out of the utilization.
 SIGNOFF_OUT ?= build/be/signoff
 SIGNOFF_OUT_1_1 = $(SIGNOFF_OUT)-1.1
+SIGNOFF_OUT_1G2 = $(SIGNOFF_OUT)-1g2
 layout_checks = CLOCK_DB=$(1)/final.odb STAGE_DB=$(1)/final.odb VT_DB=$(1)/final.odb SCAN_DB=$(1)/final.odb \
 	CHECK_DB=$(1)/final.odb
 
@@ -122,6 +123,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
 	exit $$status
 
 signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
@@ -145,8 +147,20 @@ signoff-1.1: eco-metal eco-synth
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status
 
+# The 1.2 GHz grade against its copy's RTL, with the release 1.1 final layout as the frozen start
+# The checks run in the grade's own make, whose settings, folders and RTL give the grade's constraints and leave
+# the release layouts alone.
+signoff-1g2: grade-final eco-metal
+	@status=0; \
+	$(SIGNOFF) run signoff/tmu_1g2.toml $(SIGNOFF_FLAGS) -D layout=$(GRADE_FLOW_DIR)/final.def -D gds=$(GRADE_FLOW_DIR)/final.gds \
+	  -D synth=$(GRADE_NETLIST) -D start=$(ECO_FLOW_DIR)/final.def -j $(THREADS) --out $(SIGNOFF_OUT_1G2) || status=1; \
+	$(GRADE_MAKE) -k checks check-floorplan $(call layout_checks,$(GRADE_FLOW_DIR)) CHECKS_DIR=$(GRADE_DIR)/checks \
+	  XCHECK_RTL="$(GRADE_RTL_FILES)" XCHECK_NETLIST=$(GRADE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory grade-equiv || status=1; \
+	exit $$status
+
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and
-# the hand-off views of both layouts built and checked (make views builds both)
+# the hand-off views of the three layouts built and checked (make views builds them all)
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" SIGNOFF_OUT=build/be/release || status=1; \

@@ -50,3 +50,18 @@ grade-def: grade-source
 
 grade-final: grade-source
 	$(GRADE_MAKE) final gds
+
+# Equivalence of the grade's netlist with the copy's RTL, guided by the grade synthesis's stages
+# The settings are private to this target, as for eco-equiv. The netlist comes from grade-final (or grade-def, for
+# the placed one), which this target does not run.
+GRADE_EQUIV_NETLIST ?= $(GRADE_FLOW_DIR)/final.v
+GRADE_EQUIV_DIR ?= $(GRADE_DIR)/equiv
+
+.PHONY: grade-equiv
+
+grade-equiv: private RTL_FILES = $(GRADE_RTL_FILES)
+grade-equiv: private EQUIV_NETLIST = $(GRADE_EQUIV_NETLIST)
+grade-equiv: private EQUIV_DIR = $(GRADE_EQUIV_DIR)
+grade-equiv: private EQUIV_HINTS = $(GRADE_SYNTH_DIR)/stages
+grade-equiv: grade-synth
+	@$(EQUIV_ENV) $(EQUIVALENCE)
