@@ -11,7 +11,10 @@ VIEW_READER = openroad -exit -no_splash
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,tmu.gds tmu.lef tmu_ss.lib tmu_ff.lib tmu.v tmu.spef tmu_func.sdc tmu_shift.sdc \
 	tmu.def tmu.odb)
-VIEW_ENV = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(VIEWS_LAYOUT)
+# clk of the models and of the flat block timed against them, in ps
+VIEWS_CLK_PERIOD ?= 1000
+
+VIEW_ENV = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(VIEWS_LAYOUT) VIEWS_CLK_PERIOD=$(VIEWS_CLK_PERIOD)
 VIEW_SDC_func = $(SDC_FILE)
 VIEW_SDC_shift = $(SHIFT_SDC_FILE)
 
@@ -27,7 +30,8 @@ $(VIEWS_DIR)/lef.sha: $(VIEWS_DIR)/layout.sha FORCE
 	$(call stamp,$(VIEWS_DIR)/layout.sha flow/views_lef.tcl,MAX_ROUTING_LAYER)
 
 $(VIEWS_DIR)/model_ss.sha $(VIEWS_DIR)/model_ff.sha: $(VIEWS_DIR)/layout.sha FORCE
-	$(call stamp,$(VIEWS_DIR)/layout.sha flow/views.tcl constraints/views.sdc constraints/clocks.sdc constraints/crossings.sdc)
+	$(call stamp,$(VIEWS_DIR)/layout.sha flow/views.tcl constraints/views.sdc constraints/clocks.sdc constraints/crossings.sdc,\
+	  VIEWS_CLK_PERIOD)
 
 $(VIEWS_DIR)/sdc_func.sha $(VIEWS_DIR)/sdc_shift.sha: $(VIEWS_DIR)/layout.sha FORCE
 	$(call stamp,$(VIEWS_DIR)/layout.sha flow/views_sdc.tcl $(CONSTRAINTS),LAYOUT_DONT_USE)
@@ -87,3 +91,29 @@ $(VIEWS_DIR)/check.rpt: $(VIEW_FILES) $(VIEWS_LAYOUT)/final.def $(VIEW_CHECKS)
 	grep -h '^views:' $(VIEW_LOGS) | tee $@.new; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(VIEW_LOGS); rm -f $@.new; exit 1; fi; \
 	mv $@.new $@
+
+# Hand-off views of the 1.2 GHz grade, from its own settings and constraints, with clk at its period
+# The integrator swaps them for release 1.1's and touches nothing else, so the grade's LEF pins are compared with
+# release 1.1's as well. Both parts run whatever the other gave.
+VIEWS_1G2_DIR = build/views-1g2
+VIEWS_1G2_CLK_PERIOD = 833
+
+.PHONY: views-1g2 views-1g2-pins
+
+views-1g2: grade-final views-1.1
+	@status=0; \
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_1G2_DIR) VIEWS_LAYOUT=$(GRADE_FLOW_DIR) FLOW_SETTINGS=$(GRADE_SETTINGS) \
+	  VIEWS_CLK_PERIOD=$(VIEWS_1G2_CLK_PERIOD) || status=1; \
+	$(MAKE) --no-print-directory views-1g2-pins || status=1; \
+	exit $$status
+
+# Pin names, directions, uses, layers and shapes, and the block's size
+VIEWS_PINS_REFERENCE ?= build/views-1.1/tmu.lef
+VIEWS_PINS_LEF ?= $(VIEWS_1G2_DIR)/tmu.lef
+
+views-1g2-pins:
+	tclsh scripts/lef_pins.tcl $(VIEWS_PINS_REFERENCE) $(VIEWS_PINS_LEF)
+
+ifeq ($(VIEWS_DIR),build/views)
+views: views-1g2
+endif
