@@ -37,9 +37,9 @@ $(SYNTH_DIR)/synth.sha: FORCE
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/report.tcl \
-	  $(CONSTRAINTS),LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_GAP SRAM_HALO \
+	  $(CONSTRAINTS) $(PIN_LIST),LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_GAP SRAM_HALO \
 	  TAP_STRIP TAP_DISTANCE ROW_MIN_WIDTH CORE_WIDTH CORE_HEIGHT M8_STRAP_WIDTH HOLD_BUFFERS_PER_SRAM_INPUT FLOPS_PER_SCAN_ENABLE_BUFFER \
-	  FLOPS_PER_CLOCK_BUFFER PORT_BUFFER)
+	  FLOPS_PER_CLOCK_BUFFER PORT_BUFFER PIN_LIST)
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report.tcl,PLACE_DENSITY \
@@ -158,6 +158,9 @@ signoff-1g2: grade-final eco-metal
 	$(GRADE_MAKE) -k checks check-floorplan $(call layout_checks,$(GRADE_FLOW_DIR)) CHECKS_DIR=$(GRADE_DIR)/checks \
 	  XCHECK_RTL="$(GRADE_RTL_FILES)" XCHECK_NETLIST=$(GRADE_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory grade-equiv || status=1; \
+	$(MAKE) --no-print-directory check-arrival ARRIVAL_DB=$(GRADE_FLOW_DIR)/final.odb ARRIVAL_REF_DB=$(ECO_FLOW_DIR)/final.odb \
+	  CHECKS_DIR=$(GRADE_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory grade-pin-list || status=1; \
 	exit $$status
 
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and

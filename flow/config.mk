@@ -32,6 +32,8 @@ export M8_STRAP_WIDTH = 0.576
 # The outline, frozen: core width and height in um
 export CORE_WIDTH ?= 151.416
 export CORE_HEIGHT ?= 104.220
+# Pins from a list of an earlier layout's shapes (empty: placed by the data flow's edges)
+export PIN_LIST =
 export SRAM_CHANNEL = 6.048
 export SRAM_GAP = 1.08
 export SRAM_HALO = 1.08

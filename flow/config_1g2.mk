@@ -7,6 +7,10 @@ export SDC_FILE = constraints/func_1g2.sdc
 # LVT is the base threshold and SLVT goes on the worst cones; RVT is left out.
 export SYNTH_VTS = LVT SLVT
 
+# Floorplan
+# The pins are release 1.1's, shape for shape (grade/pins_1_1.txt, from its final DEF by grade/pin_list.py).
+export PIN_LIST = grade/pins_1_1.txt
+
 # Clock tree
 # The scan enable's paths into the pclk registers are repaired once more with the built tree.
 export CTS_SHIFT_REPAIR = 1

@@ -33,4 +33,27 @@ set_io_pin_constraint -region bottom:$south_third-[expr {$die_width - 12}] \
     -pin_names [concat [ports_named rst_n scan_en] $core_scan]
 set_io_pin_constraint -region bottom:[expr {$die_width - 6}]-[expr {$die_width - 2}] -pin_names clk
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {$::env(PIN_LIST) eq ""} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+} else {
+    # Pins of an earlier layout, shape for shape
+    # A drop-in replacement keeps every pin where the released layout has it.
+    set channel [open $::env(PIN_LIST)]
+    set placed 0
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name layer left bottom right top
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL"} { error "$::env(PIN_LIST): no port $name" }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
+        $pin setPlacementStatus PLACED
+        incr placed
+    }
+    close $channel
+    foreach bterm [[block] getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[llength [$bterm getBPins]] != 1} { error "port [$bterm getName] has [llength [$bterm getBPins]] pins" }
+    }
+    puts "pins: $placed placed from $::env(PIN_LIST)"
+}

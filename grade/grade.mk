@@ -65,3 +65,15 @@ grade-equiv: private EQUIV_DIR = $(GRADE_EQUIV_DIR)
 grade-equiv: private EQUIV_HINTS = $(GRADE_SYNTH_DIR)/stages
 grade-equiv: grade-synth
 	@$(EQUIV_ENV) $(EQUIVALENCE)
+
+# The grade's pins, as release 1.1's final layout has them
+# The list is committed, so that the grade builds without the release layouts; this target writes it again from
+# release 1.1's final DEF and fails where the committed list differs.
+.PHONY: grade-pin-list
+
+grade-pin-list: $(ECO_FLOW_DIR)/final.def
+	@mkdir -p $(GRADE_DIR)
+	python3 grade/pin_list.py $(ECO_FLOW_DIR)/final.def | tail -n +2 > $(GRADE_DIR)/pins_1_1.txt
+	@tail -n +2 grade/pins_1_1.txt | cmp -s - $(GRADE_DIR)/pins_1_1.txt || \
+	  { echo "grade-pin-list: grade/pins_1_1.txt differs from release 1.1's pins in $(ECO_FLOW_DIR)/final.def"; exit 1; }
+	@echo "grade-pin-list: grade/pins_1_1.txt holds release 1.1's $$(tail -n +2 grade/pins_1_1.txt | wc -l) signal pins"
