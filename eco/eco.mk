@@ -117,6 +117,7 @@ views: views-1.1
 endif
 
 # Release 1.1 rebuilt from its own commit, whose DEF and GDS must equal the ones that this checkout builds
+# The rebuild takes no variable from this make's command line.
 RELEASE_1_1 = 98d8782
 RELEASE_1_1_DIR = build/release-1.1
 
@@ -126,7 +127,7 @@ release-1.1-compare: $(ECO_FLOW_DIR)/final.gds
 	rm -rf $(RELEASE_1_1_DIR)
 	mkdir -p $(RELEASE_1_1_DIR)
 	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
-	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory eco-metal > $(RELEASE_1_1_DIR)/build.log 2>&1 || \
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory eco-metal > $(RELEASE_1_1_DIR)/build.log 2>&1 || \
 	  { tail -20 $(RELEASE_1_1_DIR)/build.log; exit 1; }
 	cmp $(RELEASE_1_1_DIR)/build/eco/flow/final.def $(ECO_FLOW_DIR)/final.def
 	$(LAYOUT_COMPARE) $(RELEASE_1_1_DIR)/build/eco/flow/final.gds $(ECO_FLOW_DIR)/final.gds
@@ -140,7 +141,7 @@ release-1.0-compare: $(FLOW_DIR)/final.gds
 	rm -rf $(RELEASE_1_0_DIR)
 	mkdir -p $(RELEASE_1_0_DIR)
 	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
-	$(MAKE) -C $(RELEASE_1_0_DIR) --no-print-directory gds > $(RELEASE_1_0_DIR)/build.log 2>&1 || \
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_1_0_DIR) --no-print-directory gds > $(RELEASE_1_0_DIR)/build.log 2>&1 || \
 	  { tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1; }
 	cmp $(RELEASE_1_0_DIR)/build/flow/final.def $(FLOW_DIR)/final.def
 	$(LAYOUT_COMPARE) $(RELEASE_1_0_DIR)/build/flow/final.gds $(FLOW_DIR)/final.gds
