@@ -29,6 +29,9 @@ export CORE_ASPECT = 1.45
 export CORE_MARGIN = 2.16
 export M8_STRAP_WIDTH = 0.576
 
+# Pitch of the M8 pairs over the SRAM row, in um; at the grid's 10.8 the row gets no pairs of its own
+export SRAM_ROW_M8_PITCH = 10.8
+
 # The outline, frozen: core width and height in um
 export CORE_WIDTH ?= 151.416
 export CORE_HEIGHT ?= 104.220

@@ -11,6 +11,10 @@ export SYNTH_VTS = LVT SLVT
 # The pins are release 1.1's, shape for shape (grade/pins_1_1.txt, from its final DEF by grade/pin_list.py).
 export PIN_LIST = grade/pins_1_1.txt
 
+# Power grid
+# M8 pairs every 5.4 um over the SRAM row, and one at each of its ends, against the grade's share of the drop
+export SRAM_ROW_M8_PITCH = 5.4
+
 # Clock tree
 # The scan enable's paths into the pclk registers are repaired once more with the built tree.
 export CTS_SHIFT_REPAIR = 1

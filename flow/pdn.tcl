@@ -12,7 +12,48 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 # Each M5 to M8 stack leaves an M6 pad as tall as the M8 strap, so the straps stay under M6's widest shape of
 # 0.64 um.
-add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing 0.5 -pitch 10.8 -offset 2.0
+set m8_pitch 10.8
+set m8_offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing 0.5 -pitch $m8_pitch -offset $m8_offset
+
+# M8 over the SRAM row
+# The SRAMs draw most of the block's current, which reaches their M5 straps sideways along M8 from the M9 straps.
+# So the row gets more M8 pairs between the grid's, and a pair at each of its ends where the M5 straps would
+# otherwise hang from a single stack. They run across the core like the others.
+set row_pitch $::env(SRAM_ROW_M8_PITCH)
+if {$row_pitch < $m8_pitch} {
+    set core_lly [microns [[[block] getCoreArea] yMin]]
+    set row_lly Inf
+    set row_ury -Inf
+    foreach inst [instances_of fakeram7_256x32] {
+        set row_lly [expr {min($row_lly, [microns [[$inst getBBox] yMin]])}]
+        set row_ury [expr {max($row_ury, [microns [[$inst getBBox] yMax]])}]
+    }
+
+    # A pair's offset places its lower (VSS) strap; both straps stay clear of the ends of the SRAMs' M5 straps.
+    set width $::env(M8_STRAP_WIDTH)
+    set pair_height [expr {2 * $width + 0.5}]
+    set lowest [expr {$row_lly + 0.5 - $core_lly + $width / 2}]
+    set highest [expr {$row_ury - 0.5 - $core_lly - $pair_height + $width / 2}]
+    set offsets {}
+    set pairs {}
+    for {set shift 0} {$shift < $m8_pitch - 0.001} {set shift [expr {$shift + $row_pitch}]} {
+        for {set offset [expr {$m8_offset + $shift}]} {$offset <= $highest} {set offset [expr {$offset + $m8_pitch}]} {
+            if {$offset < $lowest} { continue }
+            lappend pairs $offset
+            if {$shift > 0} { lappend offsets $offset }
+        }
+    }
+    set pairs [lsort -real $pairs]
+    if {[lindex $pairs 0] - $lowest > $row_pitch / 2} { lappend offsets $lowest }
+    if {$highest - [lindex $pairs end] > $row_pitch / 2} { lappend offsets $highest }
+
+    foreach offset $offsets {
+        add_pdn_stripe -grid core -layer M8 -width $width -spacing 0.5 -pitch $m8_pitch -offset $offset \
+            -number_of_straps 1
+    }
+}
+
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
