@@ -32,6 +32,9 @@ export M8_STRAP_WIDTH = 0.576
 # Pitch of the M8 pairs over the SRAM row, in um; at the grid's 10.8 the row gets no pairs of its own
 export SRAM_ROW_M8_PITCH = 10.8
 
+# An M5 pair beside the SRAM row's east end (1) or none (0)
+export SRAM_ROW_EAST_M5 = 0
+
 # The outline, frozen: core width and height in um
 export CORE_WIDTH ?= 151.416
 export CORE_HEIGHT ?= 104.220

@@ -15,6 +15,9 @@ export PIN_LIST = grade/pins_1_1.txt
 # M8 pairs every 5.4 um over the SRAM row, and one at each of its ends, against the grade's share of the drop
 export SRAM_ROW_M8_PITCH = 5.4
 
+# An M5 pair in the strip east of the SRAM row, whose rows would otherwise be fed from their far ends
+export SRAM_ROW_EAST_M5 = 1
+
 # Clock tree
 # The scan enable's paths into the pclk registers are repaired once more with the built tree.
 export CTS_SHIFT_REPAIR = 1

@@ -54,6 +54,19 @@ if {$row_pitch < $m8_pitch} {
     }
 }
 
+# M5 beside the SRAM row's east end
+# The halo cuts short the grid's M5 pair nearest the row's east end, so the rows of the strip beside it would be fed
+# from their far ends alone.
+if {$::env(SRAM_ROW_EAST_M5)} {
+    set core_llx [microns [[[block] getCoreArea] xMin]]
+    set row_urx -Inf
+    foreach inst [instances_of fakeram7_256x32] {
+        set row_urx [expr {max($row_urx, [microns [[$inst getBBox] xMax]])}]
+    }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 \
+        -offset [expr {$row_urx + $::env(SRAM_HALO) + 0.5 - $core_llx}] -number_of_straps 1
+}
+
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
