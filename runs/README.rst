@@ -198,6 +198,24 @@ synthesis margin.
      - 0
      - 0
      - 6,065
+   * - `Grade, release grid <grade-power-grid.rst>`_
+     - d7cc1cf, built with the release grid
+     - GDS; IR drop 1.76% on both rails (power and ir only)
+     - +20.2 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0
+     - not run
+     - 6,177 (flow)
+   * - `Grade, M8 pairs over the SRAM row, M5 east of it <grade-power-grid.rst>`_
+     - c186984
+     - GDS; IR drop 1.11% and 1.08% (power and ir only)
+     - +21.2 (flow)
+     - 0
+     - +8.6 (flow)
+     - 0
+     - not run
+     - 6,181 (flow)
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
