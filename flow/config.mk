@@ -29,11 +29,8 @@ export CORE_ASPECT = 1.45
 export CORE_MARGIN = 2.16
 export M8_STRAP_WIDTH = 0.576
 
-# Pitch of the M8 pairs over the SRAM row, in um; at the grid's 10.8 the row gets no pairs of its own
-export SRAM_ROW_M8_PITCH = 10.8
-
-# An M5 pair beside the SRAM row's east end (1) or none (0)
-export SRAM_ROW_EAST_M5 = 0
+# Pitch of the M5 pairs over the SRAMs, in um
+export SRAM_M5_PITCH = 2.7
 
 # The outline, frozen: core width and height in um
 export CORE_WIDTH ?= 151.416

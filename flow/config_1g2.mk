@@ -12,11 +12,8 @@ export SYNTH_VTS = LVT SLVT
 export PIN_LIST = grade/pins_1_1.txt
 
 # Power grid
-# M8 pairs every 5.4 um over the SRAM row, and one at each of its ends, against the grade's share of the drop
-export SRAM_ROW_M8_PITCH = 5.4
-
-# An M5 pair in the strip east of the SRAM row, whose rows would otherwise be fed from their far ends
-export SRAM_ROW_EAST_M5 = 1
+# M5 pairs over the SRAMs at half the release pitch, against the grade's share of the drop
+export SRAM_M5_PITCH = 1.35
 
 # Clock tree
 # The scan enable's paths into the pclk registers are repaired once more with the built tree.
