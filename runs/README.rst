@@ -199,7 +199,7 @@ synthesis margin.
      - 0
      - 6,065
    * - `Grade, release grid <grade-power-grid.rst>`_
-     - d7cc1cf, built with the release grid
+     - ea8203a, built with the release grid
      - GDS; IR drop 1.76% on both rails (power and ir only)
      - +20.2 (flow)
      - 0
@@ -207,15 +207,24 @@ synthesis margin.
      - 0
      - not run
      - 6,177 (flow)
-   * - `Grade, M8 pairs over the SRAM row, M5 east of it <grade-power-grid.rst>`_
-     - c186984
-     - GDS; IR drop 1.11% and 1.08% (power and ir only)
+   * - `Grade, M8 pairs over the SRAM row <grade-power-grid.rst>`_
+     - ea8203a with the M8 pairs, taken out again
+     - GDS; IR drop 1.11% and 1.08%; frozen M9 fails (0507e4c)
      - +21.2 (flow)
      - 0
      - +8.6 (flow)
      - 0
      - not run
      - 6,181 (flow)
+   * - `Grade, M5 pairs over the SRAMs at 1.35 um <grade-power-grid.rst>`_
+     - b894b91
+     - GDS; IR drop 1.35% on both rails; frozen M9 passes
+     - +23.2 (flow)
+     - 0
+     - +8.8 (flow)
+     - 0
+     - not run
+     - 6,115 (flow)
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of

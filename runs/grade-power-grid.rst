@@ -38,137 +38,129 @@ time gave each layer's part of the drop at SRAM 5.
      - 0.4
 
 Sign-off's own current map agrees: one M8 segment over SRAM 5 alone dropped 5.3 mV. The M8 pairs stand every
-10.8 um, four of them over the 42 um of the SRAM row. Each M8 strap thus carries a quarter of the row's 67 mA
-up to 10.8 um sideways, and the SRAMs' M5 straps hang from a single stack over their lowest 4.6 to 5.3 um and
-their highest 3.9 to 4.6 um.
+10.8 um, four of them over the 42 um of the SRAM row, so each M8 strap carries a quarter of the row's 67 mA up to
+10.8 um sideways.
 
-Change
-------
+M8 pairs over the SRAM row, taken out again
+-------------------------------------------
 
-``flow/pdn.tcl`` adds M8 pairs over the SRAM row at the pitch ``SRAM_ROW_M8_PITCH``, with the row's extent
-taken from the SRAM instances. The new pairs stand between the grid's, and an end pair goes at the row's bottom
-and top edges wherever the grid leaves the SRAMs' M5 straps hanging for more than half that pitch. They run
-across the core like the grid's own straps. The grade takes 5.4 um, so the row has nine pairs in place of four.
-Every stack is the one that release 1.0 already uses (7 cuts on V5, V6 and V7, M6 pads 0.576 um tall), and no
-pair covers only part of an M5 strap's end, so no new via or M6 pad shape appears.
+The first change added M8 pairs between the grid's over the SRAM row (5.4 um pitch), with a pair at each end of
+the row, where the SRAMs' M5 straps hung from a single stack over 3.9 to 5.3 um. With the top end pair the layout
+tool no longer added the short M5 strap that it puts where the SRAM halo cuts short the grid's M5 pair east of
+the row, so a full-height M5 pair went there too. On ea8203a this brought the drop to 1.11% (``VDD``) and
+1.08% (``VSS``), with the SRAMs at 5.7 mV, at the cost of 17 more tracks of global route overflow.
 
-Where the SRAM halo cuts short the grid's M5 pair next to the row's east end, the layout tool adds a short M5
-strap from the top M8 strap to the core's edge. With the top end pair it no longer did, and the rows of the strip
-east of the row were fed from x 143 um alone: at d7cc1cf the first version of the change read 8.57 mV at
-``input1890`` (133.30, 104.49), which the release grid held at 4.3 mV. So ``SRAM_ROW_EAST_M5`` adds a full-height
-M5 pair 0.5 um east of that halo (x 133.6 um).
+The grade's sign-off configuration, which arrived meanwhile, holds the M9 layer to release 1.1, and it failed
+that layer on the change (at 0507e4c):
 
-The defaults (10.8 um and 0) add nothing. We kept the stacks and the SRAMs' M5 straps as they were. Wider M5
-straps or two columns of cuts would give the stacks M6 pads of widths outside M6's width table, and M7 straps
-would take vertical tracks over the row where the north pins' nets cross it. Before the flow was run, the same
-analysis compared three layouts of the pairs. A pitch of 5.4 um without end pairs left SRAM 5 at 9.1 mV and
-SRAM 3 (``VSS``) at 10.5 mV, and the end pairs brought both to 6.7 mV. A pitch of 3.6 um reached 4.8 mV, but a
-trial global route on the clock tree database then ran 61 tracks over the adjusted capacity, against 15 on the
-release grid and 27 at 5.4 um with end pairs.
+.. code-block:: text
+
+   FAIL  frozen       4 of 5 items passed, 77 s
+           fail layer/M9: 2 changes: VDD (via8_9_1600_576_5_14_114_114 new at 8.76 66.244), VSS (via8_9_1600_576_5_14_114_114 new at 6.16 65.168)
+
+The straps themselves were unchanged, but every new M8 strap meets each M9 strap in a new M8 to M9 via, whose
+M9 shape counts. So no M8 may be added or widened under the frozen M9, and the change was taken out. That leaves
+the M5 straps and the stacks, about half of the drop.
+
+M5 pairs over the SRAMs at half the pitch
+-----------------------------------------
+
+``flow/pdn.tcl`` now takes the pitch of the SRAM grid's M5 pairs from ``SRAM_M5_PITCH``, 2.7 um by default as
+before, and the grade takes 1.35 um. Each SRAM then has six M5 straps of each net in place of three, each
+carrying half the current, and twice the stacks at the four M8 crossings. The stacks are the ones that release
+1.0 already uses (7 cuts on V5, V6 and V7, M6 pads 0.576 um tall), and no cut from M8 to M9 is added. We kept the
+M5 width: wider straps or two columns of cuts would give the stacks M6 pads of widths outside M6's width table.
+The layout tool's analysis read 10.6 mV at SRAM 5 and 10.3 mV at SRAM 3 with this grid, against 15.2 and 14.7 mV
+on the release grid, and a trial global route on the clock tree database of ea8203a's grade stayed at 10 tracks
+over the adjusted capacity, against 12.
 
 Results
 -------
 
-Each layout was built by ``make grade-final THREADS=4`` and measured by ``signoff run --only power,ir -j 4``,
+Each layout was built by ``make grade-final THREADS=4`` and measured by ``signoff run --only power,ir``,
 with a sign-off configuration outside the repository that includes the grade's limits, the shared settings and
-the grade's function mode. The release grid at d7cc1cf was built with ``SRAM_ROW_M8_PITCH=10.8`` on the command
-line. Overflow is the first global route's, in tracks over the adjusted capacity, where every such edge kept
-free tracks (after the repair on the global routes: 12, 29, 11, 30 and 21). Violations are the detailed router's
-at the end of the route and repair stages. The slacks are the layout tool's at the end of the flow, since
-sign-off's timing was not run on these layouts.
+the grade's function mode. The release grid on ea8203a was built with the default on the command line. Overflow
+is the first global route's, in tracks over the adjusted capacity, where every such edge kept free tracks.
+Violations are the detailed router's at the end of the route and repair stages. The slacks are the layout tool's
+at the end of the flow, since sign-off's timing was not run on these layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - b0d707f, release grid
-     - b0d707f, M8 only
-     - d7cc1cf, release grid
-     - d7cc1cf, M8 only
-     - c186984, M8 and east M5
+     - ea8203a, release grid
+     - ea8203a, M8 pairs
+     - b894b91, M5 pairs
    * - drop ``VDD``
      - 1.76% (12.30 mV)
-     - 1.06% (7.41 mV)
      - 1.76% (12.30 mV)
-     - 1.22% (8.57 mV)
      - 1.11% (7.80 mV)
+     - 1.35% (9.48 mV)
    * - worst ``VDD`` instance
      - ``u_filter.u_store.u_sram_5.u_macro``
-     - ``clkbuf_0_u_filter_u_arbiter__0007_``
      - ``u_filter.u_store.u_sram_5.u_macro``
-     - ``input1890``
      - ``sram_clock_buffer_4``
+     - ``u_filter.u_store.u_sram_5.u_macro``
    * - drop ``VSS``
      - 1.76% (12.33 mV)
-     - 1.20% (8.40 mV)
      - 1.76% (12.33 mV)
-     - 1.21% (8.45 mV)
      - 1.08% (7.56 mV)
+     - 1.35% (9.44 mV)
    * - worst ``VSS`` instance
      - ``u_filter.u_store.u_sram_3.u_macro``
-     - ``clkbuf_0_u_filter_u_arbiter__0007_``
      - ``u_filter.u_store.u_sram_3.u_macro``
-     - ``u_filter.u_store.u_sram_5._076_``
      - ``sram_clock_buffer_4``
-   * - worst SRAM, ``VDD`` and ``VSS`` (mV)
-     - 12.30, 12.33
-     - 5.74, 5.77
-     - 12.30, 12.33
-     - 5.74, 5.77
-     - 5.74, 5.77
+     - ``u_filter.u_store.u_sram_3.u_macro``
    * - power (mW)
      - 57.06
-     - 57.05
      - 57.22
      - 57.23
-     - 57.23
+     - 57.10
    * - overflow (tracks)
      - 15
-     - 34
      - 12
-     - 34
      - 29
+     - 12
    * - router violations
-     - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
    * - setup and hold WNS (ps)
      - +9.5, +8.7
-     - +9.7, +7.7
      - +20.2, +8.5
-     - -4.0, +8.6
      - +21.2, +8.6
+     - +23.2, +8.8
+   * - frozen M9
+     - not run
+     - not run
+     - fails (0507e4c)
+     - passes
 
-b0d707f is the grade before its later flow settings (LVT and SLVT, the scan enable's repair with the tree),
-and its M8 only column is the change of d7cc1cf applied to it. The power comes from the workload at 0.833 ns,
-with 2.5 mW added to each SRAM's typical-only model, so the power and the drops are estimates. The SRAMs draw
-47.0 mW of it.
+b0d707f is the grade before its later flow settings (LVT and SLVT, the scan enable's repair with the tree), and
+b894b91 adds release 1.1's pins (8481c8b). The power comes from the workload at 0.833 ns, with 2.5 mW added to
+each SRAM's typical-only model, so the power and the drops are estimates. The SRAMs draw 47.0 mW of it.
 
-With both changes the rails read 1.11% and 1.08% at c186984, 0.34% under the limit, and the SRAMs stand at
-5.7 mV. The worst place is now the SRAM clock buffer 4 just below the row (93.64, 62.91), a BUFx12 in the rows
-under the SRAM halo, where the grid's M5 straps end. It read 7.36 mV and 7.71 mV on the release grid at d7cc1cf,
-so the change left it as it was. More M5 in those rows would be the next step if the limit needs more margin.
-
-The grid takes routing room at the west edge of the SRAM row, where the overflow grew by 17 to 19 tracks and
-the tightest area stays (x 37.6 um). The detailed router finished clean on every layout. The -4.0 ps of the
-first version at d7cc1cf was one endpoint, ``gnt_slot[11]`` into ``u_filter.u_arbiter.gnt_ready`` through two
-hold buffers of the repair on the routed database, and it did not recur at c186984.
+At b894b91 both rails pass, 1.35% against the limit of 1.45%, so the grade keeps 0.10% (0.7 mV) in hand. The
+SRAMs are still the worst place, 9.5 mV where the release grid had 12.3 mV, a cut of 23%. Next come the SRAM
+clock buffers in the rows just below the SRAM halo (``sram_clock_buffer_4``, 7.6 mV and 8.6 mV). The overflow,
+the router and the slacks are as on the release grid. If the grade needs more margin, M5 pairs at 0.9 um over
+the SRAMs are the next step within the frozen M9, at the price of more M5 tracks over the row.
 
 Release 1.0
 -----------
 
-With the defaults ``flow/pdn.tcl`` runs the same commands as before. The M8 straps' pitch and offset now come
-from two variables of the same values, and the two new blocks are skipped.
+With the defaults ``flow/pdn.tcl`` runs the same commands as before: the SRAM grid's M5 pitch comes from a
+variable of the same value.
 
-At c186984 ``make gds THREADS=4`` built the release layout again from the floorplan on, since the stage's stamp
+At b894b91 ``make gds THREADS=4`` built the release layout again from the floorplan on, since the stage's stamp
 changed with the script. Its DEF is byte for byte the one that the flow built before the change and the one
-rebuilt from the release commit 319876c, and its GDS is equal by ``strmcmp``. The release 1.1 layout starts from
-that database and was not rebuilt.
+rebuilt from the release commit 319876c, and its GDS is equal to the latter by ``strmcmp``. The same held for the
+M8 pairs at their defaults. The release 1.1 layout starts from that database and was not rebuilt.
 
 Not run
 -------
 
-Only the power and ir groups of sign-off ran on these layouts. Timing, DRC and LVS of the new grid, and the
-whole sign-off of the grade, are left to the grade's own sign-off configuration.
+Only the power, ir and frozen groups of sign-off ran on these layouts. Timing, DRC and LVS with the denser M5,
+and the grade's whole sign-off, were not run.
