@@ -29,6 +29,9 @@ export CORE_ASPECT = 1.45
 export CORE_MARGIN = 2.16
 export M8_STRAP_WIDTH = 0.576
 
+# Pitch of the M5 pairs over the SRAMs, in um
+export SRAM_M5_PITCH = 2.7
+
 # The outline, frozen: core width and height in um
 export CORE_WIDTH ?= 151.416
 export CORE_HEIGHT ?= 104.220

@@ -22,9 +22,11 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins
-# Their M4 straps are reached from the M5 straps that cross the SRAMs, which are closer over them.
+# Their M4 straps are reached from the M5 straps that cross the SRAMs, which are closer over them. The M9 straps,
+# and with them every cut from M8 to M9, are frozen with the block's place in the chip, so a grid that must drop
+# less gets more M5 straps and stacks here rather than more M8.
 define_pdn_grid -name sram -macro -cells fakeram7_256x32 -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SRAM_M5_PITCH) -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
 
