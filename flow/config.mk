@@ -84,6 +84,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 40
 export CTS_NDR = root_only
 
+# A buffer between the clock pin and the tree's root, to match an earlier layout's clock arrival (empty: none)
+export CLOCK_ROOT_DELAY =
+
 # Repair of the scan enable in shift mode once the tree is built (0: at placement and on the routed database only)
 export CTS_SHIFT_REPAIR = 0
 

@@ -18,3 +18,7 @@ export SRAM_M5_PITCH = 1.35
 # Clock tree
 # The scan enable's paths into the pclk registers are repaired once more with the built tree.
 export CTS_SHIFT_REPAIR = 1
+
+# With release 1.1's pins the tree of clk arrives about 11 ps before release 1.1's at SS, and the neighbours' port
+# budgets count from that arrival. A BUFx2 ahead of the root brings it within 6 ps at SS and FF.
+export CLOCK_ROOT_DELAY = BUFx2_ASAP7_75t_L

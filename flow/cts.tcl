@@ -30,6 +30,27 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)
 
+# Delay at the root
+# The port budgets count from the mean clock arrival, so a layout that must arrive when an earlier one did gets a
+# buffer between the clock pin and the tree's root. It delays every sink alike.
+if {$::env(CLOCK_ROOT_DELAY) ne ""} {
+    set port_net [[[block] findBTerm clk] getNet]
+    set root_net [odb::dbNet_create [block] clk_root_delay]
+    $root_net setSigType CLOCK
+    set delay [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(CLOCK_ROOT_DELAY)] clk_root_delay_buffer]
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set root [$iterm getInst]
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    [$delay findITerm A] connect $port_net
+    [$delay findITerm Y] connect $root_net
+    $delay setLocation {*}[$root getLocation]
+    $delay setPlacementStatus PLACED
+    puts "clock root: [$delay getName] ($::env(CLOCK_ROOT_DELAY)) ahead of [$root getName]"
+}
+
 # Leaf buffers of the ungated register tree
 proc register_leaf_buffers {port} {
     set leaves {}
