@@ -37,3 +37,22 @@ tmu-1.1,setup_slack_ns,0.009574
 tmu-1.1,synth_cells,32164
 tmu-1.1,timed_endpoints,38905
 tmu-1.1,wire_length_um,257215
+tmu_1g2,bench_cycles,8245
+tmu_1g2,bench_gnt_to_res_cycles,12
+tmu_1g2,bench_req_to_tap_cycles,24
+tmu_1g2,bench_throughput_pct,100
+tmu_1g2,bench_workload_from_ns,1030
+tmu_1g2,bench_workload_to_ns,6875
+tmu_1g2,cell_area_um2,6050.9
+tmu_1g2,core_area_um2,15780.6
+tmu_1g2,die_area_um2,16903.6
+tmu_1g2,excepted_endpoints,16734
+tmu_1g2,exceptions,9
+tmu_1g2,hold_slack_ns,0.008869
+tmu_1g2,max_delays_ns,11
+tmu_1g2,period_ns,0.833
+tmu_1g2,power_mw,57.0748
+tmu_1g2,setup_slack_ns,0.013024
+tmu_1g2,synth_cells,32583
+tmu_1g2,timed_endpoints,38905
+tmu_1g2,wire_length_um,254715
