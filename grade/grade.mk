@@ -77,3 +77,15 @@ grade-pin-list: $(ECO_FLOW_DIR)/final.def
 	@tail -n +2 grade/pins_1_1.txt | cmp -s - $(GRADE_DIR)/pins_1_1.txt || \
 	  { echo "grade-pin-list: grade/pins_1_1.txt differs from release 1.1's pins in $(ECO_FLOW_DIR)/final.def"; exit 1; }
 	@echo "grade-pin-list: grade/pins_1_1.txt holds release 1.1's $$(tail -n +2 grade/pins_1_1.txt | wc -l) signal pins"
+
+# Spare cells of the grade's layout, free or in use
+# The grade takes no spare, so the record it is checked against lists none, and any spare in use fails the target.
+.PHONY: grade-spare-list
+
+grade-spare-list: $(GRADE_FLOW_DIR)/final.odb
+	printf 'gate,cell,spare,cluster,distance_um\n' > $(GRADE_DIR)/spares_taken.csv
+	FLOW_DIR=$(GRADE_FLOW_DIR) SPARE_DB=$(GRADE_FLOW_DIR)/final.odb SPARE_LIST=$(GRADE_FLOW_DIR)/spare_use.csv \
+	  SPARE_RECORD=$(GRADE_DIR)/spares_taken.csv SPARE_TARGET="make grade-spare-list" \
+	  $(LAYOUT) flow/spare_list.tcl > $(GRADE_DIR)/spare_list.log 2>&1 || { tail -5 $(GRADE_DIR)/spare_list.log; exit 1; }
+	tail -2 $(GRADE_DIR)/spare_list.log
+	cp $(GRADE_FLOW_DIR)/spare_use.csv doc/spare_cells_1g2.csv
