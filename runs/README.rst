@@ -216,6 +216,51 @@ synthesis margin.
      - 0
      - not run
      - 6,181 (flow)
+   * - `Grade, first placement <grade-first-placement.rst>`_
+     - b0d707f, the grade's copy of the release 1.1 RTL at 833 ps, all three thresholds
+     - placement
+     - -45.5
+     - -87.5
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+   * - `Grade, LVT as the base threshold <grade-closure.rst>`_
+     - 4881254 (synthesis with LVT and SLVT only)
+     - GDS (flow only); placement -44.4
+     - +19.0 (flow)
+     - 0
+     - +8.3 (flow)
+     - not recorded
+     - not run
+     - 6,169 (flow)
+   * - `Grade, scan enable in shift mode, before the fix <grade-closure.rst>`_
+     - b0d707f
+     - GDS; sign-off timing fails shift setup
+     - -121.9 (shift), +10.3 (func)
+     - -10,820 (shift)
+     - +8.7
+     - not recorded
+     - not run
+     - 6,206 (flow)
+   * - `Grade, scan enable repaired after the tree <grade-closure.rst>`_
+     - ea8203a
+     - GDS; sign-off timing
+     - +20.7 (shift), +26.7 (func)
+     - 0
+     - +8.0
+     - not recorded
+     - not run
+     - not recorded
+   * - `Grade, pins of release 1.1 <grade-closure.rst>`_
+     - 8481c8b
+     - GDS; sign-off frozen and timing pass
+     - +19.5 (func)
+     - 0
+     - +8.4
+     - not recorded
+     - not run
+     - not recorded
    * - `Grade, M5 pairs over the SRAMs at 1.35 um <grade-power-grid.rst>`_
      - b894b91
      - GDS; IR drop 1.35% on both rails; frozen M9 passes
@@ -225,6 +270,34 @@ synthesis margin.
      - 0
      - not run
      - 6,115 (flow)
+   * - `Grade, layout without root delay <grade-closure.rst>`_
+     - b894b91 (pins and grid)
+     - GDS; own arrival check fails (-11.3 and -14.2 ps at SS). The whole sign-off wrote its figures, but its
+       verdict was lost with the machine it ran on
+     - +23.0 (worse mode)
+     - 0
+     - +8.5
+     - 0
+     - not kept
+     - 6,061
+   * - `Grade, clock root delay trials <grade-closure.rst>`_
+     - 24b87ef, BUFx4 and BUFx2 at 4 threads
+     - GDS; own arrival check: BUFx4 fails (+11.2 ps), BUFx2 passes
+     - +25.6 (flow, BUFx2)
+     - 0
+     - +9.0 (flow, BUFx2)
+     - not recorded
+     - not run
+     - not recorded
+   * - `Release 2.0, the 1.2 GHz grade <release-2.0.rst>`_
+     - 24b87ef (figures in 41aa715)
+     - GDS, SIGNOFF PASS, own checks, views
+     - +30.2 (func), +13.0 (shift)
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 6,051
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
