@@ -270,6 +270,72 @@ has its test or run.
      - the release 1.1 sign-off's frozen check (``runs/release-1.1.rst``)
      - closed
 
+The 1.2 GHz grade (release 2.0, specification section "The 1.2 GHz grade") is a third layout of release
+1.1's function with ``clk`` at 833 ps. Its plan came with five review cases of its own. Each has its
+test or run below; the runs are recorded in ``runs/grade-first-placement.rst``,
+``runs/grade-power-grid.rst``, ``runs/grade-closure.rst`` and ``runs/release-2.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The release 1.1 sign-off reads the patched copy's design file, and the release 1.1 rules
+       apply every patch in ``eco/``. Setting that file to 0.833 ns fails release 1.1's bench period
+       and ``sdc`` check, and a grade patch in ``eco/`` breaks release 1.1's metal-only proofs.
+     - high
+     - The grade has its own copy in ``build/grade/source``, made as the release 1.1 copy is and
+       then patched from ``grade/`` (which holds no patch), its own design file at 0.833 ns, its own
+       settings (``flow/config_1g2.mk``) and its own build folder. The release 1.1 copy keeps 1.0 ns.
+     - The release 1.0 and 1.1 layouts rebuild equal in DEF and GDS to their release runs
+       (``make release-1.0-compare``, ``make release-1.1-compare``), and both sign off with the
+       grade's files in place (``runs/release-2.0.rst``)
+     - closed
+   * - G2
+     - At 1.2 GHz the block draws about 11% more, so the chip grid's 1.40% becomes about 1.55% and
+       the block's own drop about 1.77%: over 3% together.
+     - high
+     - The block's own drop is held to 1.45% per rail. M5 pairs over the SRAMs at half the release
+       pitch, under the unchanged M9 straps, cut the drop from 1.76% to 1.35%.
+     - Sign-off's IR check of the grade against 1.45% (``runs/grade-power-grid.rst``,
+       ``runs/release-2.0.rst``)
+     - closed
+   * - G3
+     - Port budgets count from the block's own mean clock arrival. A grade tree 9 ps later on
+       ``pclk`` at FF takes ``apb_pwdata[8]``'s +8.0 ps hold negative at the chip, and one 20 ps later
+       on ``clk`` at SS takes 20 ps from every ``tap_*`` output.
+     - high
+     - The mean arrival of ``clk`` and ``pclk`` at the port registers, at SS and FF, must stay within
+       10 ps of release 1.1's. The grade's tree arrived 11 to 14 ps early on ``clk`` at SS, and a
+       BUFx2 ahead of the tree's root brings it within 6 ps.
+     - ``make check-arrival``, run by ``make signoff-1g2`` (``runs/grade-closure.rst``, section
+       "Clock arrival against release 1.1"), seen failing on the layout without the root delay
+     - closed
+   * - G4
+     - With 167 ps less period every address-pipeline stage is negative, so skew or moved logic only
+       shifts the miss.
+     - high
+     - Synthesis at 833 ps with LVT as the base threshold and SLVT on the worst cones, repair of the
+       control stages, and the shift-mode repair after the tree. No useful skew, floorplan change or
+       RTL change was needed: no stage is negative once the tree is built.
+     - ``make check-stages`` on the first placement and on the final database, and the grade's
+       sign-off (``runs/grade-first-placement.rst``, ``runs/grade-closure.rst``)
+     - closed
+   * - G5
+     - Face select drops to about -2 ps and fails the stage check.
+     - medium
+     - Repaired with the control stages. With LVT as the base it needed no repair of its own: it
+       keeps more than 50 ps at placement and on the final database.
+     - ``make check-stages``: face select +81.4 ps at placement and +51.1 ps on the final database
+       of the grade
+     - closed
+
 The first review also worked through and found sound the stage sums of both pipelines, the tap skid
 under any ``tap_ready`` pattern, the four banks of a sample on one face, fill words at the read
 addresses, store accesses in acceptance order, result credits, ``presetn`` alone in mid-handshake,

@@ -1147,6 +1147,167 @@ each placement, leaving tap, end and filler cells out. The size against the plan
 freeze above.
 
 
+The 1.2 GHz grade (release 2.0)
+-------------------------------
+
+A faster part of the texture processor runs its texture units at 1.2 GHz. Release 2.0 is a third layout of
+release 1.1's function for it, closed with ``clk`` at 833 ps, and a drop-in replacement for release 1.1: the
+outline, ports, pin shapes, pin order and M9 supply straps are release 1.1's, so the integrator swaps the views
+and changes nothing else in the chip. Function, latencies, throughput, scan, clock gating and spare cells are
+those of release 1.1. The grade's source is a copy of its own (``grade/grade.mk``): the release 1.0 files with the
+release 1.1 patches, then the grade's patches in ``grade/``, of which there are none. Its design file has ``clk``
+at 0.833 ns; the release 1.1 copy keeps 1.0 ns. The release 1.0 and 1.1 layouts rebuild unchanged.
+
+Period and port shares
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` is 833 ps at SS, 0.63 V, 100 C, with 5% OCV, 30 ps of setup and 10 ps of hold uncertainty, and hold is
+also judged at FF. ``pclk`` and scan shift stay at 10 ns, and the crossings keep their 1 ns bound, which is now a
+little over one grade period and under two. The port budgets outside the block stay the same in ps and count
+from the mean clock arrival, so the block's share of each port path is 167 ps smaller than at 1.0 GHz:
+
+.. list-table:: Port shares at 833 ps (period less the outside delay, 30 ps uncertainty and 30 ps skew)
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - ports
+     - outside
+     - left inside, 1.0 GHz
+     - left inside, 1.2 GHz
+   * - ``req_*``, ``res_*``
+     - 450 ps
+     - 490 ps
+     - 323 ps
+   * - ``tap_*``, ``gnt_*``
+     - 400 ps
+     - 540 ps
+     - 373 ps
+   * - ``fill_*``
+     - 500 ps
+     - 440 ps
+     - 273 ps
+   * - ``apb_*``
+     - 4 ns on ``pclk``
+     - 5.94 ns
+     - 5.94 ns
+
+The whole sign-off of the grade's layout meets setup by 30.2 ps in function mode and 13.0 ps in shift mode at
+SS, and hold by 8.9 ps at FF (``runs/release-2.0.rst``). Its worst function path is ``req_quad[1]`` into the
+address control's descriptor clock gate; the arithmetic stages follow within 3 ps.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis at 833 ps uses LVT as the base threshold and SLVT on the worst cones, and leaves RVT out
+(``SYNTH_VTS`` in ``flow/config_1g2.mk``). The flops and clock buffers are LVT. With all three thresholds, as for
+release 1.0, the first placement failed two stages and the routed layout kept half the setup slack
+(``runs/grade-closure.rst``). The layout tool's timing and power repair may use any threshold and swaps cells
+with slack to spare back to RVT, so the final mix has RVT again:
+
+.. list-table:: Logic cells by threshold, final layouts (``make check-vt``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - layout
+     - LVT
+     - RVT
+     - SLVT
+     - SLVT share (limit 35%)
+   * - release 1.0, 1.0 GHz
+     - 13,830
+     - 23,142
+     - 1,364
+     - 3.6%
+   * - release 2.0, 1.2 GHz
+     - 15,876
+     - 18,560
+     - 3,618
+     - 9.5%
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan is release 1.0's: the same outline, regions, SRAM row, scan chains and spare clusters. The pins
+are release 1.1's, shape for shape, from the list ``grade/pins_1_1.txt`` that ``grade/pin_list.py`` writes from
+release 1.1's final DEF. The plan held useful skew, a floorplan closer to the data flow and copies of the
+registers that feed the four tap lanes in reserve; none was needed, since no stage was negative once the tree was
+built, and no RTL was moved between stages.
+
+Two changes to the clock tree stage serve the grade only. The scan enable's paths into the ``pclk`` registers are
+repaired in shift mode once more after the tree is built, ahead of function's setup repair
+(``CTS_SHIFT_REPAIR``), since the repair at placement saw ideal clocks and left shift mode 122 ps short. A BUFx2
+between the ``clk`` pin and the tree's root (``CLOCK_ROOT_DELAY``) delays every sink by the same amount, so that
+the mean arrival at the port registers stays within 10 ps of release 1.1's at SS and FF; without it the grade's
+tree arrived 11 to 14 ps early at SS, and the neighbours' budgets count from that arrival.
+
+.. list-table:: Clock ``clk``, own clock and arrival checks on the final layouts
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.0 / 1.1
+     - release 2.0
+     - limit
+   * - insertion delay at SS
+     - 287.7 ps
+     - 298.6 ps
+     - 350 ps
+   * - skew at SS, SRAMs included
+     - 60.9 ps
+     - 54.9 ps
+     - 80 ps
+   * - mean arrival at the 576 port registers, SS
+     - 252.9 ps
+     - 255.8 ps
+     - within 10 ps of release 1.1
+   * - mean arrival at the 576 port registers, FF
+     - 149.3 ps
+     - 150.5 ps
+     - within 10 ps of release 1.1
+
+The mean arrival of ``pclk`` at its 50 port registers is 60.5 ps at SS and 35.7 ps at FF, against release 1.1's
+62.2 and 36.7 ps. The hold buffers number 2,542, against release 1.0's 3,046.
+
+Power grid and IR budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.2 GHz the block draws more current, and the chip's grid above the M9 straps, which was given 1.40% of the
+supply at 1.0 GHz, takes about 1.55% with it. The block's own static drop is therefore held to 1.45% per rail,
+so that the two stay under 3%. The M9 straps and every cut under them stay as in release 1.1. Over the SRAMs the
+grade puts the M5 pairs at half the release pitch (``SRAM_M5_PITCH`` of 1.35 um against 2.7 um), twice the
+straps and stacks down to the SRAMs' M4 supply pins. M8 pairs over the SRAM row also met the limit, but their new cuts
+to M9 changed the frozen M9 layer (``runs/grade-power-grid.rst``).
+
+.. list-table:: Static IR drop per rail, whole sign-offs (estimates, 2.5 mW per SRAM)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - layout
+     - ``VDD``
+     - ``VSS``
+     - limit
+   * - release 1.0 and 1.1, 1.0 GHz
+     - 1.60%
+     - 1.60%
+     - 3%
+   * - grade on the release grid, 1.2 GHz
+     - 1.76%
+     - 1.76%
+     - 1.45%
+   * - release 2.0, 1.2 GHz
+     - 1.35% (9.48 mV, SRAM 5)
+     - 1.35% (9.44 mV, SRAM 3)
+     - 1.45%
+
+Power
+~~~~~
+
+The whole sign-off of the grade computes 57.1 mW at the typical corner on the workload run, of which 47.0 mW are
+the eight SRAMs' and 1.1 mW leakage, against 51.1 mW for release 1.0 (42.7 mW in the SRAMs). The SRAMs' share
+comes from their typical-only model and the 2.5 mW each at the sign-off's activity, so the figure is an estimate.
+At 0.7 V the grade draws about 82 mA per rail.
+
+
 Verification
 ------------
 
