@@ -19,7 +19,9 @@ layout.
 SIGNOFF PASS with 29 checks passed and five not applicable. The 29 include ``record``, which found
 every figure as recorded. The project's own checks and ``make views`` passed in the same run, and the
 sign-off and check figures below are the same in both runs. Release 1.1 changes metal only, and the
-section "Release 1.1" below gives what differs.
+section "Release 1.1" below gives what differs. Release 2.0, the 1.2 GHz grade, is a layout of its own
+with release 1.1's outline and pins, and the section "Release 2.0" gives what stays the same for the
+integrator and what differs, with figures from the grade's own runs.
 
 
 Outline and layers
@@ -763,6 +765,281 @@ sign-off configuration whose ``[frozen]`` start is the release 1.1 final DEF. ``
 records the release 1.1 round.
 
 
+Release 2.0
+-----------
+
+Release 2.0, commit 41aa715, is the 1.2 GHz grade: release 1.1's function in a layout of its own, closed with
+``clk`` at 833 ps, for the faster part of the texture processor. It is a drop-in replacement for release 1.1 in
+that part. The integrator swaps the views for the grade's and changes nothing else in the chip's floorplan or
+grid. The specification's section "The 1.2 GHz grade (release 2.0)" gives its Vt plan, clock and grid, and
+``runs/release-2.0.rst`` its sign-off.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 2.0 against release 1.1
+   * - outline
+     - the same die, 155.736 x 108.540 um, and the same core
+   * - pins
+     - every port at the same place, with the same shape and layer, in the same order. Sign-off's
+       frozen check against release 1.1's final layout passed ports, pins, pin order and outline
+       with 0 changes
+   * - M9 supply straps
+     - unchanged, with every cut under them (frozen layer M9, 0 changes)
+   * - LEF abstract pins
+     - equal: ``make views-1g2-pins`` compares the 615 pins (names, direction, use, layers and
+       shapes) and the size with release 1.1's LEF. The obstructions differ, since the cells and
+       wires under them are the grade's
+   * - function
+     - release 1.1's, descriptor rule included. The grade's equivalence proof compares its routed
+       netlist with the same RTL, and the grade's bench runs are release 1.1's
+   * - latencies and throughput
+     - 24 cycles from request to tap and 12 from grant to result, 100% on the workload, as in the
+       netlist bench runs below
+   * - port budgets outside the block
+     - the same in ps (request and result 450, tap and grant 400, fill 500, APB 4 ns), counted from
+       the mean clock arrival. Scan ports keep half a period, now 416.5 ps in function mode
+   * - scan, spares, resets
+     - the same 17 chains and scan ports, 429 spare cells in the same 33 clusters, the same resets
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 2.0
+   * - Liberty at SS and FF
+     - written with ``clk`` at 833 ps. The ``clk`` latency is 274.7 ps at SS and 163.3 ps at FF (release
+       1.1: 266.4 and 156.5), and the clock-to-output ranges are 145.9 to 501.2 ps at SS and 79.3 to
+       281.1 ps at FF (release 1.1: 142.2 to 616.4 and 78.4 to 319.1)
+   * - SDC per mode
+     - function mode at 833 ps; shift mode unchanged
+   * - power
+     - 57.1 mW on the workload at the typical corner, 47.0 mW of it in the SRAMs (release 1.0: 51.1
+       and 42.7). Estimates, as for release 1.0
+   * - current per rail
+     - about 82 mA at 0.7 V (release 1.0: about 73 mA)
+   * - static IR drop inside the block
+     - 1.35% on ``VDD`` (9.48 mV, SRAM 5) and 1.35% on ``VSS`` (9.44 mV, SRAM 3), against the grade's limit
+       of 1.45%. Of the 3% per rail, 1.65% (11.5 mV) is left for the chip's grid above the M9 straps,
+       where the faster part's grid is expected to take about 1.55%
+   * - GDS, netlist, SPEF, routed database
+     - the grade's own: other cells, placement and wiring under the same pins and M9 straps
+
+Sign-off's mean clock arrival at the registers, from which the neighbours' port budgets count, moved by less
+than 2 ps against release 1.1:
+
+.. list-table:: Mean clock arrival at the registers, whole sign-offs, ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - clock and corner
+     - release 1.1
+     - release 2.0
+     - difference
+     - limit
+   * - ``clk``, SS
+     - 258.2
+     - 259.6
+     - +1.4
+     - 10
+   * - ``clk``, TT
+     - 191.3
+     - 191.9
+     - +0.6
+     - none
+   * - ``clk``, FF
+     - 152.9
+     - 152.9
+     - 0.0
+     - 10
+   * - ``pclk``, SS
+     - 61.8
+     - 61.1
+     - -0.7
+     - 10
+   * - ``pclk``, FF
+     - 36.6
+     - 36.0
+     - -0.6
+     - 10
+
+The project's own arrival check (``make check-arrival``), which averages over the 576 ``clk`` and 50 ``pclk``
+port registers with the flow's extraction, reads +2.8 and +1.2 ps for ``clk`` at SS and FF and -1.7 and -1.1 ps for
+``pclk``. The release 1.1 figures are from its whole sign-off in the release 2.0 run of ``make release``; they
+equal release 1.0's in the table under Clocks above but for ``pclk`` at SS (61.8 against 61.7 ps). Sign-off holds the ``clk`` port registers within 41.65 ps of the mean in function mode at the
+grade's period; they lie within 11.4 ps at SS. The hold slack of the APB inputs at FF, which the chip's
+``pclk`` tree meets, is +8.8 ps on ``apb_pwdata[19]`` (release 1.0: +8.0 ps on ``apb_pwdata[8]``).
+
+Worst slack per stage
+~~~~~~~~~~~~~~~~~~~~~
+
+From ``make check-stages`` on the grade's routed database (``build/grade/flow/final.odb``), in function mode at
+833 ps, with the flow's extraction of the routed wires, as in the release table above. Slacks are in ps.
+
+.. list-table:: Worst slack per stage, release 2.0
+   :header-rows: 1
+   :widths: 12 30 14 14 14 16
+
+   * - pipeline
+     - stage
+     - endpoints
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - address
+     - ``tmu_addr_ctrl``
+     - 270
+     - 29.8
+     - 38.8
+     - 13.5
+   * - address
+     - ``tmu_face_select``
+     - 256
+     - 51.1
+     - 37.5
+     - 12.6
+   * - address
+     - ``tmu_recip``
+     - 1,655
+     - 32.0
+     - 32.9
+     - 9.7
+   * - address
+     - ``tmu_project``
+     - 765
+     - 26.2
+     - 37.4
+     - 12.7
+   * - address
+     - ``tmu_quad_lod``
+     - 3,570
+     - 35.4
+     - 34.3
+     - 11.2
+   * - address
+     - ``tmu_tap_gen``
+     - 1,093
+     - 82.7
+     - 33.6
+     - 11.1
+   * - address
+     - outputs
+     - 122
+     - 103.2
+     - 97.2
+     - 48.8
+   * - filter
+     - ``tmu_store_arb``
+     - 456
+     - 30.6
+     - 33.9
+     - 11.1
+   * - filter
+     - ``tmu_texel_store``
+     - 1,481
+     - 169.5
+     - 30.1
+     - 10.1
+   * - filter
+     - ``tmu_filter``
+     - 2,943
+     - 25.6
+     - 34.3
+     - 11.0
+   * - filter
+     - ``tmu_result_fifo``
+     - 2,090
+     - 36.2
+     - 35.7
+     - 11.7
+   * - filter
+     - outputs
+     - 67
+     - 89.9
+     - 74.6
+     - 29.3
+
+Every stage meets setup and hold at 833 ps. The tightest are the filter, the projection, the address control and
+the store arbiter, within 6 ps of one another. Sign-off, with its own extraction, gives +30.2 ps on the worst
+function path.
+
+Latency in the netlist bench runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's whole sign-off played the twelve bench runs of release 1.1 on the grade's synthesized and final
+netlists, with no cell delays, from three random power-up states and from all ones. Every run passed, with
+``clk`` at 0.834 ns in the bench (its clock rounds to the picosecond). The four workload runs on the final
+netlist printed ``FIGURE req_to_tap_cycles 24``, ``FIGURE gnt_to_res_cycles 12`` and ``FIGURE throughput_pct
+100.00``. The exact latency was checked on the same samples from every start:
+
+.. list-table:: Samples whose latency was checked, release 2.0 final netlist
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - run
+     - tap requests
+     - results
+   * - ``test=workload,case=workload``
+     - 2,000
+     - 2,001
+   * - ``test=seams,case=seams``
+     - 1,076
+     - 1,078
+   * - ``test=sizes,case=sizes``
+     - 300
+     - 349
+   * - ``test=special,case=special``
+     - 1,208
+     - 1,230
+   * - ``test=malformed,case=malformed``
+     - 135
+     - 136
+   * - ``test=backpressure,case=seams,seed=2``
+     - 0
+     - 97
+   * - ``test=apb,case=midstream``
+     - 3,848
+     - 3,849
+   * - ``test=reset_core,case=seams,seed=3``
+     - 0
+     - 22
+   * - ``test=reset_apb,case=seams,seed=4``
+     - 0
+     - 3
+   * - ``test=store_order,case=filter,seed=5``
+     - 0
+     - 56
+   * - ``test=random,case=workload,seed=7``
+     - 0
+     - 5
+   * - ``test=store_cases,seed=6``
+     - 0
+     - 138
+
+The counts differ from release 1.0's table above because the release 1.1 bench and cases differ from release
+1.0's, not because of the grade.
+
+Views and rebuilding
+~~~~~~~~~~~~~~~~~~~~
+
+``make views-1g2`` (and ``make views``, which builds all three) writes the grade's views into
+``build/views-1g2``: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode and the routed database, and runs
+the same view checks on them as for the releases, then compares its LEF pins with release 1.1's. ``make
+grade-final`` rebuilds the grade's layout alone into ``build/grade/flow``, and ``make signoff-1g2`` signs it off
+and runs its own checks. The grade's 429 spare cells are all unused: ``doc/spare_cells_1g2.csv``, written by ``make
+grade-spare-list`` from its final database, lists 396 free spares and 33 tie cells. A metal-only change to the
+grade starts from that database and that list, as release 1.1 started from release 1.0's.
+
+
 Hand-off views
 --------------
 
@@ -1108,7 +1385,9 @@ Rebuilding
 Every view comes from the committed files. From a clean checkout, ``make signoff`` runs the flow from
 synthesis to the GDS, the whole sign-off of the final layout and the project's own checks (four-state
 runs, scan shift, clock, threshold mix, stage slacks, floorplan check and the equivalence of the
-routed netlist with the RTL), then the same for release 1.1 on the ECO layout. ``make views`` then
-builds and checks the views of both layouts, into ``build/views`` and ``build/views-1.1``. ``make release`` does all of it,
-with the sign-off held to the release bars, where nothing may be open. From a clean checkout at
-eight threads, ``make release`` takes about half an hour, most of it in the two sign-offs.
+routed netlist with the RTL), then the same for release 1.1 on the ECO layout and for release 2.0 on the
+grade's layout, whose checks add the clock arrival against release 1.1 and its pin list. ``make views`` then
+builds and checks the views of the three layouts, into ``build/views``, ``build/views-1.1`` and
+``build/views-1g2``. ``make release`` does all of it, with the sign-off held to the release bars, where nothing
+may be open. From a clean checkout of 41aa715 at eight threads, ``make release`` took 91 minutes for the three
+layouts, most of it in the three sign-offs.

@@ -291,7 +291,8 @@ synthesis margin.
      - not recorded
    * - `Release 2.0, the 1.2 GHz grade <release-2.0.rst>`_
      - 24b87ef (figures in 41aa715)
-     - GDS, SIGNOFF PASS, own checks, views
+     - GDS; SIGNOFF PASS, then SIGNOFF PASS at the release bars for all three layouts from a clean checkout of
+       41aa715; own checks, views
      - +30.2 (func), +13.0 (shift)
      - 0
      - +8.9

@@ -192,3 +192,35 @@ picture (``make unit-picture`` on the same database) shows the regions of releas
 .. image:: release-2.0-units.png
    :width: 720px
    :alt: Cells of the grade coloured by unit
+
+Release run
+-----------
+
+Release 2.0 is commit 41aa715. A clean checkout of it ran ``make release`` with an empty HOME at 8 threads. It
+rebuilt the three layouts from synthesis, signed each off at the release bars, ran the own checks and the
+proofs, rebuilt the release 1.0 and 1.1 commits for the compares, and built and checked the views of all three. It
+ended with exit status 0 after 5,447 s (91 minutes):
+
+::
+
+    SIGNOFF PASS tmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    check-floorplan: all pass
+    release 1.0 (319876c) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-1.1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    check-floorplan: all pass
+    release 1.1 (98d8782) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu_1g2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    check-floorplan: all pass
+    check-arrival slow: pass, every difference within 10 ps
+    check-arrival fast: pass, every difference within 10 ps
+    grade-pin-list: grade/pins_1_1.txt holds release 1.1's 613 signal pins
+    lef-pins: build/views-1g2/tmu.lef has the 615 pins of build/views-1.1/tmu.lef (names, direction, use, layers
+      and shapes) and its size, 155.736 x 108.54 um
+
+``record`` passed 21 of 21 items in each sign-off, so every recorded figure of the three layouts was met again, and
+the three equivalence proofs printed ``Verdict: EQUIVALENT``. The lock is not applicable outside the project's
+folder. The grade's final DEF of the clean checkout equals the one above byte for byte, and its GDS compares equal
+(``strmcmp``).
+
+A second clean checkout of 41aa715 ran ``.ci/run`` with an empty HOME at the same time: ``11 passed, 0 failed`` in
+1,118 s (19 minutes), the grade's five steps among them.
