@@ -224,3 +224,12 @@ folder. The grade's final DEF of the clean checkout equals the one above byte fo
 
 A second clean checkout of 41aa715 ran ``.ci/run`` with an empty HOME at the same time: ``11 passed, 0 failed`` in
 1,118 s (19 minutes), the grade's five steps among them.
+
+In the project's folder, where the lock is compared, ``make signoff`` at 3b92b24, whose layout inputs are those of
+24b87ef, rebuilt nothing and ran the three sign-offs and their own checks in 3,902 s, ending with exit status 0:
+
+::
+
+    SIGNOFF PASS tmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tmu-1.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tmu_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
