@@ -13,7 +13,7 @@ export NETLIST = $(SYNTH_DIR)/tmu.v
 CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
 
 .PHONY: synth floorplan place def picture cts route eco final gds spare-list check-floorplan early signoff signoff-1.0 \
-	signoff-1.1 signoff-1g2 release FORCE
+	signoff-1.1 signoff-1g2 signoff-2.1 release FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -43,12 +43,12 @@ $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report.tcl,PLACE_DENSITY \
-	  PORT_BUFFER SLEW_MARGIN CAP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SPARE_MIX SPARE_TIE SPARE_COLUMNS SPARE_ROWS SPARE_MARGIN SRAM_HALO)
+	  SRAM_CLOCK_GATES PORT_BUFFER SLEW_MARGIN CAP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SPARE_MIX SPARE_TIE SPARE_COLUMNS SPARE_ROWS SPARE_MARGIN SRAM_HALO)
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/place.sha flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/report.tcl,CTS_ROOT_BUFFER CTS_BUFFERS \
 	  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR CTS_SHIFT_REPAIR CLOCK_ROOT_DELAY SLEW_MARGIN CAP_MARGIN SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
-	  SRAM_HALO SETUP_MARGIN HOLD_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK)
+	  SRAM_CLOCK_GATES SRAM_HALO SETUP_MARGIN HOLD_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK)
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$(FLOW_DIR)/cts.sha flow/route.tcl flow/report.tcl,CLOCK_MIN_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_TIME_LIMIT SLEW_MARGIN CAP_MARGIN \
@@ -110,12 +110,13 @@ check-floorplan: $(FLOW_DIR)/place.odb
 early: $(FLOW_DIR)/placed.def
 	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def
 
-# Sign-off of the three layouts, one after the other, each followed by the project's own checks on it
+# Sign-off of the four layouts, one after the other, each followed by the project's own checks on it
 # Every part runs whatever an earlier one gave, and the target fails if any failed. The floorplan check leaves fill
 # out of the utilization.
 SIGNOFF_OUT ?= build/be/signoff
 SIGNOFF_OUT_1_1 = $(SIGNOFF_OUT)-1.1
 SIGNOFF_OUT_1G2 = $(SIGNOFF_OUT)-1g2
+SIGNOFF_OUT_2_1 = $(SIGNOFF_OUT)-2.1
 layout_checks = CLOCK_DB=$(1)/final.odb STAGE_DB=$(1)/final.odb VT_DB=$(1)/final.odb SCAN_DB=$(1)/final.odb \
 	CHECK_DB=$(1)/final.odb
 
@@ -124,6 +125,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
+	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
 	exit $$status
 
 signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
@@ -161,10 +163,24 @@ signoff-1g2: grade-final eco-metal
 	$(MAKE) --no-print-directory check-arrival ARRIVAL_DB=$(GRADE_FLOW_DIR)/final.odb ARRIVAL_REF_DB=$(ECO_FLOW_DIR)/final.odb \
 	  CHECKS_DIR=$(GRADE_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory grade-pin-list || status=1; \
+	$(MAKE) --no-print-directory release-2.0-compare || status=1; \
+	exit $$status
+
+# Release 2.1 against its copy's RTL, with the release 2.0 final layout as the frozen start
+# Its clock arrival is held to release 1.1's, as the grade's is.
+signoff-2.1: power-final grade-final eco-metal
+	@status=0; \
+	$(SIGNOFF) run signoff/tmu_2_1.toml $(SIGNOFF_FLAGS) -D layout=$(POWER_FLOW_DIR)/final.def -D gds=$(POWER_FLOW_DIR)/final.gds \
+	  -D synth=$(POWER_NETLIST) -D start=$(GRADE_FLOW_DIR)/final.def -j $(THREADS) --out $(SIGNOFF_OUT_2_1) || status=1; \
+	$(POWER_MAKE) -k checks check-floorplan $(call layout_checks,$(POWER_FLOW_DIR)) CHECKS_DIR=$(POWER_DIR)/checks \
+	  XCHECK_RTL="$(POWER_RTL_FILES)" XCHECK_NETLIST=$(POWER_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory power-equiv || status=1; \
+	$(MAKE) --no-print-directory check-arrival ARRIVAL_DB=$(POWER_FLOW_DIR)/final.odb ARRIVAL_REF_DB=$(ECO_FLOW_DIR)/final.odb \
+	  CHECKS_DIR=$(POWER_DIR)/checks || status=1; \
 	exit $$status
 
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and
-# the hand-off views of the three layouts built and checked (make views builds them all)
+# the hand-off views of the four layouts built and checked (make views builds them all)
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" SIGNOFF_OUT=build/be/release || status=1; \
@@ -179,3 +195,4 @@ include model/murphi/model.mk
 include flow/views.mk
 include eco/eco.mk
 include grade/grade.mk
+include power/power.mk

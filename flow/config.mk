@@ -96,6 +96,9 @@ export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 20
 export SRAM_CLOCK_REACH = 40
 
+# SRAMs behind clock gates of their own: the tree step keeps each gate in front of its SRAM (0: SRAMs on the tree)
+export SRAM_CLOCK_GATES = 0
+
 # Repair, in ps, from the clock tree on. Hold keeps a margin of its own because flat timing at the top reads hold
 # inside the block a few ps worse than the block timed alone.
 export SETUP_MARGIN = 10

@@ -11,13 +11,26 @@ source flow/report.tcl
 # SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocks them well before the registers around them and
 # costs hold buffers on every SRAM input. We take the SRAMs off the clock while the tree is built and hang each
-# one on the register tree afterwards.
+# one on the register tree afterwards. Where each SRAM has a clock gate of its own, the gate comes off the clock
+# instead and stays in front of the SRAM.
 set sram_clocks {}
 foreach inst [instances_of fakeram7_256x32] {
     set pin [$inst findITerm clk]
-    lappend sram_clocks $inst [$pin getNet]
     $inst setDoNotTouch 0
-    $pin disconnect
+    if {$::env(SRAM_CLOCK_GATES)} {
+        set gate ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+        }
+        if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+            error "[$inst getName]/clk is not driven by a clock gate"
+        }
+        lappend sram_clocks $inst $gate
+        [$gate findITerm CLK] disconnect
+    } else {
+        lappend sram_clocks $inst ""
+        $pin disconnect
+    }
 }
 
 # Tree
@@ -82,7 +95,9 @@ proc register_leaf_buffers {port} {
 # Each SRAM's clock pin lies at the top of its pin channel, where no row reaches, so a buffer at the channel's
 # mouth drives it over some 45 um of wire. The buffer hangs on the register tree, on the feed of the nearest leaf
 # buffer, or a level higher while the SRAM would be clocked later than the registers' mean less a margin. An SRAM
-# clocked a little early needs fewer hold buffers on its inputs, and its read paths have time to spare.
+# clocked a little early needs fewer hold buffers on its inputs, and its read paths have time to spare. A gated
+# SRAM's gate stands beside the buffer and feeds it, and the gate hangs on the tree, so that the aim counts the
+# gate's delay too.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_wire_rc -clock -layer M5
@@ -122,7 +137,7 @@ puts [format "registers of the ungated tree: mean arrival %.1f ps, SRAMs aimed a
 
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set index 0
-foreach {inst net} $sram_clocks {
+foreach {inst gate} $sram_clocks {
     set pin [$inst findITerm clk]
     lassign [centre [$pin getBBox]] x -
     set y [expr {[[$inst getBBox] yMin] - [dbu [expr {$::env(SRAM_HALO) + 0.54}]]}]
@@ -137,15 +152,28 @@ foreach {inst net} $sram_clocks {
     set net [odb::dbNet_create [block] sram_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $inst setDoNotTouch 1
-    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+    if {$gate eq ""} {
+        $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+        $pin connect $net
+        set entry [$buffer findITerm A]
+    } else {
+        # The gate was placed at the mouth, and the buffer goes on its east side
+        set box [$gate getBBox]
+        $buffer setLocation [$box xMax] [$box yMin]
+        set gated [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+        [$buffer findITerm A] connect $gated
+        set entry [$gate findITerm CLK]
+    }
     $buffer setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    set entry_pin "[[$entry getInst] getName]/[[$entry getMTerm] getName]"
 
     set feed [[$nearest findITerm A] getNet]
-    [$buffer findITerm A] connect $feed
+    $entry connect $feed
     estimate_parasitics -placement
-    set delta [expr {[arrival [$inst getName]/clk] - [arrival [$buffer getName]/A]}]
+    set delta [expr {[arrival [$inst getName]/clk] - [arrival $entry_pin]}]
 
     # Of the tree's nets driven within reach of the mouth, the one that brings the SRAM nearest its aim
     set best $feed
@@ -160,11 +188,13 @@ foreach {inst net} $sram_clocks {
         }
     }
     set feed $best
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
+    $entry disconnect
+    $entry connect $feed
     estimate_parasitics -placement
     set late [arrival [$inst getName]/clk]
-    puts [format "%s: clock %.1f ps through %s on %s" [$inst getName] $late [$buffer getName] [$feed getName]]
+    set through [$buffer getName]
+    if {$gate ne ""} { set through "[$gate getName] and $through" }
+    puts [format "%s: clock %.1f ps through %s on %s" [$inst getName] $late $through [$feed getName]]
     incr index
 }
 global_connect

@@ -8,6 +8,29 @@ set_wire_values
 set_layers
 source flow/report.tcl
 
+# SRAM clock gates
+# A gated SRAM's clock gate belongs at the mouth of the SRAM's pin channel, beside the buffer that the tree step
+# puts there. It is held at that spot through both global placements, so that the enable register and the scan
+# enable's buffers are placed and sized for it, and legalization then moves it only to the nearest free site.
+set sram_gates {}
+if {$::env(SRAM_CLOCK_GATES)} {
+    foreach inst [instances_of fakeram7_256x32] {
+        set pin [$inst findITerm clk]
+        set gate ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+        }
+        if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+            error "[$inst getName]/clk is not driven by a clock gate"
+        }
+        lassign [centre [$pin getBBox]] x -
+        set y [expr {[[$inst getBBox] yMin] - [dbu [expr {$::env(SRAM_HALO) + 0.54}]]}]
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+        $gate setPlacementStatus FIRM
+        lappend sram_gates $gate
+    }
+}
+
 # First placement, by wire length, with each unit in its region
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 set boxes [region_boxes]
@@ -39,6 +62,7 @@ in_shift_mode {
 
 # Spare cells, which the scan stitch and the reorder after the clock tree leave out
 source flow/spare_cells.tcl
+foreach gate $sram_gates { $gate setPlacementStatus PLACED }
 detailed_placement
 check_placement -verbose
 

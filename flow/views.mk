@@ -115,5 +115,19 @@ views-1g2-pins:
 	tclsh scripts/lef_pins.tcl $(VIEWS_PINS_REFERENCE) $(VIEWS_PINS_LEF)
 
 ifeq ($(VIEWS_DIR),build/views)
-views: views-1g2
+views: views-1g2 views-2.1
 endif
+
+# Hand-off views of release 2.1, from its own settings, with clk at the grade's period
+# It replaces release 2.0, so its LEF pins are compared with release 2.0's.
+VIEWS_2_1_DIR = build/views-2.1
+
+.PHONY: views-2.1
+
+views-2.1: power-final views-1g2
+	@status=0; \
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_2_1_DIR) VIEWS_LAYOUT=$(POWER_FLOW_DIR) FLOW_SETTINGS=$(POWER_SETTINGS) \
+	  VIEWS_CLK_PERIOD=$(VIEWS_1G2_CLK_PERIOD) || status=1; \
+	$(MAKE) --no-print-directory views-1g2-pins VIEWS_PINS_REFERENCE=$(VIEWS_1G2_DIR)/tmu.lef VIEWS_PINS_LEF=$(VIEWS_2_1_DIR)/tmu.lef \
+	  || status=1; \
+	exit $$status

@@ -89,3 +89,20 @@ grade-spare-list: $(GRADE_FLOW_DIR)/final.odb
 	  $(LAYOUT) flow/spare_list.tcl > $(GRADE_DIR)/spare_list.log 2>&1 || { tail -5 $(GRADE_DIR)/spare_list.log; exit 1; }
 	tail -2 $(GRADE_DIR)/spare_list.log
 	cp $(GRADE_FLOW_DIR)/spare_use.csv doc/spare_cells_1g2.csv
+
+# Release 2.0 rebuilt from its own commit, whose DEF and GDS must equal the ones that this checkout builds
+# The rebuild takes no variable from this make's command line.
+RELEASE_2_0 = 41aa715
+RELEASE_2_0_DIR = build/release-2.0
+
+.PHONY: release-2.0-compare
+
+release-2.0-compare: grade-final
+	rm -rf $(RELEASE_2_0_DIR)
+	mkdir -p $(RELEASE_2_0_DIR)
+	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR)
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_2_0_DIR) --no-print-directory grade-final > $(RELEASE_2_0_DIR)/build.log 2>&1 || \
+	  { tail -20 $(RELEASE_2_0_DIR)/build.log; exit 1; }
+	cmp $(RELEASE_2_0_DIR)/build/grade/flow/final.def $(GRADE_FLOW_DIR)/final.def
+	$(LAYOUT_COMPARE) $(RELEASE_2_0_DIR)/build/grade/flow/final.gds $(GRADE_FLOW_DIR)/final.gds
+	@echo "release 2.0 ($(RELEASE_2_0)) rebuilt: DEF and GDS equal to this checkout's"
