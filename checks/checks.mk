@@ -187,3 +187,17 @@ DRC_RUNS ?= $(SIGNOFF_OUT)
 .PHONY: drc-windows
 drc-windows:
 	@DRC_RUNS='$(DRC_RUNS)' $(STREAM) scripts/drc_windows.py
+
+# Power of a signed-off layout by part: sign-off's figures beside a reference run's, the parts of the block, each
+# SRAM with its shares of enabled and clocked cycles, and the registers' clock gates
+POWER_SPLIT_DB ?= $(FLOW_DIR)/final.odb
+POWER_SPLIT_RUN ?= $(SIGNOFF_OUT)
+POWER_SPLIT_REF_RUN ?=
+POWER_SPLIT_SRAM_MW ?= 2.5
+
+.PHONY: power-split
+
+power-split:
+	@mkdir -p $(CHECKS_DIR)/power
+	@$(call run_script,POWER_DB=$(POWER_SPLIT_DB) POWER_RUN=$(POWER_SPLIT_RUN) POWER_REF_RUN=$(POWER_SPLIT_REF_RUN) \
+	  POWER_SRAM_MW=$(POWER_SPLIT_SRAM_MW),scripts/power_split.tcl,$(CHECKS_DIR)/power/power_split.log,power-split)

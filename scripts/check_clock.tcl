@@ -15,10 +15,11 @@ proc clock_network {port} {
     set sinks {}
     set buffers 0
     set gates 0
-    set queue [list [[$::block findBTerm $port] getNet]]
+    set gated_srams 0
+    set queue [list [[$::block findBTerm $port] getNet] 0]
     set trunk ""
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue net gated]
         set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
         if {$trunk eq ""} {
             set single [expr {[llength $loads] == 1}]
@@ -32,22 +33,23 @@ proc clock_network {port} {
             set pin [[$iterm getMTerm] getName]
             if {[[$inst getMaster] isBlock] && $pin eq "clk"} {
                 lappend sinks $iterm
+                incr gated_srams $gated
             } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
                 lappend sinks $iterm
             } elseif {[regexp {^ICG} $master] && $pin eq "CLK"} {
                 incr gates
-                lappend queue [[$inst findITerm GCLK] getNet]
+                lappend queue [[$inst findITerm GCLK] getNet] 1
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 incr buffers
                 foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] $gated }
                 }
             } else {
                 fail "$port reaches [$inst getName]/$pin ($master), which is neither a tree cell nor a clock pin"
             }
         }
     }
-    list $sinks $buffers $gates $trunk
+    list $sinks $buffers $gates $trunk $gated_srams
 }
 
 proc sta_pin {iterm} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
@@ -73,7 +75,7 @@ set reached 0
 set misses 0
 puts "$check $corner: $database, parasitics $parasitics"
 foreach {clock limits} {clk 1 pclk 0} {
-    lassign [clock_network $clock] sinks buffers gates trunk
+    lassign [clock_network $clock] sinks buffers gates trunk gated_srams
     incr reached [llength $sinks]
     if {[llength $sinks] == 0} { fail "$clock reaches no register" }
     set srams [llength [lmap iterm $sinks { if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else continue }]]
@@ -97,8 +99,8 @@ foreach {clock limits} {clk 1 pclk 0} {
         if {[$iterm isInputSignal]} { arrival $iterm max } else continue
     }]]
 
-    puts [format "%-4s %5d registers and %d SRAMs, %d buffers and inverters, %d gates" \
-        $clock [expr {[llength $sinks] - $srams}] $srams $buffers $gates]
+    puts [format "%-4s %5d registers and %d SRAMs (%d behind clock gates), %d buffers and inverters, %d gates" \
+        $clock [expr {[llength $sinks] - $srams}] $srams $gated_srams $buffers $gates]
     puts [format "     insertion %.1f ps at %s, earliest %.1f ps at %s" \
         $insertion [$latest getName] $first [$earliest getName]]
     puts [format "     skew %.1f ps (late arrivals %.1f, early %.1f, latest late to earliest early %.1f)" \
