@@ -201,3 +201,19 @@ power-split:
 	@mkdir -p $(CHECKS_DIR)/power
 	@$(call run_script,POWER_DB=$(POWER_SPLIT_DB) POWER_RUN=$(POWER_SPLIT_RUN) POWER_REF_RUN=$(POWER_SPLIT_REF_RUN) \
 	  POWER_SRAM_MW=$(POWER_SPLIT_SRAM_MW),scripts/power_split.tcl,$(CHECKS_DIR)/power/power_split.log,power-split)
+
+# Reset of the descriptor table alone, on either release's table
+# Release 2.1's table has a scan_en port, which the bench ties low when DESC_RESET_DEFINES defines HAS_SCAN_EN.
+DESC_RESET_RTL ?= $(RTL_FILES)
+DESC_RESET_DEFINES ?=
+DESC_RESET_DIR = $(CHECKS_DIR)/desc_reset
+DESC_RESET_FILES = $(filter %/tmu_desc_table.v %/tmu_sync.v %/tmu_clock_gate.v,$(DESC_RESET_RTL)) \
+	tb/cells/ICGx1_ASAP7_75t_L.v tests/descriptors/tmu_desc_reset_tb.sv
+DESC_RESET_RUN = $(call simulate,$(DESC_RESET_DIR)/desc_reset.f,tmu_desc_reset_tb)
+
+.PHONY: check-desc-reset
+
+check-desc-reset:
+	@mkdir -p $(DESC_RESET_DIR)
+	@printf '%s\n' $(DESC_RESET_DEFINES) $(DESC_RESET_FILES) > $(DESC_RESET_DIR)/desc_reset.f
+	@$(call run_bench,$(DESC_RESET_RUN),$(DESC_RESET_DIR)/desc_reset.log,DESC-RESET PASS)
