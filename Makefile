@@ -170,11 +170,14 @@ signoff-1g2: grade-final eco-metal
 # Its clock arrival is held to release 1.1's, as the grade's is.
 signoff-2.1: power-final grade-final eco-metal
 	@status=0; \
-	$(SIGNOFF) run signoff/tmu_2_1.toml $(SIGNOFF_FLAGS) -D layout=$(POWER_FLOW_DIR)/final.def -D gds=$(POWER_FLOW_DIR)/final.gds \
-	  -D synth=$(POWER_NETLIST) -D start=$(GRADE_FLOW_DIR)/final.def -j $(THREADS) --out $(SIGNOFF_OUT_2_1) || status=1; \
+	$(SIGNOFF) run signoff/tmu_2_1.toml $(SIGNOFF_FLAGS) -D source=$(POWER_SOURCE) -D layout=$(POWER_FLOW_DIR)/final.def \
+	  -D gds=$(POWER_FLOW_DIR)/final.gds -D synth=$(POWER_NETLIST) -D start=$(GRADE_FLOW_DIR)/final.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT_2_1) || status=1; \
 	$(POWER_MAKE) -k checks check-floorplan $(call layout_checks,$(POWER_FLOW_DIR)) CHECKS_DIR=$(POWER_DIR)/checks \
 	  XCHECK_RTL="$(POWER_RTL_FILES)" XCHECK_NETLIST=$(POWER_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory power-equiv || status=1; \
+	$(MAKE) --no-print-directory check-desc-reset DESC_RESET_RTL="$(POWER_RTL_FILES)" DESC_RESET_DEFINES=+define+HAS_SCAN_EN \
+	  CHECKS_DIR=$(POWER_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory check-arrival ARRIVAL_DB=$(POWER_FLOW_DIR)/final.odb ARRIVAL_REF_DB=$(ECO_FLOW_DIR)/final.odb \
 	  CHECKS_DIR=$(POWER_DIR)/checks || status=1; \
 	exit $$status

@@ -1,15 +1,22 @@
 # Continuous integration, in steps that pass or fail on their own
 
 CI_DIR ?= build/ci
-CI_STEPS = function function-1.1 flow equiv early floorplan function-1g2 flow-1g2 equiv-1g2 early-1g2 floorplan-1g2
+
+# Two steps run side by side. The flow keeps its own thread count, so its results stay those of a lone run, and
+# sign-off's bench and mutant runs take six threads, so that a pair of steps fits the machine's cores.
+CI_JOBS ?= 2
+CI_SIGNOFF_JOBS ?= 6
+CI_STEPS = function function-1.1 flow equiv early floorplan function-1g2 equiv-1g2 function-2.1 flow-2.1 equiv-2.1 early-2.1 \
+	floorplan-2.1
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # Every step runs, but those that need a placed design are counted as failed without running once its flow fails.
+# A copy that two steps read is made once, as a prerequisite of both, before either starts.
 ci:
 	@rm -rf $(CI_DIR)/passed
 	@mkdir -p $(CI_DIR)/passed
-	-@$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_STEPS))
+	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(addprefix ci-,$(CI_STEPS))
 	@for step in $(CI_STEPS); do [ -e $(CI_DIR)/passed/$$step ] || echo "failed: $$step"; done
 	@passed=$$(ls $(CI_DIR)/passed | wc -l); \
 	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
@@ -17,13 +24,12 @@ ci:
 
 # Bench, coverage and mutants on the RTL
 ci-function:
-	$(SIGNOFF) run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
+	$(SIGNOFF) run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function
 	@touch $(CI_DIR)/passed/function
 
 # The same on the release 1.1 copy, with the patched RTL, bench and cases
-ci-function-1.1:
-	$(MAKE) --no-print-directory eco-source
-	$(SIGNOFF) run signoff/tmu_1_1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function-1.1
+ci-function-1.1: eco-source
+	$(SIGNOFF) run signoff/tmu_1_1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function-1.1
 	@touch $(CI_DIR)/passed/function-1.1
 
 # Synthesis, floorplan and placement, which stop on an unconstrained endpoint, a constraint that names no object,
@@ -37,32 +43,43 @@ ci-equiv: ci-flow
 	@touch $(CI_DIR)/passed/equiv
 
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def -j $(THREADS) --out $(CI_DIR)/early
+	$(SIGNOFF) run signoff/tmu.toml --early $(FLOW_DIR)/placed.def -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/early
 	@touch $(CI_DIR)/passed/early
 
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	@touch $(CI_DIR)/passed/floorplan
 
-# The 1.2 GHz grade: bench, coverage and mutants on its copy, its flow through global placement, and the same checks
-# of the placed design
-ci-function-1g2:
-	$(MAKE) --no-print-directory grade-source
-	$(SIGNOFF) run signoff/tmu_1g2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function-1g2
+# The 1.2 GHz grade: bench, coverage and mutants on its copy, and the proof of its synthesized netlist
+# Its layout is frozen and make signoff rebuilds it, so its flow is left out here.
+ci-function-1g2: grade-source
+	$(SIGNOFF) run signoff/tmu_1g2.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function-1g2
 	@touch $(CI_DIR)/passed/function-1g2
 
-ci-flow-1g2:
-	$(MAKE) --no-print-directory grade-def
-	@touch $(CI_DIR)/passed/flow-1g2
-
-ci-equiv-1g2: ci-flow-1g2
-	$(MAKE) --no-print-directory grade-equiv GRADE_EQUIV_NETLIST=$(GRADE_FLOW_DIR)/placed.v GRADE_EQUIV_DIR=$(CI_DIR)/equiv-1g2
+ci-equiv-1g2: grade-source
+	$(MAKE) --no-print-directory grade-equiv GRADE_EQUIV_NETLIST=$(GRADE_NETLIST) GRADE_EQUIV_DIR=$(CI_DIR)/equiv-1g2
 	@touch $(CI_DIR)/passed/equiv-1g2
 
-ci-early-1g2: ci-flow-1g2
-	$(SIGNOFF) run signoff/tmu_1g2.toml --early $(GRADE_FLOW_DIR)/placed.def -j $(THREADS) --out $(CI_DIR)/early-1g2
-	@touch $(CI_DIR)/passed/early-1g2
+# Release 2.1: bench, coverage and mutants on its copy, the descriptor table's reset alone, its flow through global
+# placement, and the same checks of the placed design
+ci-function-2.1: power-source
+	$(SIGNOFF) run signoff/tmu_2_1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function-2.1
+	$(MAKE) --no-print-directory check-desc-reset DESC_RESET_RTL="$(POWER_RTL_FILES)" DESC_RESET_DEFINES=+define+HAS_SCAN_EN \
+	  CHECKS_DIR=$(CI_DIR)/function-2.1
+	@touch $(CI_DIR)/passed/function-2.1
 
-ci-floorplan-1g2: ci-flow-1g2
-	$(GRADE_MAKE) check-floorplan
-	@touch $(CI_DIR)/passed/floorplan-1g2
+ci-flow-2.1: power-source
+	$(MAKE) --no-print-directory power-def
+	@touch $(CI_DIR)/passed/flow-2.1
+
+ci-equiv-2.1: ci-flow-2.1
+	$(MAKE) --no-print-directory power-equiv POWER_EQUIV_NETLIST=$(POWER_FLOW_DIR)/placed.v POWER_EQUIV_DIR=$(CI_DIR)/equiv-2.1
+	@touch $(CI_DIR)/passed/equiv-2.1
+
+ci-early-2.1: ci-flow-2.1
+	$(SIGNOFF) run signoff/tmu_2_1.toml --early $(POWER_FLOW_DIR)/placed.def -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/early-2.1
+	@touch $(CI_DIR)/passed/early-2.1
+
+ci-floorplan-2.1: ci-flow-2.1
+	$(POWER_MAKE) check-floorplan
+	@touch $(CI_DIR)/passed/floorplan-2.1

@@ -1,9 +1,10 @@
 include = ["signoff/tmu_2_1.limits.toml", "signoff/tmu.common.toml"]
 name = "tmu-2.1"
-design = "build/power/source/design.json"
+design = "$source/design.json"
 
 # Release 2.1's layout, and the release 2.0 final layout whose place in the chip it takes
 [vars]
+source = "build/power/source"
 layout = "build/power/flow/final.def"
 gds = "build/power/flow/final.gds"
 synth = "build/power/synth/tmu.v"
