@@ -37,6 +37,25 @@ tmu-1.1,setup_slack_ns,0.009574
 tmu-1.1,synth_cells,32164
 tmu-1.1,timed_endpoints,38905
 tmu-1.1,wire_length_um,257215
+tmu-2.1,bench_cycles,8245
+tmu-2.1,bench_gnt_to_res_cycles,12
+tmu-2.1,bench_req_to_tap_cycles,24
+tmu-2.1,bench_throughput_pct,100
+tmu-2.1,bench_workload_from_ns,1030
+tmu-2.1,bench_workload_to_ns,6875
+tmu-2.1,cell_area_um2,6005.46
+tmu-2.1,core_area_um2,15780.6
+tmu-2.1,die_area_um2,16903.6
+tmu-2.1,excepted_endpoints,16782
+tmu-2.1,exceptions,9
+tmu-2.1,hold_slack_ns,0.008316
+tmu-2.1,max_delays_ns,11
+tmu-2.1,period_ns,0.833
+tmu-2.1,power_mw,42.1792
+tmu-2.1,setup_slack_ns,0.012519
+tmu-2.1,synth_cells,32223
+tmu-2.1,timed_endpoints,38977
+tmu-2.1,wire_length_um,258731
 tmu_1g2,bench_cycles,8245
 tmu_1g2,bench_gnt_to_res_cycles,12
 tmu_1g2,bench_req_to_tap_cycles,24
