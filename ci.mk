@@ -6,8 +6,7 @@ CI_DIR ?= build/ci
 # sign-off's bench and mutant runs take six threads, so that a pair of steps fits the machine's cores.
 CI_JOBS ?= 2
 CI_SIGNOFF_JOBS ?= 6
-CI_STEPS = function function-1.1 flow equiv early floorplan function-1g2 equiv-1g2 function-2.1 flow-2.1 equiv-2.1 early-2.1 \
-	floorplan-2.1
+CI_STEPS = function function-1.1 flow equiv early floorplan function-1g2 function-2.1 flow-2.1 equiv-2.1 early-2.1 floorplan-2.1
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -50,15 +49,12 @@ ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	@touch $(CI_DIR)/passed/floorplan
 
-# The 1.2 GHz grade: bench, coverage and mutants on its copy, and the proof of its synthesized netlist
-# Its layout is frozen and make signoff rebuilds it, so its flow is left out here.
+# The 1.2 GHz grade: bench, coverage and mutants on its copy
+# Its layout is frozen and make signoff rebuilds it and proves its netlist, so its flow is left out here. The proof
+# needs the stitched netlist of the placed design, whose scan ports the synthesized one lacks.
 ci-function-1g2: grade-source
 	$(SIGNOFF) run signoff/tmu_1g2.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function-1g2
 	@touch $(CI_DIR)/passed/function-1g2
-
-ci-equiv-1g2: grade-source
-	$(MAKE) --no-print-directory grade-equiv GRADE_EQUIV_NETLIST=$(GRADE_NETLIST) GRADE_EQUIV_DIR=$(CI_DIR)/equiv-1g2
-	@touch $(CI_DIR)/passed/equiv-1g2
 
 # Release 2.1: bench, coverage and mutants on its copy, the descriptor table's reset alone, its flow through global
 # placement, and the same checks of the placed design
