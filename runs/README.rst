@@ -299,6 +299,33 @@ synthesis margin.
      - 0
      - 0
      - 6,051
+   * - `Release 2.1, gates moved to the channel mouths at the tree <power-first-tree.rst>`_
+     - the SRAM gate patch of 84a8a07, the tree step placing the gates (not committed)
+     - GDS; sign-off fails setup in shift at SS (-63.1 ps, 313 endpoints, scan enable into the gates); 42.78 mW
+     - +0.1 (func), -63.1 (shift)
+     - -6.418 ns (shift)
+     - +8.3
+     - 14 tracks, 0 edges short
+     - 0
+     - 6,045
+   * - `Release 2.1, gates held at the mouths <power-first-tree.rst>`_
+     - 84a8a07
+     - GDS; every sign-off check but the record passes; 42.95 mW
+     - +11.5 (func), +0.3 (shift)
+     - 0
+     - +8.3
+     - 15 tracks, 0 edges short
+     - 0
+     - 6,088
+   * - `Release 2.1, descriptor entries gated <power-split.rst>`_
+     - eeeb411 (figures in e8dbe47)
+     - GDS; SIGNOFF PASS; 42.18 mW
+     - +27.9 (func), +12.5 (shift)
+     - 0
+     - +8.3
+     - 13 tracks, 0 edges short
+     - 0
+     - 6,005
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
