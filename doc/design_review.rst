@@ -336,6 +336,63 @@ test or run below; the runs are recorded in ``runs/grade-first-placement.rst``,
        of the grade
      - closed
 
+
+Release 2.1 (specification section "Release 2.1: power recovery of the 1.2 GHz grade") is the grade with a clock
+gate in front of each SRAM, against a power ceiling. Its plan came with four review cases of its own. Each has its
+test or run below; the runs are recorded in ``runs/power-first-tree.rst``, ``runs/power-split.rst`` and
+``runs/release-2.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - The shared tree step takes each SRAM's clock pin off the clock and hangs the SRAM on the
+       ungated tree. With a gate in front, the gate would drive nothing, so the proofs fail or the
+       power stays near 57 mW. Without the step, a small gate drives 45 um of wire and the 25 fF
+       pin, about 270 ps of transition at SS against the 60 ps clock-pin limit.
+     - high
+     - Behind ``SRAM_CLOCK_GATES`` (off by default) the placement holds each gate at its pin
+       channel's mouth, and the tree step takes the gate's clock pin off the clock, keeps the
+       channel buffer between gate and SRAM, and hangs the gate on the tree. The released layouts
+       build as before.
+     - The clock check counts 8 SRAMs behind clock gates, the placed netlist's proof in CI
+       (``ci-equiv-2.1``), sign-off's ``equiv``, ``rtl`` and ``electrical`` checks, and release
+       1.0, 1.1 and 2.0 rebuilt equal in DEF and GDS. The step stops on a database without gates
+     - closed
+   * - P2
+     - A fourth layout in CI the way the grade was added takes it from 19 to about 34 minutes.
+     - high
+     - CI runs release 2.1's bench, coverage, mutants, flow through placement, proof, early
+       sign-off and floorplan check. Release 2.0 keeps its bench and the proof of its synthesized
+       netlist, and its flow leaves CI. Two steps run side by side.
+     - ``.ci/run`` on a clean checkout, timed in ``runs/release-2.1.rst``
+     - closed
+   * - P3
+     - A gate ahead of the SRAMs' feed, or an aim at the registers' mean, clocks the SRAMs 20 to
+       25 ps later than release 2.0's, and their 336 input pins need 12 to 15 ps more hold delay
+       at FF.
+     - medium
+     - The tree step keeps release 2.0's lead of 20 ps on the registers' mean, with the gate's
+       delay in the sum.
+     - Hold buffers on SRAM inputs, ``make hold-buffers``: 68 on release 2.1's final layout
+       against release 2.0's 112 (``runs/power-first-tree.rst``, ``runs/release-2.1.rst``)
+     - closed
+   * - P4
+     - A new netlist placed afresh can move the ``clk`` arrival by 5 ps either way, and the root
+       delay comes in coarse steps, so release 2.1 can fail the 10 ps arrival check.
+     - medium
+     - The arrival check was run at the first tree. The tree on release 2.1's placement arrived
+       14 ps later than the grade's, so release 2.1 has no root delay.
+     - ``make check-arrival`` at the first tree (``runs/power-first-tree.rst``) and on the final
+       layout in ``make signoff-2.1``
+     - closed
 The first review also worked through and found sound the stage sums of both pipelines, the tap skid
 under any ``tap_ready`` pattern, the four banks of a sample on one face, fill words at the read
 addresses, store accesses in acceptance order, result credits, ``presetn`` alone in mid-handshake,

@@ -417,6 +417,12 @@ cycle while an accepted fill or grant read waits for it, so a grant can be accep
 and the result port delivers one result per cycle, less one cycle for each fill and each replay
 slot.
 
+Clock gating in release 2.1. Release 2.1 clocks each SRAM only in the cycles in which it reads or
+writes, and each descriptor entry only in the cycles in which it is written or cleared. Nothing at
+the ports changes: every rule, latency and reset behaviour in this document holds for it unchanged.
+An SRAM's read data holds while its clock is stopped, so the crossbar sees the word of the SRAM's
+last read, just as it does in the earlier releases when an SRAM is not enabled.
+
 
 Ready outputs
 -------------
