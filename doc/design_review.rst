@@ -370,9 +370,10 @@ test or run below; the runs are recorded in ``runs/power-first-tree.rst``, ``run
      - A fourth layout in CI the way the grade was added takes it from 19 to about 34 minutes.
      - high
      - CI runs release 2.1's bench, coverage, mutants, flow through placement, proof, early
-       sign-off and floorplan check. Release 2.0 keeps its bench and the proof of its synthesized
-       netlist, and its flow leaves CI. Two steps run side by side.
-     - ``.ci/run`` on a clean checkout, timed in ``runs/release-2.1.rst``
+       sign-off and floorplan check. Release 2.0 keeps its bench in CI, and its flow and proof run in
+       ``make signoff`` only. Two steps run side by side.
+     - ``.ci/run`` on a clean checkout of 89fcc8c with an empty HOME: 12 passed, 0 failed, in
+       11 min 47 s (``runs/release-2.1.rst``)
      - closed
    * - P3
      - A gate ahead of the SRAMs' feed, or an aim at the registers' mean, clocks the SRAMs 20 to
