@@ -337,6 +337,13 @@ test or run below; the runs are recorded in ``runs/grade-first-placement.rst``,
      - closed
 
 
+The first review also worked through and found sound the stage sums of both pipelines, the tap skid
+under any ``tap_ready`` pattern, the four banks of a sample on one face, fill words at the read
+addresses, store accesses in acceptance order, result credits, ``presetn`` alone in mid-handshake,
+scan shift and capture, the full-scale blend, the stage timing of the arithmetic and of the SRAM and
+crossbar path, the port paths, the pins per edge, the IR drop and the SLVT plan.
+
+
 Release 2.1 (specification section "Release 2.1: power recovery of the 1.2 GHz grade") is the grade with a clock
 gate in front of each SRAM, against a power ceiling. Its plan came with four review cases of its own. Each has its
 test or run below; the runs are recorded in ``runs/power-first-tree.rst``, ``runs/power-split.rst`` and
@@ -382,7 +389,7 @@ test or run below; the runs are recorded in ``runs/power-first-tree.rst``, ``run
      - medium
      - The tree step keeps release 2.0's lead of 20 ps on the registers' mean, with the gate's
        delay in the sum.
-     - Hold buffers on SRAM inputs, ``make hold-buffers``: 68 on release 2.1's final layout
+     - Hold buffers on SRAM inputs, ``make hold-buffers``: 75 on release 2.1's final layout
        against release 2.0's 112 (``runs/power-first-tree.rst``, ``runs/release-2.1.rst``)
      - closed
    * - P4
@@ -394,8 +401,9 @@ test or run below; the runs are recorded in ``runs/power-first-tree.rst``, ``run
      - ``make check-arrival`` at the first tree (``runs/power-first-tree.rst``) and on the final
        layout in ``make signoff-2.1``
      - closed
-The first review also worked through and found sound the stage sums of both pipelines, the tap skid
-under any ``tap_ready`` pattern, the four banks of a sample on one face, fill words at the read
-addresses, store accesses in acceptance order, result credits, ``presetn`` alone in mid-handshake,
-scan shift and capture, the full-scale blend, the stage timing of the arithmetic and of the SRAM and
-crossbar path, the port paths, the pins per edge, the IR drop and the SLVT plan.
+
+The review of release 2.1 also worked through and found sound the power split and the estimate with the gates,
+the enable's timing (the gate latches the register that is ``ce_in`` at the next edge, so the SRAM gets an edge
+exactly when ``ce_in`` is high, fills and replays included), reset and start-up, scan shift and capture with the
+test enable on ``scan_en``, the unchanged chains, the texel store's setup slack for a later SRAM clock, and lower
+current only lowering the IR drop.
