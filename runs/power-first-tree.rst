@@ -12,8 +12,8 @@ Synthesis and placement
 
 Synthesis gave 32,784 cells with 7,510 registers (the grade 32,591 and 7,510), and its own estimate of the layout
 missed 833 ps by 21 ps (the grade 18 ps). The eight gates are ICGx1 cells of the wrapper. The first placement met
-setup with ideal clocks by +3.7 ps, where the grade's first placement had -41.1 ps; hold before repair was -13.0 ps
-as for the grade. Utilization was 54.9% with taps and SRAMs.
+setup with ideal clocks by +3.7 ps, where release 2.0's placement had -41.1 ps. Hold before repair was -13.0 ps
+as for release 2.0. Utilization was 54.9% with taps and SRAMs.
 
 The tree step with gates
 ------------------------

@@ -68,7 +68,7 @@ The SRAMs
 
 Each SRAM's enabled share is the share of the workload's time in which its ``ce_in`` is high, and its clocked
 share is its clock pin's edges against ``clk``'s, both from sign-off's activity. Without gates each SRAM is
-clocked in every cycle. With them it is clocked exactly when it is enabled; the two shares differ by 0.1% on two
+clocked in every cycle. With them it is clocked exactly when it is enabled. The two shares differ by 0.1% on two
 SRAMs only because the workload window starts and ends mid-cycle. The power includes the 2.5 mW of the
 specification.
 
@@ -186,4 +186,4 @@ was. The bench never writes entry 9 with a non-zero value before an APB reset, s
 same holds for entry 9's reset in the earlier releases. ``make check-desc-reset`` now writes every entry, resets
 the table and checks that all of them read 0. Survivor 10 holds ``issue_taps[3]`` of the texel store at 1, so lane
 3 loads the crossbar in every read slot. We expect this to change no output, because tap 3 is read in the last
-slot of its bank and an SRAM that is not read holds its word, but it was not proved; it is listed in the README.
+slot of its bank and an SRAM that is not read holds its word, but it was not proved. It is listed in the README.
