@@ -172,6 +172,33 @@ Cell counts are in parentheses. Each part was read for what it could give:
   sinks on the ungated tree took 17 buffers and 0.17 mW off it, with no change to the tree step.
 - The hold buffers draw 0.35 mW, 0.8% of the block, so they were left alone.
 
+The hold buffers by the kind of path they delay (``make hold-buffers``) show that the SRAMs kept their lead on the
+registers. Their inputs need fewer buffers than in release 2.0:
+
+.. list-table:: Hold buffers by path class
+   :header-rows: 1
+
+   * - class
+     - release 2.0
+     - SRAM gates
+     - SRAM and descriptor gates
+   * - scan inputs (ending on SI)
+     - 197
+     - 209
+     - 239
+   * - SRAM inputs
+     - 112
+     - 68
+     - 75
+   * - functional
+     - 2,233
+     - 2,256
+     - 2,200
+   * - all
+     - 2,542
+     - 2,533
+     - 2,514
+
 With the descriptor gates the power fell by 0.77 mW: 0.48 mW in the entries, 0.17 mW in the tree and 0.15 mW in
 the logic, where the entries' enable multiplexers went (synthesis gave 32,223 cells against 32,776). Setup slack
 at SS rose from +11.5 to +27.9 ps in function mode and from +0.3 to +12.5 ps in shift mode, and the IR drop of the worse rail fell
