@@ -1031,13 +1031,246 @@ The counts differ from release 1.0's table above because the release 1.1 bench a
 Views and rebuilding
 ~~~~~~~~~~~~~~~~~~~~
 
-``make views-1g2`` (and ``make views``, which builds all three) writes the grade's views into
+``make views-1g2`` (and ``make views``, which builds all four) writes the grade's views into
 ``build/views-1g2``: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode and the routed database, and runs
 the same view checks on them as for the releases, then compares its LEF pins with release 1.1's. ``make
 grade-final`` rebuilds the grade's layout alone into ``build/grade/flow``, and ``make signoff-1g2`` signs it off
 and runs its own checks. The grade's 429 spare cells are all unused: ``doc/spare_cells_1g2.csv``, written by ``make
 grade-spare-list`` from its final database, lists 396 free spares and 33 tie cells. A metal-only change to the
 grade starts from that database and that list, as release 1.1 started from release 1.0's.
+
+
+Release 2.1
+-----------
+
+Release 2.1, commit 89fcc8c, is release 2.0 with less power: a clock gate in front of each SRAM and of each
+descriptor entry, closed with ``clk`` at 833 ps against the same limits and a ceiling of 46.0 mW on the workload. It
+is a drop-in replacement for release 2.0 in the faster part. The integrator swaps release 2.0's views for release
+2.1's and changes nothing else in the chip's floorplan or grid. The specification's section "Release 2.1: power
+recovery of the 1.2 GHz grade" gives the gates and their tree, and ``runs/release-2.1.rst`` the sign-off.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 2.1 against release 2.0
+   * - outline
+     - the same die, 155.736 x 108.540 um, and the same core
+   * - pins
+     - every port at the same place, with the same shape and layer, in the same order, which are
+       release 1.1's. Sign-off's frozen check against release 2.0's final layout passed ports, pins,
+       pin order and outline with 0 changes
+   * - M9 supply straps
+     - unchanged, with every cut under them (frozen layer M9, 0 changes)
+   * - LEF abstract pins
+     - equal: ``make views-2.1`` compares the 615 pins (names, direction, use, layers and shapes)
+       and the size with release 2.0's LEF
+   * - function
+     - release 1.1's, cycle for cycle. Release 2.1's equivalence proof compares its routed netlist
+       with its own RTL, and its bench runs are release 1.1's
+   * - latencies and throughput
+     - 24 cycles from request to tap and 12 from grant to result, 100% on the workload
+   * - Liberty timing at 833 ps
+     - both corners written at 833 ps as for release 2.0, with the figures below
+   * - port budgets outside the block
+     - the same in ps, counted from the mean clock arrival
+   * - scan, spares, resets
+     - the same 17 chains and scan ports, 429 spare cells in the same 33 clusters, all free
+       (``doc/spare_cells_2_1.csv``), the same resets
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 2.1
+   * - power
+     - 42.2 mW on the workload at the typical corner, 32.8 mW of it in the SRAMs (release 2.0: 57.1
+       and 47.0). Estimates, as for the releases before
+   * - current per rail
+     - about 60 mA at 0.7 V (release 2.0: about 82 mA)
+   * - static IR drop inside the block
+     - 1.01% on ``VDD`` (7.07 mV) and 1.12% on ``VSS`` (7.84 mV), against the limit of 1.45% (release
+       2.0: 1.35% on each). Of the 3% per rail, 1.88% (13.2 mV) on ``VSS`` and 1.99% on ``VDD`` is
+       left for the chip's grid above the M9 straps, which now carries about a quarter less current
+       than with release 2.0
+   * - Liberty at SS and FF
+     - the ``clk`` latency is 270.4 ps at SS and 157.4 ps at FF (release 2.0: 274.7 and 163.3), and the
+       clock-to-output ranges are 148.6 to 489.0 ps at SS and 80.8 to 277.3 ps at FF (release 2.0: 145.9 to 501.2 and 79.3
+       to 281.1)
+   * - clock gates
+     - 116 in all (release 2.0: 92): one in front of each SRAM and one in front of each descriptor
+       entry, each with its test enable on ``scan_en``
+   * - GDS, netlist, SPEF, routed database
+     - release 2.1's own: other cells, placement and wiring under the same pins and M9 straps
+
+Sign-off's mean clock arrival at the registers, from which the neighbours' port budgets count:
+
+.. list-table:: Mean clock arrival at the registers, whole sign-offs, ps
+   :header-rows: 1
+   :widths: 22 16 16 16 15 15
+
+   * - clock and corner
+     - release 1.1
+     - release 2.0
+     - release 2.1
+     - against 1.1
+     - against 2.0
+   * - ``clk``, SS
+     - 258.2
+     - 259.6
+     - 252.8
+     - -5.4
+     - -6.8
+   * - ``clk``, TT
+     - 191.3
+     - 191.9
+     - 187.7
+     - -3.6
+     - -4.2
+   * - ``clk``, FF
+     - 152.9
+     - 152.9
+     - 150.6
+     - -2.3
+     - -2.3
+   * - ``pclk``, SS
+     - 61.8
+     - 61.1
+     - 59.1
+     - -2.7
+     - -2.0
+   * - ``pclk``, FF
+     - 36.6
+     - 36.0
+     - 35.3
+     - -1.3
+     - -0.7
+
+The limit is 10 ps against release 1.1 at SS and FF. The project's own arrival check (``make check-arrival``) over
+the port registers reads -2.5 ps at the budget reference and -4.1 ps over 574 port registers for ``clk`` at SS, -0.1 and
+-1.3 ps at FF, and -2.8 and -1.3 ps for ``pclk`` at SS and FF. Release 1.1 has 576 ``clk`` port registers by the
+same trace. The two that release 2.1's netlist lacks were not looked into. Sign-off holds the ``clk`` port registers within 41.65 ps of the mean; they lie
+within 8.5 ps at SS. The hold slack of the APB inputs at FF is +8.3 ps on ``apb_pwdata[18]``.
+
+Worst slack per stage
+~~~~~~~~~~~~~~~~~~~~~
+
+From ``make check-stages`` on release 2.1's routed database (``build/power/flow/final.odb``), in function mode at
+833 ps, with the flow's extraction of the routed wires. Slacks are in ps.
+
+.. list-table:: Worst slack per stage, release 2.1
+   :header-rows: 1
+   :widths: 12 30 14 14 14 16
+
+   * - pipeline
+     - stage
+     - endpoints
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - address
+     - ``tmu_addr_ctrl``
+     - 270
+     - 23.0
+     - 40.5
+     - 14.3
+   * - address
+     - ``tmu_face_select``
+     - 256
+     - 105.0
+     - 38.6
+     - 13.1
+   * - address
+     - ``tmu_recip``
+     - 1,655
+     - 24.9
+     - 33.8
+     - 10.6
+   * - address
+     - ``tmu_project``
+     - 765
+     - 22.2
+     - 34.4
+     - 11.5
+   * - address
+     - ``tmu_quad_lod``
+     - 3,570
+     - 27.1
+     - 32.2
+     - 9.3
+   * - address
+     - ``tmu_tap_gen``
+     - 1,093
+     - 67.3
+     - 34.7
+     - 12.2
+   * - address
+     - outputs
+     - 122
+     - 112.8
+     - 121.1
+     - 54.9
+   * - filter
+     - ``tmu_store_arb``
+     - 456
+     - 28.5
+     - 30.9
+     - 9.6
+   * - filter
+     - ``tmu_texel_store``
+     - 1,489
+     - 125.5
+     - 34.0
+     - 10.8
+   * - filter
+     - ``tmu_filter``
+     - 2,943
+     - 28.9
+     - 36.4
+     - 12.3
+   * - filter
+     - ``tmu_result_fifo``
+     - 2,090
+     - 38.3
+     - 35.4
+     - 10.6
+   * - filter
+     - outputs
+     - 67
+     - 133.0
+     - 75.6
+     - 29.2
+
+Every stage meets setup and hold at 833 ps. The tightest are the projection, the address control and the
+reciprocal. The texel store has eight endpoints more than in release 2.0, the SRAM gates' enables, and keeps 125 ps.
+Sign-off, with its own extraction, gives +27.9 ps on the worst function path. The descriptor table is not a stage
+of either pipeline. Its new gates' enables keep at least 42.7 ps of setup slack at SS in sign-off's timing.
+
+Latency in the netlist bench runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's whole sign-off played the twelve bench runs of release 1.1 on its synthesized and final netlists,
+with no cell delays, from three random power-up states and from all ones, and every run passed. The four workload
+runs on the final netlist printed ``FIGURE req_to_tap_cycles 24``, ``FIGURE gnt_to_res_cycles 12`` and ``FIGURE
+throughput_pct 100.00``, as did those on the synthesized netlist, with the bench's latency assertions on every
+uncontended sample.
+
+Views and rebuilding
+~~~~~~~~~~~~~~~~~~~~
+
+``make views-2.1`` (and ``make views``, which builds all four) writes release 2.1's views into ``build/views-2.1``
+and runs the same view checks on them, then compares its LEF pins with release 2.0's. ``make power-final`` rebuilds
+its layout alone into ``build/power/flow``, and ``make signoff-2.1`` signs it off and runs its own checks.
+``doc/spare_cells_2_1.csv``, written by ``make power-spare-list`` from its final database, lists 396 free spares and
+33 tie cells.
 
 
 Hand-off views
@@ -1385,9 +1618,10 @@ Rebuilding
 Every view comes from the committed files. From a clean checkout, ``make signoff`` runs the flow from
 synthesis to the GDS, the whole sign-off of the final layout and the project's own checks (four-state
 runs, scan shift, clock, threshold mix, stage slacks, floorplan check and the equivalence of the
-routed netlist with the RTL), then the same for release 1.1 on the ECO layout and for release 2.0 on the
-grade's layout, whose checks add the clock arrival against release 1.1 and its pin list. ``make views`` then
-builds and checks the views of the three layouts, into ``build/views``, ``build/views-1.1`` and
-``build/views-1g2``. ``make release`` does all of it, with the sign-off held to the release bars, where nothing
-may be open. From a clean checkout of 41aa715 at eight threads, ``make release`` took 91 minutes for the three
-layouts, most of it in the three sign-offs.
+routed netlist with the RTL), then the same for release 1.1 on the ECO layout, for release 2.0 on the
+grade's layout, whose checks add the clock arrival against release 1.1 and its pin list, and for release 2.1 on
+its own layout, whose checks add the clock arrival against release 1.1 and the descriptor reset check. ``make
+views`` then builds and checks the views of the four layouts, into ``build/views``, ``build/views-1.1``,
+``build/views-1g2`` and ``build/views-2.1``. ``make release`` does all of it, with the sign-off held to the release
+bars, where nothing may be open. From a clean checkout of 89fcc8c at eight threads, ``make release`` took 122
+minutes for the four layouts, most of it in the four sign-offs, while ``make signoff`` ran beside it.

@@ -1308,6 +1308,143 @@ comes from their typical-only model and the 2.5 mW each at the sign-off's activi
 At 0.7 V the grade draws about 82 mA per rail.
 
 
+Release 2.1: power recovery of the 1.2 GHz grade
+------------------------------------------------
+
+The faster part places 256 of these blocks, and at release 2.0's 57.1 mW each they draw about 14.6 W, more than
+its texture processor can spend. Release 2.1 is release 2.0 with less power, a drop-in replacement for it: the
+same function, period, limits, outline, pins and M9 straps, and a ceiling of 46.0 mW on the workload. Its source
+is the grade's copy with the patches in ``power/`` (``power/power.mk``), its flow settings are the grade's with
+those in ``flow/config_2_1.mk``, and it builds in ``build/power``. Releases 1.0, 1.1 and 2.0 rebuild unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 every SRAM sits on the ungated ``clk`` tree, and the kit's SRAM model charges 1.345 pJ on every
+rising and every falling clock edge, whether ``ce_in`` is high or not. That is about 25.8 mW for the eight SRAMs
+at 1.2 GHz, next to the specification's 2.5 mW per SRAM (20.0 mW), about 1.2 mW on the SRAMs' other pins and about
+10.1 mW for the clock tree, registers, logic and leakage. A sample's four taps fall in four different parity
+classes of x and y, so an access enables at most four of the eight SRAMs, and a fill enables four. On the workload
+each SRAM is enabled in 43 to 51% of the cycles.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM now has a clock gate of its own (the project's wrapper) in ``tmu_texel_store``. Its enable is the
+register that drives the SRAM's ``ce_in``, and its test enable is ``scan_en``. The gate latches the enable while
+``clk`` is low, and the register changes only after the rising edge, so the SRAM gets an edge exactly when
+``ce_in`` is high at it: reads, fills and replays alike. While its clock is stopped an SRAM's read data holds its
+last word, which the project's SRAM model already does whenever ``ce_in`` is low, so the function is release
+1.1's cycle for cycle. In scan shift the test enable opens every gate, as every SRAM was clocked before.
+
+The gate stands at the mouth of its SRAM's pin channel, beside the strong buffer that drives the SRAM's clock pin
+over some 45 um of wire. Placement holds it there from the first global placement, so that its enable register
+and the scan enable's buffers are placed for that spot. The tree step takes the gate's clock pin off the clock
+while the tree is built, puts the channel buffer between gate and SRAM, and hangs the gate on the tree net that
+clocks the SRAM nearest to 20 ps ahead of the registers' mean, the gate's delay included, as release 2.0 does with
+its buffer. The SRAM inputs then need no more hold buffers than release 2.0's. All of this sits behind
+``SRAM_CLOCK_GATES``, which is off for the released layouts.
+
+The enable's path is one register and a wire. The gate is clocked earlier than the register that feeds it, by
+the SRAM's lead and the delays of gate, buffer and channel wire, which costs setup a little and helps hold. In the
+whole sign-off the gates' enables keep at least 256 ps of setup slack at SS.
+
+Descriptor entries
+~~~~~~~~~~~~~~~~~~
+
+The power split of the first routed layout showed 320 registers of the sixteen descriptor entries on the ungated
+tree. They are written only over APB and cleared only by the APB reset, yet were clocked in every cycle, for 0.48
+mW. Each entry now has a clock gate too, enabled by its write strobe or the table's reset, with its test enable on
+``scan_en``. The entries load ``hold_data`` or zero at a gated edge exactly where they did before. With both gates
+the block draws 0.77 mW less than with the SRAM gates alone (``runs/power-split.rst``). The registers' other clock
+gates are open in 18% of the workload's cycles, so nothing more was done there.
+
+Timing, scan and arrival
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's tree on release 2.1's placement came about 14 ps later than release 2.0's, so release 2.1 has no root
+delay (``runs/power-first-tree.rst``). The scan chains, scan ports and clock gating of release 2.0 are kept, with
+the 24 new gates' test enables on ``scan_en``.
+
+.. list-table:: Release 2.1 against release 2.0, whole sign-offs and own checks on the final layouts
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 2.0
+     - release 2.1
+     - limit
+   * - setup at SS, func / shift
+     - +30.2 / +13.0 ps
+     - +27.9 / +12.5 ps
+     - 0
+   * - hold at FF
+     - +8.9 ps
+     - +8.3 ps
+     - 0
+   * - insertion delay at SS, own check
+     - 298.6 ps
+     - 291.9 ps
+     - 350 ps
+   * - skew at SS, SRAMs included, own check
+     - 54.9 ps
+     - 51.5 ps
+     - 80 ps
+   * - mean ``clk`` arrival at the port registers against release 1.1, SS / FF
+     - +2.8 / +1.2 ps
+     - -4.1 / -1.3 ps
+     - 10 ps
+   * - hold buffers on SRAM inputs
+     - 112
+     - 75
+     - none
+   * - SLVT share of cells
+     - 9.5%
+     - 8.3%
+     - 35%
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off's power on the workload, mW, typical corner (estimates, 2.5 mW per SRAM)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 2.0
+     - release 2.1
+     - change
+   * - ``power_mw``
+     - 57.07
+     - 42.18
+     - -14.89
+   * - ``macro_power_mw``
+     - 47.02
+     - 32.82
+     - -14.19
+   * - ``clock_power_mw``
+     - 2.23
+     - 1.99
+     - -0.23
+   * - ``sequential_power_mw``
+     - 4.53
+     - 4.04
+     - -0.49
+   * - ``combinational_power_mw``
+     - 3.31
+     - 3.33
+     - +0.02
+   * - ``leakage_power_mw``
+     - 1.10
+     - 1.09
+     - -0.01
+
+Release 2.1 draws 42.2 mW against the ceiling of 46.0 mW, 26% less than release 2.0, so 256 blocks draw about
+10.8 W. Lower current only lowers the drop: the static IR drop inside the block is 1.01% on ``VDD`` (7.07 mV) and 1.12% on
+``VSS`` (7.84 mV), against the grade's 1.45%, where release 2.0 had 1.35% on each. Both figures rest on the SRAMs' typical-only model and the specification's
+2.5 mW each, so they are estimates.
+
+
 Verification
 ------------
 

@@ -326,6 +326,16 @@ synthesis margin.
      - 13 tracks, 0 edges short
      - 0
      - 6,005
+   * - `Release 2.1, power recovery of the grade <release-2.1.rst>`_
+     - eeeb411 (figures in e8dbe47, release commit 89fcc8c)
+     - GDS; SIGNOFF PASS, then SIGNOFF PASS at the release bars for all four layouts from a clean checkout of
+       89fcc8c; own checks, views; 42.18 mW
+     - +27.9 (func), +12.5 (shift)
+     - 0
+     - +8.3
+     - 13 tracks, 0 edges short
+     - 0
+     - 6,005
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
