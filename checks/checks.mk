@@ -217,3 +217,20 @@ check-desc-reset:
 	@mkdir -p $(DESC_RESET_DIR)
 	@printf '%s\n' $(DESC_RESET_DEFINES) $(DESC_RESET_FILES) > $(DESC_RESET_DIR)/desc_reset.f
 	@$(call run_bench,$(DESC_RESET_RUN),$(DESC_RESET_DIR)/desc_reset.log,DESC-RESET PASS)
+
+# Grants whose taps share a slot next to a collision in one bank, on either release's RTL
+# SHARED_SLOTS_MODELS and SHARED_SLOTS_ARGS let the same bench run on another tmu, such as a netlist with its own
+# cell models.
+SHARED_SLOTS_RTL ?= $(RTL_FILES)
+SHARED_SLOTS_MODELS ?= $(wildcard tb/cells/*.v)
+SHARED_SLOTS_ARGS ?=
+SHARED_SLOTS_DIR = $(CHECKS_DIR)/shared_slots
+SHARED_SLOTS_FILES = $(SHARED_SLOTS_RTL) $(SHARED_SLOTS_MODELS) tests/store/tmu_shared_slots_tb.sv
+SHARED_SLOTS_RUN = $(call simulate,$(SHARED_SLOTS_DIR)/shared_slots.f,tmu_shared_slots_tb) $(SHARED_SLOTS_ARGS)
+
+.PHONY: check-shared-slots
+
+check-shared-slots:
+	@mkdir -p $(SHARED_SLOTS_DIR)
+	@printf '%s\n' $(SHARED_SLOTS_FILES) > $(SHARED_SLOTS_DIR)/shared_slots.f
+	@$(call run_bench,$(SHARED_SLOTS_RUN),$(SHARED_SLOTS_DIR)/shared_slots.log,SHARED-SLOTS PASS)
