@@ -13,7 +13,7 @@ export NETLIST = $(SYNTH_DIR)/tmu.v
 CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
 
 .PHONY: synth floorplan place def picture cts route eco final gds spare-list check-floorplan early signoff signoff-1.0 \
-	signoff-1.1 signoff-1g2 signoff-2.1 release FORCE
+	signoff-1.1 signoff-1g2 signoff-2.1 signoff-1.2 release FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -117,6 +117,7 @@ SIGNOFF_OUT ?= build/be/signoff
 SIGNOFF_OUT_1_1 = $(SIGNOFF_OUT)-1.1
 SIGNOFF_OUT_1G2 = $(SIGNOFF_OUT)-1g2
 SIGNOFF_OUT_2_1 = $(SIGNOFF_OUT)-2.1
+SIGNOFF_OUT_1_2 = $(SIGNOFF_OUT)-1.2
 layout_checks = CLOCK_DB=$(1)/final.odb STAGE_DB=$(1)/final.odb VT_DB=$(1)/final.odb SCAN_DB=$(1)/final.odb \
 	CHECK_DB=$(1)/final.odb
 
@@ -126,6 +127,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
 	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	exit $$status
 
 signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
@@ -178,9 +180,27 @@ signoff-2.1: power-final grade-final eco-metal
 	$(MAKE) --no-print-directory power-equiv || status=1; \
 	$(MAKE) --no-print-directory check-desc-reset DESC_RESET_RTL="$(POWER_RTL_FILES)" DESC_RESET_DEFINES=+define+HAS_SCAN_EN \
 	  CHECKS_DIR=$(POWER_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-shared-slots SHARED_SLOTS_RTL="$(POWER_RTL_FILES)" CHECKS_DIR=$(POWER_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory check-arrival ARRIVAL_DB=$(POWER_FLOW_DIR)/final.odb ARRIVAL_REF_DB=$(ECO_FLOW_DIR)/final.odb \
 	  CHECKS_DIR=$(POWER_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory release-2.1-compare || status=1; \
+	exit $$status
+
+# Release 1.2 against its copy's RTL, with the release 1.1 final layout as the frozen start
+# Its clock arrival is held to release 1.1's, read with the 1.0 ns constraints.
+signoff-1.2: base-final eco-metal
+	@status=0; \
+	$(SIGNOFF) run signoff/tmu_1_2.toml $(SIGNOFF_FLAGS) -D source=$(BASE_SOURCE) -D layout=$(BASE_FLOW_DIR)/final.def \
+	  -D gds=$(BASE_FLOW_DIR)/final.gds -D synth=$(BASE_NETLIST) -D start=$(ECO_FLOW_DIR)/final.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT_1_2) || status=1; \
+	$(BASE_MAKE) -k checks check-floorplan $(call layout_checks,$(BASE_FLOW_DIR)) CHECKS_DIR=$(BASE_DIR)/checks \
+	  XCHECK_RTL="$(BASE_RTL_FILES)" XCHECK_NETLIST=$(BASE_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory base-equiv || status=1; \
+	$(MAKE) --no-print-directory check-desc-reset DESC_RESET_RTL="$(BASE_RTL_FILES)" DESC_RESET_DEFINES=+define+HAS_SCAN_EN \
+	  CHECKS_DIR=$(BASE_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-shared-slots SHARED_SLOTS_RTL="$(BASE_RTL_FILES)" CHECKS_DIR=$(BASE_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-arrival ARRIVAL_DB=$(BASE_FLOW_DIR)/final.odb ARRIVAL_SDC=constraints/func.sdc \
+	  ARRIVAL_REF_DB=$(ECO_FLOW_DIR)/final.odb CHECKS_DIR=$(BASE_DIR)/checks || status=1; \
 	exit $$status
 
 # Release 2.1's commit rebuilt in a folder of its own, its DEF and GDS compared with this checkout's
@@ -218,3 +238,4 @@ include flow/views.mk
 include eco/eco.mk
 include grade/grade.mk
 include power/power.mk
+include base/base.mk

@@ -6,7 +6,8 @@ CI_DIR ?= build/ci
 # sign-off's bench and mutant runs take six threads, so that a pair of steps fits the machine's cores.
 CI_JOBS ?= 2
 CI_SIGNOFF_JOBS ?= 6
-CI_STEPS = function function-1.1 flow equiv early floorplan function-1g2 function-2.1 flow-2.1 equiv-2.1 early-2.1 floorplan-2.1
+CI_STEPS = function function-1.1 flow equiv early floorplan function-1g2 function-2.1 flow-2.1 equiv-2.1 early-2.1 floorplan-2.1 \
+	function-1.2 flow-1.2 equiv-1.2 early-1.2 floorplan-1.2
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -62,6 +63,7 @@ ci-function-2.1: power-source
 	$(SIGNOFF) run signoff/tmu_2_1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function-2.1
 	$(MAKE) --no-print-directory check-desc-reset DESC_RESET_RTL="$(POWER_RTL_FILES)" DESC_RESET_DEFINES=+define+HAS_SCAN_EN \
 	  CHECKS_DIR=$(CI_DIR)/function-2.1
+	$(MAKE) --no-print-directory check-shared-slots SHARED_SLOTS_RTL="$(POWER_RTL_FILES)" CHECKS_DIR=$(CI_DIR)/function-2.1
 	@touch $(CI_DIR)/passed/function-2.1
 
 ci-flow-2.1: power-source
@@ -79,3 +81,26 @@ ci-early-2.1: ci-flow-2.1
 ci-floorplan-2.1: ci-flow-2.1
 	$(POWER_MAKE) check-floorplan
 	@touch $(CI_DIR)/passed/floorplan-2.1
+
+# Release 1.2: the lock, design and bench checks on its copy, whose design file differs from release 2.1's, its flow
+# through global placement, and the same checks of the placed design
+# Coverage and mutants of the RTL that it shares with release 2.1 stay with release 2.1's step.
+ci-function-1.2: base-source
+	$(SIGNOFF) run signoff/tmu_1_2.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function-1.2
+	@touch $(CI_DIR)/passed/function-1.2
+
+ci-flow-1.2: base-source
+	$(MAKE) --no-print-directory base-def
+	@touch $(CI_DIR)/passed/flow-1.2
+
+ci-equiv-1.2: ci-flow-1.2
+	$(MAKE) --no-print-directory base-equiv BASE_EQUIV_NETLIST=$(BASE_FLOW_DIR)/placed.v BASE_EQUIV_DIR=$(CI_DIR)/equiv-1.2
+	@touch $(CI_DIR)/passed/equiv-1.2
+
+ci-early-1.2: ci-flow-1.2
+	$(SIGNOFF) run signoff/tmu_1_2.toml --early $(BASE_FLOW_DIR)/placed.def -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/early-1.2
+	@touch $(CI_DIR)/passed/early-1.2
+
+ci-floorplan-1.2: ci-flow-1.2
+	$(BASE_MAKE) check-floorplan
+	@touch $(CI_DIR)/passed/floorplan-1.2

@@ -115,7 +115,7 @@ views-1g2-pins:
 	tclsh scripts/lef_pins.tcl $(VIEWS_PINS_REFERENCE) $(VIEWS_PINS_LEF)
 
 ifeq ($(VIEWS_DIR),build/views)
-views: views-1g2 views-2.1
+views: views-1g2 views-2.1 views-1.2
 endif
 
 # Hand-off views of release 2.1, from its own settings, with clk at the grade's period
@@ -129,5 +129,19 @@ views-2.1: power-final views-1g2
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_2_1_DIR) VIEWS_LAYOUT=$(POWER_FLOW_DIR) FLOW_SETTINGS=$(POWER_SETTINGS) \
 	  VIEWS_CLK_PERIOD=$(VIEWS_1G2_CLK_PERIOD) || status=1; \
 	$(MAKE) --no-print-directory views-1g2-pins VIEWS_PINS_REFERENCE=$(VIEWS_1G2_DIR)/tmu.lef VIEWS_PINS_LEF=$(VIEWS_2_1_DIR)/tmu.lef \
+	  || status=1; \
+	exit $$status
+
+# Hand-off views of release 1.2, from its own settings, with clk at 1.0 ns
+# It replaces release 1.1, so its LEF pins are compared with release 1.1's.
+VIEWS_1_2_DIR = build/views-1.2
+
+.PHONY: views-1.2
+
+views-1.2: base-final views-1.1
+	@status=0; \
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_1_2_DIR) VIEWS_LAYOUT=$(BASE_FLOW_DIR) FLOW_SETTINGS=$(BASE_SETTINGS) \
+	  || status=1; \
+	$(MAKE) --no-print-directory views-1g2-pins VIEWS_PINS_REFERENCE=build/views-1.1/tmu.lef VIEWS_PINS_LEF=$(VIEWS_1_2_DIR)/tmu.lef \
 	  || status=1; \
 	exit $$status
