@@ -37,6 +37,25 @@ tmu-1.1,setup_slack_ns,0.009574
 tmu-1.1,synth_cells,32164
 tmu-1.1,timed_endpoints,38905
 tmu-1.1,wire_length_um,257215
+tmu-1.2,bench_cycles,7961
+tmu-1.2,bench_gnt_to_res_cycles,12
+tmu-1.2,bench_req_to_tap_cycles,24
+tmu-1.2,bench_throughput_pct,100
+tmu-1.2,bench_workload_from_ns,1030
+tmu-1.2,bench_workload_to_ns,7960
+tmu-1.2,cell_area_um2,5994.52
+tmu-1.2,core_area_um2,15780.6
+tmu-1.2,die_area_um2,16903.6
+tmu-1.2,excepted_endpoints,16782
+tmu-1.2,exceptions,9
+tmu-1.2,hold_slack_ns,0.008522
+tmu-1.2,max_delays_ns,11
+tmu-1.2,period_ns,1
+tmu-1.2,power_mw,38.6024
+tmu-1.2,setup_slack_ns,0.007129
+tmu-1.2,synth_cells,31684
+tmu-1.2,timed_endpoints,38977
+tmu-1.2,wire_length_um,262128
 tmu-2.1,bench_cycles,8245
 tmu-2.1,bench_gnt_to_res_cycles,12
 tmu-2.1,bench_req_to_tap_cycles,24
