@@ -234,3 +234,13 @@ check-shared-slots:
 	@mkdir -p $(SHARED_SLOTS_DIR)
 	@printf '%s\n' $(SHARED_SLOTS_FILES) > $(SHARED_SLOTS_DIR)/shared_slots.f
 	@$(call run_bench,$(SHARED_SLOTS_RUN),$(SHARED_SLOTS_DIR)/shared_slots.log,SHARED-SLOTS PASS)
+
+# Slack of the scan enable's paths in shift mode at SS, on a placed, tree or routed database
+SHIFT_ENABLE_DB ?= $(LATEST_DB)
+
+.PHONY: shift-enable
+
+shift-enable:
+	@mkdir -p $(CHECKS_DIR)/shift
+	@$(call run_script,$(TIMING_ENV) CHECK_DB=$(SHIFT_ENABLE_DB) CHECK_WORK=$(CHECKS_DIR)/shift,scripts/shift_enable.tcl,\
+	  $(CHECKS_DIR)/shift/shift_enable.log,shift-enable)
