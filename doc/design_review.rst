@@ -407,3 +407,61 @@ the enable's timing (the gate latches the register that is ``ce_in`` at the next
 exactly when ``ce_in`` is high, fills and replays included), reset and start-up, scan shift and capture with the
 test enable on ``scan_en``, the unchanged chains, the texel store's setup slack for a later SRAM clock, and lower
 current only lowering the IR drop.
+
+Release 1.2 (specification section "Release 1.2: power recovery of the 1.0 GHz part") is release 1.1's function with
+release 2.1's clock gates at 1.0 GHz, against a power ceiling of 40.0 mW and release 1.1's own IR drop of 1.60%. Its
+plan came with four review cases. Each has its test or run below; the runs are recorded in
+``runs/base-first-tree.rst``, ``runs/base-power-split.rst`` and ``runs/release-1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - B1
+     - ``make signoff`` rebuilds releases 1.0, 1.1 and 2.0 from their commits, but not release 2.1.
+       Release 1.2 is the first other layout to run the ``power/`` patches and the gated branches of
+       the placement and tree steps, so an edit there could change release 2.1's layout while releases
+       1.0 to 2.0 rebuild byte for byte, and release 2.1 could still pass its own sign-off.
+     - high
+     - ``make signoff-2.1`` rebuilds release 2.1's commit 89fcc8c and compares DEF and GDS
+       (``release-2.1-compare``), landed in b691ca2 before any change for release 1.2. The ``power/``
+       patches stay as released, and release 1.2's files stand in ``base/`` and
+       ``flow/config_1_2.mk``.
+     - ``release-2.1-compare``: "release 2.1 (89fcc8c) rebuilt: DEF and GDS equal to this
+       checkout's", at b691ca2 and in ``make signoff`` and ``make release``
+     - closed
+   * - B2
+     - At the tree stage the arrival check reads placement estimates, 20 to 30 ps later than a routed
+       extraction, so a release 1.2 tree on target would appear to fail against release 1.1's routed
+       layout and be pushed the wrong way.
+     - medium
+     - The first tree is compared with release 1.0's tree database read the same way, and the final
+       layout with release 1.1's routed layout.
+     - ``make check-arrival`` at the first tree against ``build/flow/cts.odb``: within 2.3 ps at SS
+       and 0.3 ps at FF, so no root delay (``runs/base-first-tree.rst``); on the final layout against
+       release 1.1 in ``make signoff-1.2``: -0.9 / -0.6 ps at SS
+     - closed
+   * - B3
+     - CI with only release 1.2's flow steps never runs its bench, and its copy's design file
+       differs from release 2.1's. A copy rule that pointed the design file at the release 1.0 bench
+       would fail only in ``make signoff``.
+     - medium
+     - CI runs the lock, design and bench checks on release 1.2's copy (``ci-function-1.2``), beside
+       its flow through placement, proof, early sign-off and floorplan check. Coverage and mutants of
+       the shared RTL stay with release 2.1's step.
+     - ``.ci/run`` on a clean checkout (``runs/release-1.2.rst``)
+     - closed
+   * - B4
+     - With a fifth layout, ``make release`` takes about 155 to 170 minutes and ``make signoff``
+       about 140 to 150. Run late, or twice after a failure, they end past the session.
+     - medium
+     - Release 1.2 was closed with ``make signoff-1.2`` alone, and CI, ``make signoff`` and ``make
+       release`` ran once from the same commit, started in the session's first two hours.
+     - the release runs in ``runs/release-1.2.rst``
+     - closed

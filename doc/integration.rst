@@ -1157,7 +1157,11 @@ Sign-off's mean clock arrival at the registers, from which the neighbours' port 
 The limit is 10 ps against release 1.1 at SS and FF. The project's own arrival check (``make check-arrival``) over
 the port registers reads -2.5 ps at the budget reference and -4.1 ps over 574 port registers for ``clk`` at SS, -0.1 and
 -1.3 ps at FF, and -2.8 and -1.3 ps for ``pclk`` at SS and FF. Release 1.1 has 576 ``clk`` port registers by the
-same trace. The two that release 2.1's netlist lacks were not looked into. Sign-off holds the ``clk`` port registers within 41.65 ps of the mean; they lie
+same trace. The trace counts the last register of each scan chain as a port register, since ``scan_out`` has a
+budget, and counts a register once. In release 2.1 two chains end on registers that are port registers of
+``req_desc`` and ``req_quad`` already (``u_control.out_min_level[1]`` and ``u_control.quad_open``), so 560
+functional port registers and 16 chain ends make 574. The functional port registers of every port but ``scan_out``
+are the same 560 in releases 1.1, 2.0 and 2.1, read port by port with the check's rules. Sign-off holds the ``clk`` port registers within 41.65 ps of the mean; they lie
 within 8.5 ps at SS. The hold slack of the APB inputs at FF is +8.3 ps on ``apb_pwdata[18]``.
 
 Worst slack per stage
@@ -1271,6 +1275,223 @@ and runs the same view checks on them, then compares its LEF pins with release 2
 its layout alone into ``build/power/flow``, and ``make signoff-2.1`` signs it off and runs its own checks.
 ``doc/spare_cells_2_1.csv``, written by ``make power-spare-list`` from its final database, lists 396 free spares and
 33 tie cells.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with less power: the clock gates of release 2.1 in front of each SRAM and each
+descriptor entry, closed with ``clk`` at 1.0 ns against release 1.1's limits, an own IR drop of at most 1.60% and a
+ceiling of 40.0 mW on the workload. It is a drop-in replacement for release 1.1 in the base part. The integrator
+swaps release 1.1's views for release 1.2's and changes nothing else in the chip's floorplan or grid. The
+specification's section "Release 1.2: power recovery of the 1.0 GHz part" describes it, and ``runs/release-1.2.rst``
+holds the sign-off.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 1.2 against release 1.1
+   * - outline
+     - the same die, 155.736 x 108.540 um, and the same core
+   * - pins
+     - every port at the same place, with the same shape and layer, in the same order. Sign-off's
+       frozen check against release 1.1's final layout passed ports, pins, pin order and outline with
+       0 changes
+   * - M9 supply straps
+     - unchanged, with every cut under them (frozen layer M9, 0 changes)
+   * - LEF abstract pins
+     - equal: ``make views-1.2`` compares the 615 pins (names, direction, use, layers and shapes) and
+       the size with release 1.1's LEF
+   * - function
+     - release 1.1's, cycle for cycle. Release 1.2's equivalence proof compares its routed netlist with
+       its own RTL, which is release 2.1's, and its bench runs are release 1.1's
+   * - latencies and throughput
+     - 24 cycles from request to tap and 12 from grant to result, 100% on the workload
+   * - Liberty timing at 1.0 ns
+     - both corners written at 1.0 ns as for release 1.1, with the figures below
+   * - port budgets outside the block
+     - the same in ps, counted from the mean clock arrival
+   * - scan and resets
+     - the same 17 chains and scan ports, the same resets
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 1.2
+   * - power
+     - 38.6 mW on the workload at the typical corner, 30.9 mW of it in the SRAMs (release 1.1: 51.1 and
+       42.7). Estimates, as for the releases before
+   * - current per rail
+     - about 55 mA at 0.7 V (release 1.1: about 73 mA)
+   * - static IR drop inside the block
+     - 1.15% on each rail (8.04 mV), against the limit of 1.60%, which is release 1.1's own drop.
+       The chip's grid above the M9 straps was closed with 1.40% of the 3% per rail and now carries
+       about a quarter less current, so its own drop falls too
+   * - Liberty at SS and FF
+     - the ``clk`` latency is 268.3 ps at SS and 158.1 ps at FF (release 1.1: 266.4 and 156.5), and the
+       clock-to-output ranges are 148.7 to 571.5 ps at SS and 80.5 to 301.4 ps at FF (release 1.1: 142.2
+       to 616.4 and 78.4 to 319.1)
+   * - clock gates
+     - 116 in all (release 1.1: 92): one in front of each SRAM and one in front of each descriptor
+       entry, each with its test enable on ``scan_en``
+   * - spare cells
+     - the same 429 cells in the same 33 clusters, now all free (``doc/spare_cells_1_2.csv``), since
+       the descriptor rule that release 1.1 built from 14 of them is synthesized with the rest
+   * - GDS, netlist, SPEF, routed database
+     - release 1.2's own: other cells, placement and wiring under the same pins and M9 straps
+
+Sign-off's mean clock arrival at the registers, from which the neighbours' port budgets count:
+
+.. list-table:: Mean clock arrival at the registers, whole sign-offs, ps
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - clock and corner
+     - release 1.1
+     - release 1.2
+     - against 1.1
+   * - ``clk``, SS
+     - 258.2
+     - 254.2
+     - -4.0
+   * - ``clk``, TT
+     - 191.3
+     - 188.4
+     - -2.9
+   * - ``clk``, FF
+     - 152.9
+     - 150.8
+     - -2.1
+   * - ``pclk``, SS
+     - 61.8
+     - 61.8
+     - 0.0
+   * - ``pclk``, FF
+     - 36.6
+     - 36.4
+     - -0.2
+
+The limit is 10 ps against release 1.1 at SS and FF. The project's own arrival check (``make check-arrival``) over
+the port registers reads -0.9 ps at the budget reference and -0.6 ps over 576 port registers for ``clk`` at SS,
+-0.1 and +0.0 ps at FF, and ``pclk`` within 0.1 ps. Sign-off holds the ``clk`` port registers within 50 ps of the
+mean; they lie within 11.9 ps at SS. The hold slack of the APB inputs at FF is +8.5 ps on ``apb_paddr[4]``.
+
+Worst slack per stage
+~~~~~~~~~~~~~~~~~~~~~
+
+From ``make check-stages`` on release 1.2's routed database (``build/base/flow/final.odb``), in function mode at
+1.0 ns, with the flow's extraction of the routed wires. Slacks are in ps.
+
+.. list-table:: Worst slack per stage, release 1.2
+   :header-rows: 1
+   :widths: 12 30 14 14 14 16
+
+   * - pipeline
+     - stage
+     - endpoints
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - address
+     - ``tmu_addr_ctrl``
+     - 270
+     - 102.7
+     - 36.1
+     - 12.4
+   * - address
+     - ``tmu_face_select``
+     - 256
+     - 213.7
+     - 33.1
+     - 10.2
+   * - address
+     - ``tmu_recip``
+     - 1,655
+     - 34.0
+     - 32.4
+     - 10.3
+   * - address
+     - ``tmu_project``
+     - 765
+     - 30.2
+     - 34.4
+     - 11.3
+   * - address
+     - ``tmu_quad_lod``
+     - 3,570
+     - 30.0
+     - 34.5
+     - 11.9
+   * - address
+     - ``tmu_tap_gen``
+     - 1,093
+     - 183.3
+     - 33.1
+     - 10.5
+   * - address
+     - outputs
+     - 122
+     - 187.4
+     - 121.8
+     - 54.8
+   * - filter
+     - ``tmu_store_arb``
+     - 456
+     - 40.7
+     - 32.7
+     - 10.1
+   * - filter
+     - ``tmu_texel_store``
+     - 1,489
+     - 235.9
+     - 32.3
+     - 10.2
+   * - filter
+     - ``tmu_filter``
+     - 2,943
+     - 26.6
+     - 35.3
+     - 10.5
+   * - filter
+     - ``tmu_result_fifo``
+     - 2,090
+     - 101.6
+     - 34.7
+     - 11.1
+   * - filter
+     - outputs
+     - 67
+     - 243.1
+     - 76.1
+     - 30.1
+
+Every stage meets setup and hold at 1.0 ns. The tightest are the filter's blend, the quad LOD and the projection.
+Sign-off, with its own extraction, gives +32.1 ps on the worst function path, the same blend path.
+
+Latency in the netlist bench runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's whole sign-off played the twelve bench runs of release 1.1 on its synthesized and final netlists, with
+no cell delays, from three random power-up states and from all ones, and every run passed. The workload runs gave
+24 cycles from request to tap, 12 from grant to result and 100% throughput, with the bench's latency assertions on
+every uncontended sample.
+
+Views and rebuilding
+~~~~~~~~~~~~~~~~~~~~
+
+``make views-1.2`` (and ``make views``, which builds all five) writes release 1.2's views into ``build/views-1.2``
+and runs the same view checks on them, then compares its LEF pins with release 1.1's. ``make base-final`` rebuilds
+its layout alone into ``build/base/flow``, and ``make signoff-1.2`` signs it off and runs its own checks.
 
 
 Hand-off views
@@ -1625,3 +1846,39 @@ views`` then builds and checks the views of the four layouts, into ``build/views
 ``build/views-1g2`` and ``build/views-2.1``. ``make release`` does all of it, with the sign-off held to the release
 bars, where nothing may be open. From a clean checkout of 89fcc8c at eight threads, ``make release`` took 122
 minutes for the four layouts, most of it in the four sign-offs, while ``make signoff`` ran beside it.
+
+The committed files stand in these folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - Verilog, one module per file
+   * - ``eco/``
+     - the release 1.1 patches to the RTL, bench and case generator, and the make rules of the change
+   * - ``grade/``
+     - the 1.2 GHz grade (release 2.0): the make rules of its copy, its design file generator and pin list
+   * - ``power/``
+     - release 2.1: the patches of its copy (SRAM and descriptor clock gates) and its make rules
+   * - ``tb/``
+     - the self-checking testbench and cell models for our own simulations
+   * - ``model/``
+     - the bit-exact reference model, the case generator, the store's model checks and the FIFO bound search
+   * - ``tests/``
+     - generated cases and the project's own benches (four-state, scan shift, reciprocal, descriptor reset)
+   * - ``constraints/``
+     - SDC by mode and clock
+   * - ``flow/``
+     - floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts, settings by stage
+   * - ``scripts/``, ``checks/``
+     - the project's own measurements and checks
+   * - ``tools/``
+     - what names the team's tools, with their versions and which tool runs each step
+   * - ``signoff/``
+     - sign-off configuration, locked limits and open items
+   * - ``doc/``
+     - specification, interface, integration notes and the design review
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something

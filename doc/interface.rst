@@ -423,6 +423,10 @@ the ports changes: every rule, latency and reset behaviour in this document hold
 An SRAM's read data holds while its clock is stopped, so the crossbar sees the word of the SRAM's
 last read, just as it does in the earlier releases when an SRAM is not enabled.
 
+Release 1.2. Release 1.2 runs release 2.1's RTL at 1.0 GHz, with the same clock gates, in release
+1.1's place. Nothing at the ports changes against release 1.1 either: every port, rule, latency and
+reset behaviour in this document holds for it unchanged.
+
 
 Ready outputs
 -------------

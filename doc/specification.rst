@@ -1445,6 +1445,117 @@ Release 2.1 draws 42.2 mW against the ceiling of 46.0 mW, 26% less than release 
 2.5 mW each, so they are estimates.
 
 
+Release 1.2: power recovery of the 1.0 GHz part
+-----------------------------------------------
+
+The base part places 256 blocks of release 1.1 at 51.1 mW each, about 13.1 W, while release 2.1 brought the
+faster part down to 42.2 mW. Release 1.2 gives the 1.0 GHz part the same clock gates. It replaces release 1.1
+with no other change to the chip: the same function, period, limits, outline, pins and M9 straps, a ceiling of
+40.0 mW on the workload, and an own IR drop of at most 1.60%, the share that release 1.1 took of the 3% and that
+the base chip's grid was closed with.
+
+What it shares with release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's RTL is release 2.1's: the release 1.0 files with the ``eco/`` and ``power/`` patches (the grade has
+no RTL patch). Both parts therefore run one RTL, with the SRAM and descriptor-entry clock gates described above.
+The descriptor rule, which release 1.1 built from 14 spare cells, is synthesized with the rest, and all 396 spare
+gates and flops are free again (``doc/spare_cells_1_2.csv``). The copy (``base/base.mk``) has its own design file
+with ``clk`` at 1.000 ns, and the layout builds in ``build/base``.
+
+What differs at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow settings are release 1.0's with three changes in ``flow/config_1_2.mk``: release 1.1's pins from the
+committed pin list, the SRAM gates held at their channel mouths from placement and hung on the tree as in release
+2.1, and the scan enable's repair in shift mode once the tree is built, which the grade has too. There is no root
+delay, as in release 1.0.
+
+The first tree came within 2.3 ps of release 1.0's tree at SS and 0.3 ps at FF, both read from placement
+estimates, so no root delay was needed. Its deepest branch has seven levels where release 1.0's had eight. The
+scan enable read 129 ps short of its one-period bound at that tree without the extra repair, against 86 ps for
+release 1.0's tree, because 24 more test enables hang on it. With the repair it read 61 ps short there and ends at
++7.1 ps in the whole sign-off (release 1.1: +9.6 ps). ``runs/base-first-tree.rst`` has the figures.
+
+.. list-table:: Release 1.2 against release 1.1, whole sign-offs and own checks on the final layouts
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - limit
+   * - setup at SS, func / shift
+     - +41.7 / +9.6 ps
+     - +32.1 / +7.1 ps
+     - 0
+   * - hold at FF
+     - +8.7 ps
+     - +8.5 ps
+     - 0
+   * - insertion delay at SS, own check
+     - 287.7 ps
+     - 289.7 ps
+     - 350 ps
+   * - skew at SS, SRAMs included, own check
+     - 60.9 ps
+     - 48.5 ps
+     - 80 ps
+   * - mean ``clk`` arrival at the port registers against release 1.1, SS / FF
+     - reference
+     - -0.6 / +0.0 ps
+     - 10 ps
+   * - hold buffers on SRAM inputs
+     - 160
+     - 165
+     - none
+   * - SLVT share of cells
+     - 3.6%
+     - 5.3%
+     - 35%
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off's power on the workload at 1.0 ns, mW, typical corner (estimates, 2.5 mW per SRAM)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - change
+   * - ``power_mw``
+     - 51.13
+     - 38.60
+     - -12.53
+   * - ``macro_power_mw``
+     - 42.70
+     - 30.91
+     - -11.79
+   * - ``clock_power_mw``
+     - 1.84
+     - 1.54
+     - -0.31
+   * - ``sequential_power_mw``
+     - 3.82
+     - 3.39
+     - -0.43
+   * - ``combinational_power_mw``
+     - 2.76
+     - 2.76
+     - -0.01
+   * - ``leakage_power_mw``
+     - 1.07
+     - 1.08
+     - +0.00
+
+Release 1.2 draws 38.6 mW against the ceiling of 40.0 mW, 25% less than release 1.1, so 256 blocks draw about
+9.9 W. The static IR drop inside the block is 1.15% on each rail (8.04 mV), against release 1.1's 1.60% and the
+limit of 1.60%. Both figures rest on the SRAMs' typical-only model and the specification's 2.5 mW each, so they
+are estimates.
+
+
 Verification
 ------------
 

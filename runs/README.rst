@@ -336,6 +336,33 @@ synthesis margin.
      - 13 tracks, 0 edges short
      - 0
      - 6,005
+   * - `Release 1.2, first tree with release 1.0's settings <base-first-tree.rst>`_
+     - d4bc461's RTL and settings without the shift repair after the tree
+     - clock tree; scan enable -129.3 in shift at SS (230 endpoints); arrival within 2.3 of release 1.0's tree
+     - +20.7
+     - 0
+     - +8.1
+     - not routed
+     - not routed
+     - 5,963
+   * - `Release 1.2, shift repair after the tree <base-first-tree.rst>`_
+     - d4bc461
+     - clock tree; scan enable -60.5 in shift at SS (129 endpoints)
+     - +35.3
+     - 0
+     - +8.6
+     - not routed
+     - not routed
+     - 5,986
+   * - `Release 1.2, power recovery of the 1.0 GHz part <release-1.2.rst>`_
+     - d4bc461 (figures in 43770e3, release commit 861e99d)
+     - GDS; SIGNOFF PASS; own checks, views; 38.60 mW
+     - +32.1 (func), +7.1 (shift)
+     - 0
+     - +8.5
+     - 16 tracks, 0 edges short
+     - 0
+     - 5,995
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of

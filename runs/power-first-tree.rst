@@ -19,11 +19,11 @@ The tree step with gates
 ------------------------
 
 The released tree step takes each SRAM's clock pin off the clock, builds the tree, and hangs the SRAM through a
-BUFx12 at its pin channel's mouth on the register tree. With a gate in the netlist that would leave the gate
-driving nothing. Behind ``SRAM_CLOCK_GATES`` the step now takes the gate's clock pin off instead, puts the channel
-buffer between gate and SRAM, and hangs the gate on the tree net that brings the SRAM nearest the registers'
-mean less 20 ps, with the gate's delay in the sum. With the setting on and the grade's database, which has no
-gates, the step stops::
+BUFx12 at its pin channel's mouth on the register tree. With a gate in the netlist that would leave the gate driving
+nothing. Behind ``SRAM_CLOCK_GATES`` the step now takes the gate's clock pin off instead, puts the channel buffer
+between gate and SRAM, and hangs the gate on the tree net that brings the SRAM nearest the registers' mean less 20
+ps, with the gate's delay in the sum. The setting is off in ``flow/config.mk``, so the layouts of releases 1.0 to
+2.0 keep the released step. With the setting on and the grade's database, which has no gates, the step stops::
 
     Error: cts.tcl, 34 u_filter.u_store.u_sram_0.u_macro/clk is not driven by a clock gate
 
@@ -63,6 +63,8 @@ The first tree on release 2.1's placement had one level more than the grade's an
 grade's BUFx2 it would have ended about 20 ps after release 1.1, so release 2.1 drops the root delay
 (``CLOCK_ROOT_DELAY`` empty in ``flow/config_2_1.mk``). With the placement below the tree is back at seven levels and
 reads 9.8 ps earlier than the grade's at SS and 3.2 ps earlier at FF. ``pclk`` stayed within 2 ps throughout.
+The tree builder's level count follows the placement, so a later change to release 2.1's netlist must run the
+arrival check again at its first tree.
 
 First routed layout: the scan enable into the gates
 ---------------------------------------------------

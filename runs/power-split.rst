@@ -4,7 +4,8 @@ Release 2.1: where the power goes, and the descriptor entries
 Each figure here is from a whole sign-off on the workload at 833 ps, at the typical corner, with the
 specification's 2.5 mW added to each SRAM. ``make power-split`` breaks a run into parts from sign-off's instance
 list (``power/instances.tsv``) and the workload's activity, and puts sign-off's figures beside a reference run's.
-The SRAMs' own figures rest on their typical-only model, so every total is an estimate.
+The SRAMs' own figures rest on their typical-only model, so every total is an estimate. The activity comes from
+the workload run without cell delays, so the clock gates' glitches are not counted.
 
 Runs
 ----
@@ -65,6 +66,10 @@ Sign-off's power figures
 
 The SRAMs
 ---------
+
+The SRAM model charges its clock pin on every clock edge, enabled or not, so most of release 2.0's power went to
+the SRAMs' clock pins, and the gates save that charge on the edges in which an SRAM is not enabled. A real memory's
+clock power may differ.
 
 Each SRAM's enabled share is the share of the workload's time in which its ``ce_in`` is high, and its clocked
 share is its clock pin's edges against ``clk``'s, both from sign-off's activity. Without gates each SRAM is
@@ -209,8 +214,11 @@ What the mutant check found
 
 The whole sign-off of the layout with both patches passed its mutant check (28 of 30 over all modules), with two
 survivors. Survivor 7 takes the reset term out of entry 9's gate enable, so that an APB reset leaves entry 9 as it
-was. The bench never writes entry 9 with a non-zero value before an APB reset, so it cannot see this, and the
-same holds for entry 9's reset in the earlier releases. ``make check-desc-reset`` now writes every entry, resets
-the table and checks that all of them read 0. Survivor 10 holds ``issue_taps[3]`` of the texel store at 1, so lane
-3 loads the crossbar in every read slot. We expect this to change no output, because tap 3 is read in the last
-slot of its bank and an SRAM that is not read holds its word, but it was not proved. It is listed in the README.
+was. The bench never writes entry 9 with a non-zero value before an APB reset, so it cannot see this, and the same
+holds for entry 9's reset in the earlier releases. ``make check-desc-reset`` now writes every entry, resets the
+table and checks that all of them read 0. It fails on a copy of the table that leaves entry 9 out of the reset, as
+survivor 7 does, and ``make signoff-2.1`` and CI run it. Survivor 10 holds ``issue_taps[3]`` of the texel store at
+1, so lane 3 loads the crossbar in every read slot of a grant. We first expected this to change no output, since an
+SRAM that is not read holds its word. It does change ``res_rgba`` when tap 3 shares its slot with a lower tap and a
+tap between them reads another word of the same SRAM, which the interface allows. ``make check-shared-slots`` sends
+such grants and catches it (``tests/mutants/README.rst``), and ``make signoff-2.1`` and CI run it.

@@ -2,11 +2,13 @@ Release 1.1, metal only
 =======================
 
 Release 1.1 refuses an APB write whose log2_size is above 10 or whose min_level is above its max_level, like a
-transfer to an unmapped address. The RTL change is ``eco/rtl.patch``. The release 1.0 layout stands 256 times in
-the chip's database, so ``make eco-metal`` makes the change on its final database with spare gates and new wires
-alone. The first build of the change used the release 1.0 layout from 7096a41's RTL and the flow of 857c379, and
-the scripts of 40498ab. The whole sign-off below ran at 99d3381 on the same layouts (the stage and its inputs did
-not change in between), and the release runs at the end of this record ran from a clean checkout.
+transfer to an unmapped address. The RTL change is ``eco/rtl.patch``, and the bench and case generator changes are
+patches in ``eco/`` too, which ``make eco-source`` applies to a copy. The release 1.0 RTL, bench, constraints and
+flow scripts stay as they are. The release 1.0 layout stands 256 times in the chip's database, so ``make eco-metal``
+makes the change on its final database with spare gates and new wires alone. The first build of the change used the
+release 1.0 layout from 7096a41's RTL and the flow of 857c379, and the scripts of 40498ab. The whole sign-off below
+ran at 99d3381 on the same layouts (the stage and its inputs did not change in between), and the release runs at the
+end of this record ran from a clean checkout.
 
 Gates and spares
 ----------------
@@ -361,6 +363,8 @@ checkout's``. The own checks, both equivalence proofs and the view checks of bot
 applicable in a checkout outside the project's folder. In the project's folder it passed in the runs above.
 A clean checkout of 98d8782 then ran ``.ci/run`` with an empty HOME: ``6 passed, 0 failed`` in 4 minutes 14
 seconds, the release 1.1 bench, coverage and mutants among them (6 minutes 39 seconds at 06718f8).
+Later commits change documents and run records, and let ``make views`` build the views of both layouts, which
+``make release`` built before with two targets.
 
 Not run
 -------

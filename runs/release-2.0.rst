@@ -6,7 +6,9 @@ texture processor. It is a drop-in replacement for release 1.1: the same outline
 M9 straps. ``grade-first-placement.rst`` records its first placement, ``grade-closure.rst`` each class of fix and
 ``grade-power-grid.rst`` the grid. This record holds the runs that judged the final layout, built with ``make
 grade-final`` at 8 threads from the inputs of 24b87ef (clock root delay, release 1.1's pins, the grade's grid). Its
-figures were committed in 41aa715.
+figures were committed in 41aa715. The grade's source is its own copy (``grade/``), which holds the release 1.0
+files with the release 1.1 patches, no patch of its own, and a design file at 0.833 ns. Its flow settings are those
+of ``flow/config_1g2.mk``, and its limits stand in ``signoff/tmu_1g2.limits.toml``.
 
 .. image:: release-2.0.png
    :width: 480px
@@ -223,7 +225,8 @@ folder. The grade's final DEF of the clean checkout equals the one above byte fo
 (``strmcmp``).
 
 A second clean checkout of 41aa715 ran ``.ci/run`` with an empty HOME at the same time: ``11 passed, 0 failed`` in
-1,118 s (19 minutes), the grade's five steps among them.
+1,118 s (19 minutes), the grade's five steps among them. Later commits change documents, run records and tool
+notes, and add the grade's spare list and its make target, none of which changes a layout.
 
 In the project's folder, where the lock is compared, ``make signoff`` at 3b92b24, whose layout inputs are those of
 24b87ef, rebuilt nothing and ran the three sign-offs and their own checks in 3,902 s, ending with exit status 0:

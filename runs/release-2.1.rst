@@ -7,6 +7,11 @@ same outline, ports, pin shapes, pin order and M9 straps. ``power-first-tree.rst
 tree and ``power-split.rst`` where the power went. This record holds the runs that judged the final layout, built
 with ``make power-final`` at 8 threads from the inputs of eeeb411. Its figures were committed in e8dbe47.
 
+256 blocks of release 2.0 draw about 14.6 W on the workload, more than the faster part's texture processor can
+spend, so release 2.1 must draw at most 46.0 mW each. Its source is the grade's copy with the patches in
+``power/``, its flow settings are the grade's with those of ``flow/config_2_1.mk``, and its limits stand in
+``signoff/tmu_2_1.limits.toml``.
+
 .. image:: release-2.1.png
    :width: 480px
    :alt: Routed layout of release 2.1, SRAM row along the north edge

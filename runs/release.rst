@@ -22,7 +22,8 @@ which at that commit ended in ``make release``. The flow rebuilt the layout from
 ``6 passed, 0 failed`` in 57 minutes. Its sign-off printed ``SIGNOFF PASS tmu: 28 passed; not applicable: lock,
 frozen, antenna, rebuilt, levels, faults``, with the record among the 28. The lock is not applicable there, since
 the locked limits are compared only in the project's own folder. CI has since gone back to its ten-minute steps,
-and ``make release`` runs outside it.
+and ``make release`` runs outside it. Later commits change documents, run records, the steps of CI and the GDS
+merge's exit status on a missing cell layout, none of which changes the layout.
 
 Report of the release run
 -------------------------
@@ -55,11 +56,14 @@ applicable, since it wrote the figures rather than compared them (28 passed).
 
 The notes say what was left out or estimated. The SRAM has a typical timing view only and no layout, so paths
 through it, power and IR drop are estimates, and DRC and LVS take it as a black box with its LEF pins. The DRC deck
-ran on 36 of the die's 176 windows, and 11,517 markers lie in 13 rules that stock blocks break too. ASAP7 has no
-LVS deck, so the GDS's metal and vias were traced to the cells' pins. The rtl check proved all but 1,183 of 23,097
-compare points, which rest on 64 random runs of 20,000 cycles. The shift mode's reset crossing is listed with a
-reason and not verified. Power comes from activity without cell delays, so glitches are left out. The IR drop is
-static, from the block's own M9 pins as ideal supplies.
+ran on 36 of the die's 176 windows, and 11,517 markers lie in 13 rules that stock blocks break too. ASAP7 has no LVS
+deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The rtl check proved
+all but 1,183 of 23,097 compare points, which rest on 64 random runs of 20,000 cycles. They are registers of the
+projection, the reciprocal, the quad LOD squares and the blend products. The shift mode's reset crossing is listed
+with a reason and not verified. In scan shift the tester holds both resets high, and the ``pclk`` chain passes
+through the APB reset synchronizer, whose shifting may clear the descriptor table's synchronizer. Power comes from
+activity without cell delays, so glitches are left out. The IR drop is static, from the block's own M9 pins as ideal
+supplies.
 
 Figures
 -------
