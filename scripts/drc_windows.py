@@ -12,6 +12,9 @@ except ImportError:
 # Sign-off cuts the die into 10 um windows, 16 by 11 on this outline
 COLUMNS, ROWS = 16, 11
 
+# The kit's cut layers, V0 to V8
+VIA_LAYERS = {(18, 0), (21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)}
+
 
 # Under the layout viewer a message given to SystemExit ends the script with status 0, so the message is printed
 # and the status given alone
@@ -38,15 +41,23 @@ for run in runs:
         if die.empty():
             fail(f"drc-windows: {name} has no die boundary")
 
-        # Via 4 is cut at the window's edge, where wider layers keep whole shapes
-        box = top.dbbox_per_layer(layout.find_layer(45, 0))
-        if box.empty():
-            box = top.dbbox_per_layer(layout.find_layer(21, 0))
-        if box.empty():
-            fail(f"drc-windows: {name} holds no via to place it by")
-        column = int((box.center().x - die.left) / die.width() * COLUMNS)
-        row = int((box.center().y - die.bottom) / die.height() * ROWS)
-        windows.add((column, row))
+        # Cuts that cross the window's edge are kept whole, and on some layers a window holds only those, so the
+        # window is the grid square that holds most of the centres of the cuts of every via layer.
+        votes = {}
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if (info.layer, info.datatype) not in VIA_LAYERS:
+                continue
+            shapes = top.begin_shapes_rec(index)
+            while not shapes.at_end():
+                centre = shapes.shape().dbbox().transformed(shapes.dtrans()).center()
+                column = int((centre.x - die.left) / die.width() * COLUMNS)
+                row = int((centre.y - die.bottom) / die.height() * ROWS)
+                votes[(column, row)] = votes.get((column, row), 0) + 1
+                shapes.next()
+        if not votes:
+            fail(f"drc-windows: {name} holds no shape to place it by")
+        windows.add(max(votes, key=votes.get))
     if len(windows) != len(files):
         fail(f"drc-windows: {run} has {len(files)} windows, placed on {len(windows)} grid squares")
     new = len(windows - seen)
