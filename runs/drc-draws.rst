@@ -1,0 +1,517 @@
+Further DRC draws
+=================
+
+Release 2.1
+-----------
+
+Sign-off's DRC runs the deck on 36 of the die's 176 windows, and ``--seed`` draws others. We ran sixteen more
+draws on release 2.1's final layout, with seeds 2 to 17, two at a time and at two threads each. Each run had the
+inputs that ``make signoff-2.1`` gives the whole sign-off and an output folder of its own::
+
+    signoff run signoff/tmu_2_1.toml --only drc --seed N -j 2 -D source=build/power/source \
+      -D layout=build/power/flow/final.def -D gds=build/power/flow/final.gds -D synth=build/power/synth/tmu.v \
+      -D start=build/grade/flow/final.def --out FOLDER
+
+The default draw is the whole sign-off in the record "Release 2.1, power recovery of the 1.2 GHz grade", section
+"Whole sign-off". The final DEF is byte for byte the one that a build of the release commit 89fcc8c gives. Its GDS
+was written again from that DEF just before the draws, and the layout compare found no difference between it and
+the GDS of that build. The 165 window clips that a later draw took at the same place as the default draw have the
+same shapes as the default draw's.
+
+Every draw passed the drc check with 3 of 3 items, and none had a marker outside the rules that stock blocks break
+too. Each took 19 to 27 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - DRC check
+     - Markers, all in stock rules
+     - Rules with markers
+     - Windows not in an earlier draw
+   * - default
+     - pass
+     - 12,218
+     - 13
+     - 36
+   * - seed 2
+     - pass
+     - 12,703
+     - 13
+     - 26
+   * - seed 3
+     - pass
+     - 11,990
+     - 13
+     - 18
+   * - seed 4
+     - pass
+     - 11,477
+     - 14
+     - 11
+   * - seed 5
+     - pass
+     - 12,475
+     - 13
+     - 9
+   * - seed 6
+     - pass
+     - 12,934
+     - 12
+     - 4
+   * - seed 7
+     - pass
+     - 12,626
+     - 13
+     - 4
+   * - seed 8
+     - pass
+     - 11,269
+     - 12
+     - 7
+   * - seed 9
+     - pass
+     - 11,003
+     - 15
+     - 4
+   * - seed 10
+     - pass
+     - 12,209
+     - 15
+     - 5
+   * - seed 11
+     - pass
+     - 11,856
+     - 15
+     - 1
+   * - seed 12
+     - pass
+     - 12,995
+     - 13
+     - 4
+   * - seed 13
+     - pass
+     - 12,212
+     - 14
+     - 1
+   * - seed 14
+     - pass
+     - 12,212
+     - 15
+     - 3
+   * - seed 15
+     - pass
+     - 12,168
+     - 14
+     - 3
+   * - seed 16
+     - pass
+     - 11,863
+     - 15
+     - 0
+   * - seed 17
+     - pass
+     - 12,972
+     - 13
+     - 0
+
+``make drc-windows`` places the windows of each run on the die's grid of 16 by 11 from the clipped GDS that the
+run keeps, and counts those that no earlier run checked. It used to place a window by the middle of its via-4
+shapes, and so put one window of seed 8 one column too far west, at (14, 2), where the default draw had already
+been. That window lies on the east edge, at (15, 2), and its via-4 shapes are only those that cross its west edge.
+The script now places a window in the grid square that holds most of the centres of its cuts on every via layer,
+which puts it at (15, 2) and leaves every other window of the seventeen runs where it was. Before the change the
+target printed 6 new windows for seed 8, and 123 and 135 for the last two rows below. Release 1.0's draws in
+``release.rst`` were counted with the old script and their folders are gone, so their 125 and 137 were not
+counted again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Windows checked, together
+     - Before the change to the script
+   * - sign-off run (default draw)
+     - 36
+     - 36
+   * - with seeds 2 to 5
+     - 100
+     - 100
+   * - with seeds 6 to 10
+     - 124
+     - 123
+   * - with seeds 11 to 17
+     - 136
+     - 135
+
+Seeds 16 and 17 drew no window that was new. The markers of each draw, by rule, are listed below from the run's
+``drc/violations.txt``. A window that several draws checked counts in each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Default
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Seed 5
+     - Seed 6
+     - Seed 7
+     - Seed 8
+     - Seed 9
+   * - GATE.S.1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - LIG.LISD.S.7
+     - 86
+     - 90
+     - 38
+     - 56
+     - 38
+     - 92
+     - 92
+     - 58
+     - 48
+   * - LIG.S.4-5
+     - 2,242
+     - 2,198
+     - 2,118
+     - 2,080
+     - 2,040
+     - 2,334
+     - 2,068
+     - 2,168
+     - 1,831
+   * - LIG.SDT.S.8
+     - 0
+     - 0
+     - 0
+     - 3
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3
+   * - M1.S.2
+     - 2,307
+     - 2,304
+     - 2,206
+     - 2,164
+     - 2,115
+     - 2,425
+     - 2,173
+     - 2,225
+     - 1,961
+   * - M4.S.3
+     - 9
+     - 10
+     - 7
+     - 6
+     - 7
+     - 8
+     - 16
+     - 10
+     - 15
+   * - M4.S.4
+     - 1
+     - 2
+     - 3
+     - 0
+     - 3
+     - 0
+     - 4
+     - 0
+     - 3
+   * - M4.S.5
+     - 606
+     - 762
+     - 744
+     - 630
+     - 654
+     - 780
+     - 710
+     - 620
+     - 586
+   * - M5.S.5
+     - 126
+     - 168
+     - 86
+     - 80
+     - 130
+     - 98
+     - 136
+     - 80
+     - 98
+   * - M8.S.8
+     - 9
+     - 10
+     - 8
+     - 9
+     - 10
+     - 9
+     - 9
+     - 9
+     - 9
+   * - V0.S.1
+     - 43
+     - 45
+     - 28
+     - 60
+     - 42
+     - 58
+     - 56
+     - 30
+     - 51
+   * - V1.S.4
+     - 0
+     - 0
+     - 0
+     - 6
+     - 0
+     - 0
+     - 0
+     - 0
+     - 6
+   * - V2.M3.AUX.2
+     - 1,110
+     - 1,048
+     - 1,135
+     - 1,179
+     - 984
+     - 1,177
+     - 1,099
+     - 1,081
+     - 1,066
+   * - V4.M5.AUX.2
+     - 2,518
+     - 2,467
+     - 2,504
+     - 2,417
+     - 2,885
+     - 2,737
+     - 2,686
+     - 2,370
+     - 2,497
+   * - V5.M6.AUX.2
+     - 2,693
+     - 3,114
+     - 2,651
+     - 2,340
+     - 2,967
+     - 2,721
+     - 3,048
+     - 2,183
+     - 2,365
+   * - V7.M8.AUX.2
+     - 468
+     - 485
+     - 462
+     - 447
+     - 600
+     - 495
+     - 529
+     - 435
+     - 464
+   * - All
+     - 12,218
+     - 12,703
+     - 11,990
+     - 11,477
+     - 12,475
+     - 12,934
+     - 12,626
+     - 11,269
+     - 11,003
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Seed 10
+     - Seed 11
+     - Seed 12
+     - Seed 13
+     - Seed 14
+     - Seed 15
+     - Seed 16
+     - Seed 17
+   * - GATE.S.1
+     - 11
+     - 0
+     - 0
+     - 11
+     - 0
+     - 0
+     - 0
+     - 0
+   * - LIG.LISD.S.7
+     - 66
+     - 60
+     - 36
+     - 46
+     - 72
+     - 64
+     - 52
+     - 38
+   * - LIG.S.4-5
+     - 1,935
+     - 2,001
+     - 1,890
+     - 2,189
+     - 2,088
+     - 1,980
+     - 1,968
+     - 2,201
+   * - LIG.SDT.S.8
+     - 9
+     - 6
+     - 0
+     - 0
+     - 3
+     - 3
+     - 6
+     - 0
+   * - M1.S.2
+     - 2,026
+     - 2,065
+     - 1,965
+     - 2,270
+     - 2,173
+     - 2,060
+     - 2,088
+     - 2,305
+   * - M4.S.3
+     - 10
+     - 15
+     - 8
+     - 8
+     - 11
+     - 6
+     - 9
+     - 8
+   * - M4.S.4
+     - 0
+     - 3
+     - 2
+     - 2
+     - 1
+     - 0
+     - 1
+     - 2
+   * - M4.S.5
+     - 638
+     - 716
+     - 690
+     - 658
+     - 596
+     - 620
+     - 624
+     - 794
+   * - M5.S.5
+     - 118
+     - 158
+     - 152
+     - 120
+     - 138
+     - 104
+     - 106
+     - 184
+   * - M8.S.8
+     - 9
+     - 8
+     - 9
+     - 9
+     - 9
+     - 8
+     - 9
+     - 9
+   * - V0.S.1
+     - 63
+     - 46
+     - 40
+     - 31
+     - 51
+     - 44
+     - 53
+     - 37
+   * - V1.S.4
+     - 18
+     - 12
+     - 0
+     - 0
+     - 6
+     - 6
+     - 12
+     - 0
+   * - V2.M3.AUX.2
+     - 975
+     - 1,077
+     - 1,096
+     - 1,083
+     - 1,056
+     - 975
+     - 1,107
+     - 1,060
+   * - V4.M5.AUX.2
+     - 2,953
+     - 2,272
+     - 3,230
+     - 2,616
+     - 2,679
+     - 2,893
+     - 2,656
+     - 2,500
+   * - V5.M6.AUX.2
+     - 2,748
+     - 2,968
+     - 3,235
+     - 2,697
+     - 2,805
+     - 2,766
+     - 2,686
+     - 3,313
+   * - V7.M8.AUX.2
+     - 630
+     - 449
+     - 642
+     - 472
+     - 524
+     - 639
+     - 486
+     - 521
+   * - All
+     - 12,209
+     - 11,856
+     - 12,995
+     - 12,212
+     - 12,212
+     - 12,168
+     - 11,863
+     - 12,972
+
+Three rules show up only in windows that the default draw did not reach. GATE.S.1 has 11 markers in window
+(9, 6), just south of the SRAM row, in seeds 10 and 13. LIG.SDT.S.8 and V1.S.4 have 3 and 6 markers in window
+(5, 0) on the south edge, and 6 and 12 in window (0, 0) in the southwest corner. Sign-off counts all three among
+the rules that stock blocks break too.
+
+The 40 windows that no draw reached are listed by column and row. Thirty lie over the SRAM row, whose macros
+stand in columns 3 to 13 and rows 6 to 10:
+
+- columns 4 to 6, rows 7 to 10, and column 8, rows 7 to 10
+- column 7, rows 8 to 10
+- column 9, rows 7 and 10, and column 10, rows 7, 8 and 10
+- column 11, rows 7 to 9, column 12, rows 6 and 9, and column 13, row 7
+
+The other ten are (12, 5) just south of the SRAM row, (0, 9) and (0, 10) in the northwest corner, (1, 2) near the
+west edge, (14, 9) and column 15, rows 8 to 10, in the northeast corner, and column 15, rows 0 and 1, in the
+southeast corner. The SRAMs have no layout, so only the routing between and above them would be checked there.
+These windows stay unchecked by the deck.
