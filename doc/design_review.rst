@@ -455,13 +455,15 @@ plan came with four review cases. Each has its test or run below; the runs are r
      - CI runs the lock, design and bench checks on release 1.2's copy (``ci-function-1.2``), beside
        its flow through placement, proof, early sign-off and floorplan check. Coverage and mutants of
        the shared RTL stay with release 2.1's step.
-     - ``.ci/run`` on a clean checkout (``runs/release-1.2.rst``)
+     - ``.ci/run`` on a clean checkout of 861e99d with an empty HOME: 17 passed, 0 failed, exit status
+       0, in 13 min 21 s (``runs/release-1.2.rst``)
      - closed
    * - B4
      - With a fifth layout, ``make release`` takes about 155 to 170 minutes and ``make signoff``
        about 140 to 150. Run late, or twice after a failure, they end past the session.
      - medium
      - Release 1.2 was closed with ``make signoff-1.2`` alone, and CI, ``make signoff`` and ``make
-       release`` ran once from the same commit, started in the session's first two hours.
-     - the release runs in ``runs/release-1.2.rst``
+       release`` ran once from the same commit, 861e99d, the two long runs side by side.
+     - ``make signoff`` in 178 minutes and ``make release`` in 179, both with exit status 0
+       (``runs/release-1.2.rst``)
      - closed

@@ -356,7 +356,8 @@ synthesis margin.
      - 5,986
    * - `Release 1.2, power recovery of the 1.0 GHz part <release-1.2.rst>`_
      - d4bc461 (figures in 43770e3, release commit 861e99d)
-     - GDS; SIGNOFF PASS; own checks, views; 38.60 mW
+     - GDS; SIGNOFF PASS, then SIGNOFF PASS at the release bars for all five layouts from a clean checkout of
+       861e99d; own checks, views; 38.60 mW
      - +32.1 (func), +7.1 (shift)
      - 0
      - +8.5

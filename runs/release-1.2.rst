@@ -192,3 +192,78 @@ Views
       layers and shapes) and its size, 155.736 x 108.54 um
 
 Release 1.1's views give a ``clk`` latency of 266.4 ps at SS and 156.5 ps at FF.
+
+Sign-off of all five layouts
+----------------------------
+
+A clean checkout of 861e99d in a folder beside the project's, where the lock is compared, ran ``make signoff`` with
+an empty HOME at 8 threads. It rebuilt the five layouts from synthesis, ran the five sign-offs and their own checks,
+and rebuilt the release 1.0, 1.1, 2.0 and 2.1 commits for the compares, in 10,656 s (178 minutes), beside the
+release run below and, for its first two hours, sixteen DRC draws at four threads. Its exit status was 0.
+
+::
+
+    SIGNOFF PASS tmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release 1.0 (319876c) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-1.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release 1.1 (98d8782) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release 2.0 (41aa715) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-2.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release 2.1 (89fcc8c) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-1.2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff exit status 0, 10656 s
+
+``lock`` passed and ``record`` passed 21 of 21 items in each of the five. The clock, threshold and stage checks, the
+four-state and scan shift simulations and the floorplan check passed on all five layouts, the five equivalence
+proofs printed ``Verdict: EQUIVALENT``, the arrival checks of the grade, release 2.1 and release 1.2 passed at both
+corners, and the descriptor reset and shared-slot benches passed on the RTL of releases 2.1 and 1.2.
+
+Release run
+-----------
+
+Release 1.2 is commit 861e99d, whose layout inputs are those of d4bc461 and whose figures were recorded in 43770e3.
+A clean checkout of it ran ``make release`` with an empty HOME at 8 threads, beside the ``make signoff`` above. It
+rebuilt the five layouts from synthesis, signed each off at the release bars, ran the own checks and the proofs,
+rebuilt the release 1.0, 1.1, 2.0 and 2.1 commits for the compares, and built and checked the views of all five, in
+10,753 s (179 minutes). Its exit status was 0.
+
+::
+
+    SIGNOFF PASS tmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    release 1.0 (319876c) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-1.1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release 1.1 (98d8782) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu_1g2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    grade-pin-list: grade/pins_1_1.txt holds release 1.1's 613 signal pins
+    release 2.0 (41aa715) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-2.1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    DESC-RESET PASS: 16 entries cleared by a reset of 4 cycles and of 1 cycle
+    SHARED-SLOTS PASS
+    release 2.1 (89fcc8c) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-1.2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    DESC-RESET PASS: 16 entries cleared by a reset of 4 cycles and of 1 cycle
+    SHARED-SLOTS PASS
+    check-arrival slow: pass, every difference within 10 ps
+    check-arrival fast: pass, every difference within 10 ps
+    lef-pins: build/views-1g2/tmu.lef has the 615 pins of build/views-1.1/tmu.lef (...)
+    lef-pins: build/views-2.1/tmu.lef has the 615 pins of build/views-1g2/tmu.lef (...)
+    lef-pins: build/views-1.2/tmu.lef has the 615 pins of build/views-1.1/tmu.lef (names, direction, use, layers
+      and shapes) and its size, 155.736 x 108.54 um
+    make release exit status 0, 10753 s
+
+``record`` passed 21 of 21 items in each sign-off, the own checks passed on all five layouts, the five equivalence
+proofs printed ``Verdict: EQUIVALENT``, and each of the five view checks wrote its report, which it does only when
+every check passed. The lock is not applicable outside the project's folder. Release 1.2's final DEF from both
+clean checkouts equals the one above byte for byte, and their GDS compare equal (``strmcmp``).
+
+The review of the plan expected about 155 to 170 minutes for ``make release`` and 140 to 150 for ``make signoff``.
+Side by side, and with the DRC draws for part of the time, they took 179 and 178.
+
+CI
+--
+
+A clean checkout of 861e99d ran ``.ci/run`` with an empty HOME before the two runs above, while DRC draws ran at
+four threads beside it: ``17 passed, 0 failed`` with exit status 0, in 13 min 21 s. The new steps are release 1.2's
+lock, design and bench checks on its copy, its flow through placement, the proof of its placed netlist, its early
+sign-off and its floorplan check. Release 2.1's step runs the shared-slot bench too.
