@@ -364,6 +364,15 @@ synthesis margin.
      - 16 tracks, 0 edges short
      - 0
      - 5,995
+   * - `Sixteen more DRC draws of releases 2.1 and 1.2 <drc-draws.rst>`_
+     - 89fcc8c and 861e99d
+     - DRC only; seeds 2 to 17 on each final layout, 136 and 135 of 176 windows checked with the default draw
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - 0
+     - unchanged
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of

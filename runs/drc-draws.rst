@@ -515,3 +515,517 @@ The other ten are (12, 5) just south of the SRAM row, (0, 9) and (0, 10) in the 
 west edge, (14, 9) and column 15, rows 8 to 10, in the northeast corner, and column 15, rows 0 and 1, in the
 southeast corner. The SRAMs have no layout, so only the routing between and above them would be checked there.
 These windows stay unchecked by the deck.
+
+Release 1.2
+-----------
+
+The same sixteen draws, with seeds 2 to 17 at two threads each, ran on release 1.2's final layout, with the inputs
+that ``make signoff-1.2`` gives the whole sign-off::
+
+    signoff run signoff/tmu_1_2.toml --only drc --seed N -j 2 -D source=build/base/source \
+      -D layout=build/base/flow/final.def -D gds=build/base/flow/final.gds -D synth=build/base/synth/tmu.v \
+      -D start=build/eco/flow/final.def --out FOLDER
+
+Seeds 2 to 7 ran two at a time and seeds 8 to 17 five at a time, each in a folder of its own, and each took 21 to 26
+minutes. The default draw is the whole sign-off in the record "Release 1.2, power recovery of the 1.0 GHz part",
+section "Whole sign-off". Every draw passed the drc check with 3 of 3 items, and none had a marker outside the rules
+that stock blocks break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - DRC check
+     - Markers, all in stock rules
+     - Rules with markers
+     - Windows not in an earlier draw
+   * - default
+     - pass
+     - 12,595
+     - 14
+     - 36
+   * - seed 2
+     - pass
+     - 12,311
+     - 12
+     - 24
+   * - seed 3
+     - pass
+     - 12,366
+     - 14
+     - 19
+   * - seed 4
+     - pass
+     - 11,772
+     - 13
+     - 11
+   * - seed 5
+     - pass
+     - 11,633
+     - 14
+     - 11
+   * - seed 6
+     - pass
+     - 12,809
+     - 14
+     - 5
+   * - seed 7
+     - pass
+     - 12,414
+     - 13
+     - 4
+   * - seed 8
+     - pass
+     - 11,723
+     - 14
+     - 6
+   * - seed 9
+     - pass
+     - 10,407
+     - 12
+     - 5
+   * - seed 10
+     - pass
+     - 11,303
+     - 16
+     - 4
+   * - seed 11
+     - pass
+     - 11,898
+     - 12
+     - 1
+   * - seed 12
+     - pass
+     - 12,376
+     - 14
+     - 4
+   * - seed 13
+     - pass
+     - 11,897
+     - 13
+     - 0
+   * - seed 14
+     - pass
+     - 11,934
+     - 14
+     - 2
+   * - seed 15
+     - pass
+     - 11,824
+     - 14
+     - 3
+   * - seed 16
+     - pass
+     - 12,093
+     - 14
+     - 0
+   * - seed 17
+     - pass
+     - 12,961
+     - 14
+     - 0
+
+
+``make drc-windows``, with the placement by via cuts described above, counted the windows together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Windows checked, together
+   * - sign-off run (default draw)
+     - 36
+   * - with seeds 2 to 5
+     - 101
+   * - with seeds 6 to 10
+     - 125
+   * - with seeds 11 to 17
+     - 135
+
+Seeds 13, 16 and 17 drew no window that was new. The markers of each draw, by rule, are listed below from the run's
+``drc/violations.txt``. A window that several draws checked counts in each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Default
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Seed 5
+     - Seed 6
+     - Seed 7
+     - Seed 8
+     - Seed 9
+   * - GATE.ACTIVE.S.4
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - GATE.S.1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 22
+     - 0
+     - 0
+     - 0
+     - 0
+   * - LIG.LISD.S.7
+     - 96
+     - 68
+     - 44
+     - 60
+     - 40
+     - 104
+     - 88
+     - 68
+     - 52
+   * - LIG.S.4-5
+     - 2,234
+     - 2,136
+     - 2,313
+     - 2,128
+     - 2,127
+     - 2,511
+     - 2,056
+     - 2,423
+     - 1,955
+   * - LIG.SDT.S.8
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - M1.S.2
+     - 2,322
+     - 2,218
+     - 2,458
+     - 2,183
+     - 2,188
+     - 2,598
+     - 2,119
+     - 2,464
+     - 2,082
+   * - M4.S.3
+     - 11
+     - 0
+     - 8
+     - 4
+     - 5
+     - 9
+     - 7
+     - 9
+     - 14
+   * - M4.S.4
+     - 1
+     - 0
+     - 2
+     - 2
+     - 3
+     - 5
+     - 3
+     - 1
+     - 0
+   * - M4.S.5
+     - 741
+     - 737
+     - 639
+     - 573
+     - 561
+     - 627
+     - 728
+     - 520
+     - 383
+   * - M5.S.5
+     - 132
+     - 162
+     - 94
+     - 114
+     - 88
+     - 98
+     - 160
+     - 52
+     - 53
+   * - M8.S.8
+     - 9
+     - 10
+     - 8
+     - 9
+     - 10
+     - 9
+     - 9
+     - 9
+     - 9
+   * - V0.S.1
+     - 80
+     - 54
+     - 37
+     - 56
+     - 44
+     - 71
+     - 52
+     - 58
+     - 46
+   * - V1.S.4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - V2.M3.AUX.2
+     - 1,080
+     - 1,033
+     - 1,062
+     - 1,187
+     - 954
+     - 1,103
+     - 1,070
+     - 1,101
+     - 1,021
+   * - V4.M5.AUX.2
+     - 2,380
+     - 2,236
+     - 2,358
+     - 2,450
+     - 2,480
+     - 2,440
+     - 2,540
+     - 2,358
+     - 2,346
+   * - V5.M6.AUX.2
+     - 3,069
+     - 3,210
+     - 2,901
+     - 2,565
+     - 2,615
+     - 2,788
+     - 3,087
+     - 2,224
+     - 2,012
+   * - V7.M8.AUX.2
+     - 439
+     - 446
+     - 441
+     - 441
+     - 496
+     - 445
+     - 495
+     - 435
+     - 434
+   * - All
+     - 12,595
+     - 12,311
+     - 12,366
+     - 11,772
+     - 11,633
+     - 12,809
+     - 12,414
+     - 11,723
+     - 10,407
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Seed 10
+     - Seed 11
+     - Seed 12
+     - Seed 13
+     - Seed 14
+     - Seed 15
+     - Seed 16
+     - Seed 17
+   * - GATE.ACTIVE.S.4
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - GATE.S.1
+     - 22
+     - 0
+     - 22
+     - 22
+     - 0
+     - 0
+     - 0
+     - 0
+   * - LIG.LISD.S.7
+     - 54
+     - 44
+     - 34
+     - 48
+     - 84
+     - 76
+     - 74
+     - 42
+   * - LIG.S.4-5
+     - 1,715
+     - 2,159
+     - 1,825
+     - 2,303
+     - 1,876
+     - 2,037
+     - 2,171
+     - 2,362
+   * - LIG.SDT.S.8
+     - 6
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - M1.S.2
+     - 1,827
+     - 2,258
+     - 1,915
+     - 2,406
+     - 1,985
+     - 2,086
+     - 2,275
+     - 2,494
+   * - M4.S.3
+     - 5
+     - 2
+     - 4
+     - 0
+     - 4
+     - 10
+     - 5
+     - 6
+   * - M4.S.4
+     - 3
+     - 0
+     - 2
+     - 0
+     - 2
+     - 4
+     - 1
+     - 2
+   * - M4.S.5
+     - 598
+     - 719
+     - 685
+     - 565
+     - 726
+     - 584
+     - 694
+     - 645
+   * - M5.S.5
+     - 110
+     - 142
+     - 168
+     - 92
+     - 170
+     - 106
+     - 130
+     - 152
+   * - M8.S.8
+     - 10
+     - 8
+     - 8
+     - 9
+     - 9
+     - 8
+     - 8
+     - 9
+   * - V0.S.1
+     - 47
+     - 36
+     - 41
+     - 49
+     - 47
+     - 56
+     - 42
+     - 43
+   * - V1.S.4
+     - 12
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - V2.M3.AUX.2
+     - 916
+     - 1,012
+     - 1,052
+     - 1,074
+     - 1,072
+     - 967
+     - 1,040
+     - 1,058
+   * - V4.M5.AUX.2
+     - 2,550
+     - 2,142
+     - 2,740
+     - 2,380
+     - 2,496
+     - 2,408
+     - 2,340
+     - 2,404
+   * - V5.M6.AUX.2
+     - 2,904
+     - 2,951
+     - 3,359
+     - 2,521
+     - 2,983
+     - 2,976
+     - 2,897
+     - 3,250
+   * - V7.M8.AUX.2
+     - 524
+     - 425
+     - 521
+     - 427
+     - 479
+     - 505
+     - 415
+     - 493
+   * - All
+     - 11,303
+     - 11,898
+     - 12,376
+     - 11,897
+     - 11,934
+     - 11,824
+     - 12,093
+     - 12,961
+
+
+GATE.S.1 (22 markers, in seeds 5, 10, 12 and 13), LIG.SDT.S.8 (6) and V1.S.4 (12, both in seed 10) show up only in
+windows that the default draw did not reach. Sign-off counts all three among the rules that stock blocks break too,
+as it does GATE.ACTIVE.S.4, with one marker in the default draw and in nine of the seeds.
+
+The 41 windows that no draw reached are listed by column and row. Twenty-nine lie over the SRAM row:
+
+- columns 4 to 6 and 8, rows 7 to 10
+- column 7, rows 8 to 10
+- column 9, rows 7 and 10, and column 10, rows 7, 8 and 10
+- column 11, rows 7 to 9, and column 12, rows 6 and 9
+
+The other twelve are (0, 1), (1, 2) and (4, 0) near the south and west edges, (0, 9) and (0, 10) in the northwest
+corner, (14, 8), (14, 9) and column 15, rows 8 to 10, in the northeast corner, and column 15, rows 0 and 1, in the
+southeast corner. These windows stay unchecked by the deck.
