@@ -1015,7 +1015,8 @@ Seeds 13, 16 and 17 drew no window that was new. The markers of each draw, by ru
      - 12,961
 
 
-GATE.S.1 (22 markers, in seeds 5, 10, 12 and 13), LIG.SDT.S.8 (6) and V1.S.4 (12, both in seed 10) show up only in
+GATE.S.1 (22 markers in window (9, 6), in seeds 5, 10, 12 and 13), LIG.SDT.S.8 (6) and V1.S.4 (12, both in window
+(0, 0) in seed 10) show up only in
 windows that the default draw did not reach. Sign-off counts all three among the rules that stock blocks break too,
 as it does GATE.ACTIVE.S.4, with one marker in the default draw and in nine of the seeds.
 
