@@ -201,25 +201,8 @@ signoff-1.2: base-final eco-metal
 	$(MAKE) --no-print-directory check-shared-slots SHARED_SLOTS_RTL="$(BASE_RTL_FILES)" CHECKS_DIR=$(BASE_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory check-arrival ARRIVAL_DB=$(BASE_FLOW_DIR)/final.odb ARRIVAL_SDC=constraints/func.sdc \
 	  ARRIVAL_REF_DB=$(ECO_FLOW_DIR)/final.odb CHECKS_DIR=$(BASE_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory release-1.2-compare || status=1; \
 	exit $$status
-
-# Release 2.1's commit rebuilt in a folder of its own, its DEF and GDS compared with this checkout's
-# Later layouts run the power/ patches and the gated branches of the placement and tree steps too, so an edit
-# there must leave release 2.1 as released.
-RELEASE_2_1 = 89fcc8c
-RELEASE_2_1_DIR = build/release-2.1
-
-.PHONY: release-2.1-compare
-
-release-2.1-compare: power-final
-	rm -rf $(RELEASE_2_1_DIR)
-	mkdir -p $(RELEASE_2_1_DIR)
-	git archive $(RELEASE_2_1) | tar -x -C $(RELEASE_2_1_DIR)
-	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_2_1_DIR) --no-print-directory power-final > $(RELEASE_2_1_DIR)/build.log 2>&1 || \
-	  { tail -20 $(RELEASE_2_1_DIR)/build.log; exit 1; }
-	cmp $(RELEASE_2_1_DIR)/build/power/flow/final.def $(POWER_FLOW_DIR)/final.def
-	$(LAYOUT_COMPARE) $(RELEASE_2_1_DIR)/build/power/flow/final.gds $(POWER_FLOW_DIR)/final.gds
-	@echo "release 2.1 ($(RELEASE_2_1)) rebuilt: DEF and GDS equal to this checkout's"
 
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and
 # the hand-off views of the four layouts built and checked (make views builds them all)
@@ -235,6 +218,7 @@ include checks/equiv.mk
 include ci.mk
 include model/murphi/model.mk
 include flow/views.mk
+include copies.mk
 include eco/eco.mk
 include grade/grade.mk
 include power/power.mk

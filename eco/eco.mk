@@ -106,7 +106,7 @@ eco-equiv: $(ECO_FLOW_DIR)/final.v eco-synth
 	@$(EQUIV_ENV) $(EQUIVALENCE)
 
 # Hand-off views of the release 1.1 layout
-.PHONY: views-1.1 release-1.0-compare
+.PHONY: views-1.1
 
 views-1.1: eco-metal
 	$(MAKE) --no-print-directory views VIEWS_DIR=build/views-1.1 VIEWS_LAYOUT=$(ECO_FLOW_DIR)
@@ -116,33 +116,7 @@ ifeq ($(VIEWS_DIR),build/views)
 views: views-1.1
 endif
 
-# Release 1.1 rebuilt from its own commit, whose DEF and GDS must equal the ones that this checkout builds
-# The rebuild takes no variable from this make's command line.
-RELEASE_1_1 = 98d8782
-RELEASE_1_1_DIR = build/release-1.1
-
-.PHONY: release-1.1-compare
-
-release-1.1-compare: $(ECO_FLOW_DIR)/final.gds
-	rm -rf $(RELEASE_1_1_DIR)
-	mkdir -p $(RELEASE_1_1_DIR)
-	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
-	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory eco-metal > $(RELEASE_1_1_DIR)/build.log 2>&1 || \
-	  { tail -20 $(RELEASE_1_1_DIR)/build.log; exit 1; }
-	cmp $(RELEASE_1_1_DIR)/build/eco/flow/final.def $(ECO_FLOW_DIR)/final.def
-	$(LAYOUT_COMPARE) $(RELEASE_1_1_DIR)/build/eco/flow/final.gds $(ECO_FLOW_DIR)/final.gds
-	@echo "release 1.1 ($(RELEASE_1_1)) rebuilt: DEF and GDS equal to this checkout's"
-
-# Release 1.0 rebuilt from its own commit, whose DEF and GDS must equal the ones that this checkout builds
-RELEASE_1_0 = 319876c
-RELEASE_1_0_DIR = build/release-1.0
-
-release-1.0-compare: $(FLOW_DIR)/final.gds
-	rm -rf $(RELEASE_1_0_DIR)
-	mkdir -p $(RELEASE_1_0_DIR)
-	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
-	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_1_0_DIR) --no-print-directory gds > $(RELEASE_1_0_DIR)/build.log 2>&1 || \
-	  { tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1; }
-	cmp $(RELEASE_1_0_DIR)/build/flow/final.def $(FLOW_DIR)/final.def
-	$(LAYOUT_COMPARE) $(RELEASE_1_0_DIR)/build/flow/final.gds $(FLOW_DIR)/final.gds
-	@echo "release 1.0 ($(RELEASE_1_0)) rebuilt: DEF and GDS equal to this checkout's"
+# Releases 1.1 and 1.0 rebuilt from their own commits, whose DEF and GDS must equal the ones that this checkout
+# builds
+$(eval $(call release_compare,1.1,98d8782,eco-metal,$(ECO_FLOW_DIR)))
+$(eval $(call release_compare,1.0,319876c,gds,$(FLOW_DIR)))
