@@ -10,7 +10,7 @@ STREAM = klayout -zz -r
 LAYOUT_COMPARE = strmcmp
 
 # Commands the steps above need, checked before a CI run
-TOOL_COMMANDS = signoff gatesyn laypnr eqcheck openroad klayout verilator
+TOOL_COMMANDS = signoff gatesyn laypnr eqcheck openroad klayout verilator poppy sby
 
 .PHONY: tools-present
 tools-present:
