@@ -215,6 +215,7 @@ release:
 include checks/checks.mk
 include checks/paths.mk
 include checks/equiv.mk
+include checks/table.mk
 include ci.mk
 include model/murphi/model.mk
 include flow/views.mk
