@@ -13,7 +13,8 @@ export NETLIST = $(SYNTH_DIR)/tmu.v
 CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
 
 .PHONY: synth floorplan place def picture cts route eco final gds spare-list check-floorplan early signoff signoff-1.0 \
-	signoff-1.1 signoff-1g2 signoff-2.1 signoff-1.2 release FORCE
+	signoff-1.1 signoff-1g2 signoff-2.1 signoff-1.2 \
+	signoff-3.0 release FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -39,15 +40,15 @@ $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/report.tcl \
 	  $(CONSTRAINTS) $(PIN_LIST),LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_GAP SRAM_HALO \
 	  TAP_STRIP TAP_DISTANCE ROW_MIN_WIDTH CORE_WIDTH CORE_HEIGHT M8_STRAP_WIDTH SRAM_M5_PITCH HOLD_BUFFERS_PER_SRAM_INPUT FLOPS_PER_SCAN_ENABLE_BUFFER \
-	  FLOPS_PER_CLOCK_BUFFER PORT_BUFFER PIN_LIST)
+	  FLOPS_PER_CLOCK_BUFFER PORT_BUFFER PIN_LIST TAP_REGION)
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report.tcl,PLACE_DENSITY \
-	  SRAM_CLOCK_GATES PORT_BUFFER SLEW_MARGIN CAP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SPARE_MIX SPARE_TIE SPARE_COLUMNS SPARE_ROWS SPARE_MARGIN SRAM_HALO)
+	  SRAM_CLOCK_GATES PORT_BUFFER SLEW_MARGIN CAP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SPARE_MIX SPARE_TIE SPARE_COLUMNS SPARE_ROWS SPARE_MARGIN SRAM_HALO TAP_REGION)
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/place.sha flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/report.tcl,CTS_ROOT_BUFFER CTS_BUFFERS \
-	  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR CTS_SHIFT_REPAIR CLOCK_ROOT_DELAY SLEW_MARGIN CAP_MARGIN SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
+	  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_NDR CTS_SHIFT_REPAIR CLOCK_ROOT_DELAY SLEW_MARGIN CAP_MARGIN SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SRAM_CLOCK_AIM \
 	  SRAM_CLOCK_GATES SRAM_HALO SETUP_MARGIN HOLD_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK)
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.odb FORCE
@@ -118,6 +119,7 @@ SIGNOFF_OUT_1_1 = $(SIGNOFF_OUT)-1.1
 SIGNOFF_OUT_1G2 = $(SIGNOFF_OUT)-1g2
 SIGNOFF_OUT_2_1 = $(SIGNOFF_OUT)-2.1
 SIGNOFF_OUT_1_2 = $(SIGNOFF_OUT)-1.2
+SIGNOFF_OUT_3_0 = $(SIGNOFF_OUT)-3.0
 layout_checks = CLOCK_DB=$(1)/final.odb STAGE_DB=$(1)/final.odb VT_DB=$(1)/final.odb SCAN_DB=$(1)/final.odb \
 	CHECK_DB=$(1)/final.odb
 
@@ -128,6 +130,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
 	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory signoff-3.0 || status=1; \
 	exit $$status
 
 signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
@@ -204,6 +207,27 @@ signoff-1.2: base-final eco-metal
 	$(MAKE) --no-print-directory release-1.2-compare || status=1; \
 	exit $$status
 
+# Release 3.0 against its copy's RTL, with the release 1.2 final layout as the frozen start
+signoff-3.0: area-final base-final
+	@status=0; \
+	$(SIGNOFF) run signoff/tmu_3_0.toml $(SIGNOFF_FLAGS) -D source=$(AREA_SOURCE) -D layout=$(AREA_FLOW_DIR)/final.def \
+	  -D gds=$(AREA_FLOW_DIR)/final.gds -D synth=$(AREA_NETLIST) -D start=$(BASE_FLOW_DIR)/final.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT_3_0) || status=1; \
+	$(AREA_MAKE) -k checks check-floorplan $(call layout_checks,$(AREA_FLOW_DIR)) CHECKS_DIR=$(AREA_DIR)/checks \
+	  XCHECK_RTL="$(AREA_RTL_FILES)" XCHECK_NETLIST=$(AREA_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory area-equiv || status=1; \
+	$(MAKE) --no-print-directory check-desc-reset DESC_RESET_RTL="$(AREA_RTL_FILES)" DESC_RESET_DEFINES=+define+HAS_SCAN_EN \
+	  CHECKS_DIR=$(AREA_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-shared-slots SHARED_SLOTS_RTL="$(AREA_RTL_FILES)" CHECKS_DIR=$(AREA_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory blend BLEND_DIR=$(AREA_DIR)/checks/blend || status=1; \
+	$(MAKE) --no-print-directory lod-compare lod-pair LOD_DIR=$(AREA_DIR)/checks/lod || status=1; \
+	$(MAKE) --no-print-directory check-store STORE_DIR=$(AREA_DIR)/checks/store || status=1; \
+	$(MAKE) --no-print-directory recip-checks RECIP_DIR=$(AREA_DIR)/checks/recip || status=1; \
+	$(MAKE) --no-print-directory check-lockstep LOCKSTEP_NEW_RTL="$(AREA_RTL_FILES)" LOCKSTEP_DIR=$(AREA_DIR)/checks/lockstep || status=1; \
+	$(MAKE) --no-print-directory area-pin-list || status=1; \
+	$(MAKE) --no-print-directory area-tables || status=1; \
+	exit $$status
+
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and
 # the hand-off views of the four layouts built and checked (make views builds them all)
 release:
@@ -216,6 +240,11 @@ include checks/checks.mk
 include checks/paths.mk
 include checks/equiv.mk
 include checks/table.mk
+include checks/blend.mk
+include checks/lockstep.mk
+include checks/lod.mk
+include checks/store.mk
+include checks/recip.mk
 include ci.mk
 include model/murphi/model.mk
 include flow/views.mk
@@ -224,3 +253,4 @@ include eco/eco.mk
 include grade/grade.mk
 include power/power.mk
 include base/base.mk
+include area/area.mk

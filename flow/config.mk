@@ -42,6 +42,8 @@ export SRAM_GAP = 1.08
 export SRAM_HALO = 1.08
 export TAP_STRIP = 21.6
 export TAP_DISTANCE = 25
+# A unit whose cells get a region of their own under the tap pins (empty: none)
+export TAP_REGION =
 export ROW_MIN_WIDTH = 14
 export HOLD_BUFFERS_PER_SRAM_INPUT = 5
 export FLOPS_PER_SCAN_ENABLE_BUFFER = 20
@@ -95,6 +97,9 @@ export CTS_SHIFT_REPAIR = 0
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 20
 export SRAM_CLOCK_REACH = 40
+# What the SRAMs are aimed at: empty for the ungated registers' mean at the slow corner, banks for the earliest
+# fast-corner clock of the registers that drive each SRAM's inputs
+export SRAM_CLOCK_AIM =
 
 # SRAMs behind clock gates of their own: the tree step keeps each gate in front of its SRAM (0: SRAMs on the tree)
 export SRAM_CLOCK_GATES = 0

@@ -122,6 +122,33 @@ proc tree_drivers {port} {
 
 proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
 
+# With SRAM_CLOCK_AIM = banks, each SRAM is aimed at the earliest fast-corner clock of the registers that drive its
+# inputs, which sit behind gates of their own and set the hold of its inputs, rather than at the ungated
+# registers' slow-corner mean.
+proc early {pin} { get_property [get_pins $pin] arrival_min_rise }
+
+proc input_registers {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        set queue [list [$iterm getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [[$source getMaster] getName]
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    lappend queue [[$source findITerm A] getNet]
+                } elseif {[regexp {^SDF} $master]} {
+                    lappend found [$source getName]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
 set leaves [register_leaf_buffers clk]
 set arrivals {}
 foreach leaf $leaves {
@@ -173,7 +200,19 @@ foreach {inst gate} $sram_clocks {
     set feed [[$nearest findITerm A] getNet]
     $entry connect $feed
     estimate_parasitics -placement
-    set delta [expr {[arrival [$inst getName]/clk] - [arrival $entry_pin]}]
+    set measure arrival
+    set aim $target
+    if {$::env(SRAM_CLOCK_AIM) eq "banks"} {
+        set measure early
+        set registers [input_registers $inst]
+        if {![llength $registers]} { error "[$inst getName]: no register drives its inputs" }
+        set aim [expr {[tcl::mathfunc::min {*}[lmap register $registers { early $register/CLK }]] - $::env(SRAM_CLOCK_LEAD)}]
+        puts [format "%s: %d input registers, earliest at the fast corner %.1f ps, aimed at %.1f ps" [$inst getName] \
+            [llength $registers] [expr {$aim + $::env(SRAM_CLOCK_LEAD)}] $aim]
+    } elseif {$::env(SRAM_CLOCK_AIM) ne ""} {
+        error "SRAM_CLOCK_AIM: unknown aim $::env(SRAM_CLOCK_AIM)"
+    }
+    set delta [expr {[$measure [$inst getName]/clk] - [$measure $entry_pin]}]
 
     # Of the tree's nets driven within reach of the mouth, the one that brings the SRAM nearest its aim
     set best $feed
@@ -181,9 +220,9 @@ foreach {inst gate} $sram_clocks {
     foreach candidate [tree_drivers clk] {
         lassign [centre [$candidate getBBox]] cx cy
         if {abs($cx - $x) + abs($cy - $y) > [dbu $::env(SRAM_CLOCK_REACH)]} continue
-        set late [expr {[arrival [$candidate getName]/Y] + $delta}]
-        if {abs($late - $target) < $error} {
-            set error [expr {abs($late - $target)}]
+        set late [expr {[$measure [$candidate getName]/Y] + $delta}]
+        if {abs($late - $aim) < $error} {
+            set error [expr {abs($late - $aim)}]
             set best [[$candidate findITerm Y] getNet]
         }
     }
@@ -191,7 +230,7 @@ foreach {inst gate} $sram_clocks {
     $entry disconnect
     $entry connect $feed
     estimate_parasitics -placement
-    set late [arrival [$inst getName]/clk]
+    set late [$measure [$inst getName]/clk]
     set through [$buffer getName]
     if {$gate ne ""} { set through "[$gate getName] and $through" }
     puts [format "%s: clock %.1f ps through %s on %s" [$inst getName] $late $through [$feed getName]]

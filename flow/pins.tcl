@@ -45,6 +45,9 @@ if {$::env(PIN_LIST) eq ""} {
         lassign $line name layer left bottom right top
         set bterm [[block] findBTerm $name]
         if {$bterm eq "NULL"} { error "$::env(PIN_LIST): no port $name" }
+        if {$left != [$die xMin] && $bottom != [$die yMin] && $right != [$die xMax] && $top != [$die yMax]} {
+            error "$::env(PIN_LIST): $name lies on no edge of the die"
+        }
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
         $pin setPlacementStatus PLACED

@@ -5,12 +5,14 @@
 # south edge's west end, by the request pins. Each unit gets the share of the free core that its cells have, and
 # the few cells of the top level go with the APB box.
 
+set tap_region [expr {[info exists ::env(TAP_REGION)] ? $::env(TAP_REGION) : ""}]
 set unit_area {filter 0.0 address 0.0 apb 0.0}
+if {$tap_region ne ""} { dict set unit_area taps 0.0 }
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set name [$inst getName]
-    set unit [string map {top apb} [unit_of $name]]
+    set unit [string map {top apb} [region_unit $name]]
     dict set unit_area $unit [expr {[dict get $unit_area $unit] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set total_area [tcl::mathop::+ {*}[dict values $unit_area]]
@@ -37,6 +39,20 @@ set boxes [dict create \
                   [list [expr {$row_east + $halo}] $split $core_urx $core_ury]] \
     apb [list [list $core_llx $core_lly [expr {$core_llx + $apb_side}] [expr {$core_lly + $apb_side}]]]]
 
+# Tap generator under the tap pins
+# Its region fills the strip east of the SRAM row from the core's top edge down, so that the taps leave the
+# block next to their pins and its skid sees tap_ready from close by. The address path keeps the rest of the
+# strip.
+if {$tap_region ne ""} {
+    set strip_west [expr {$row_east + $halo}]
+    set tap_share [expr {$free_area * [dict get $unit_area taps] / $total_area}]
+    set tap_bottom [expr {$core_ury - $tap_share / ($core_urx - $strip_west)}]
+    set tap_bottom [expr {$core_lly + 0.27 * floor(($tap_bottom - $core_lly) / 0.27)}]
+    if {$tap_bottom <= $split} { error "the tap generator's region reaches below the split at y $split um" }
+    dict set boxes taps [list [list $strip_west $tap_bottom $core_urx $core_ury]]
+    dict set boxes address [lreplace [dict get $boxes address] 2 2 [list $strip_west $split $core_urx $tap_bottom]]
+}
+
 set report [open $build/reports/regions.rpt w]
 dict for {unit list} $boxes {
     set region [odb::dbRegion_create [block] $unit]
@@ -51,7 +67,7 @@ dict for {unit list} $boxes {
     foreach inst [[block] getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         set name [$inst getName]
-        if {[string map {top apb} [unit_of $name]] eq $unit} { $group addInst $inst }
+        if {[string map {top apb} [region_unit $name]] eq $unit} { $group addInst $inst }
     }
     puts $report [format "%-8s cells %8.1f um2  region %8.1f um2  fill %.2f" $unit [dict get $unit_area $unit] $area \
         [expr {[dict get $unit_area $unit] / $area}]]

@@ -140,6 +140,14 @@ proc unit_of {name} {
     }
 }
 
+# Unit whose region holds a cell; the tap generator has a region of its own where TAP_REGION names it
+proc region_unit {name} {
+    if {[info exists ::env(TAP_REGION)] && $::env(TAP_REGION) ne "" && [string match $::env(TAP_REGION).* $name]} {
+        return taps
+    }
+    unit_of $name
+}
+
 proc region_boxes {} {
     set boxes {}
     foreach region [[block] getRegions] {
@@ -155,7 +163,7 @@ proc report_regions {file boxes} {
     foreach inst [[block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [string match TAP* [$master getName]]} continue
-        set unit [unit_of [$inst getName]]
+        set unit [region_unit [$inst getName]]
         if {![dict exists $boxes $unit]} continue
         lassign [$inst getLocation] x y
         dict incr count $unit

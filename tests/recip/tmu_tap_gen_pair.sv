@@ -1,0 +1,88 @@
+// Release 1.2's tap generator beside the new one, on the same inputs
+module tmu_tap_gen_pair (
+  input         clk,
+  input         reset_n,
+  input         stall,
+  input         in_valid,
+  input  [2:0]  in_face,
+  input  [17:0] in_u,
+  input  [17:0] in_v,
+  input  [3:0]  in_level,
+  input  [3:0]  in_log2_size,
+  input  [3:0]  in_desc,
+  input         tap_ready,
+
+  output        old_tap_valid,
+  output [11:0] old_tap_face,
+  output [39:0] old_tap_x,
+  output [39:0] old_tap_y,
+  output [3:0]  old_tap_level,
+  output [7:0]  old_tap_frac_x,
+  output [7:0]  old_tap_frac_y,
+  output [3:0]  old_tap_missing,
+  output [3:0]  old_tap_desc,
+  output        old_skid_full_next,
+
+  output        new_tap_valid,
+  output [11:0] new_tap_face,
+  output [39:0] new_tap_x,
+  output [39:0] new_tap_y,
+  output [3:0]  new_tap_level,
+  output [7:0]  new_tap_frac_x,
+  output [7:0]  new_tap_frac_y,
+  output [3:0]  new_tap_missing,
+  output [3:0]  new_tap_desc,
+  output        new_skid_full_next
+);
+
+  tmu_tap_gen_release_1_2 u_old (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (1'b0),
+    .stall          (stall),
+    .in_valid       (in_valid),
+    .in_face        (in_face),
+    .in_u           (in_u),
+    .in_v           (in_v),
+    .in_level       (in_level),
+    .in_log2_size   (in_log2_size),
+    .in_desc        (in_desc),
+    .tap_valid      (old_tap_valid),
+    .tap_ready      (tap_ready),
+    .tap_face       (old_tap_face),
+    .tap_x          (old_tap_x),
+    .tap_y          (old_tap_y),
+    .tap_level      (old_tap_level),
+    .tap_frac_x     (old_tap_frac_x),
+    .tap_frac_y     (old_tap_frac_y),
+    .tap_missing    (old_tap_missing),
+    .tap_desc       (old_tap_desc),
+    .skid_full_next (old_skid_full_next)
+  );
+
+  tmu_tap_gen u_new (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (1'b0),
+    .stall          (stall),
+    .in_valid       (in_valid),
+    .in_face        (in_face),
+    .in_u           (in_u),
+    .in_v           (in_v),
+    .in_level       (in_level),
+    .in_log2_size   (in_log2_size),
+    .in_desc        (in_desc),
+    .tap_valid      (new_tap_valid),
+    .tap_ready      (tap_ready),
+    .tap_face       (new_tap_face),
+    .tap_x          (new_tap_x),
+    .tap_y          (new_tap_y),
+    .tap_level      (new_tap_level),
+    .tap_frac_x     (new_tap_frac_x),
+    .tap_frac_y     (new_tap_frac_y),
+    .tap_missing    (new_tap_missing),
+    .tap_desc       (new_tap_desc),
+    .skid_full_next (new_skid_full_next)
+  );
+
+endmodule
