@@ -6,8 +6,10 @@ CI_DIR ?= build/ci
 # sign-off's bench and mutant runs take six threads, so that a pair of steps fits the machine's cores.
 CI_JOBS ?= 2
 CI_SIGNOFF_JOBS ?= 6
-CI_STEPS = function function-1.1 flow equiv early floorplan function-1g2 function-2.1 flow-2.1 equiv-2.1 early-2.1 floorplan-2.1 \
-	function-1.2 flow-1.2 equiv-1.2 early-1.2 floorplan-1.2
+# The longest steps come first, so that the two jobs end close together.
+CI_STEPS = function-3.0 function function-1.1 units-3.0 flow equiv early floorplan function-1g2 function-2.1 flow-2.1 \
+	equiv-2.1 early-2.1 floorplan-2.1 function-1.2 flow-1.2 equiv-1.2 early-1.2 floorplan-1.2 flow-3.0 equiv-3.0 \
+	early-3.0 floorplan-3.0
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -104,3 +106,40 @@ ci-early-1.2: ci-flow-1.2
 ci-floorplan-1.2: ci-flow-1.2
 	$(BASE_MAKE) check-floorplan
 	@touch $(CI_DIR)/passed/floorplan-1.2
+
+# Release 3.0: the lock, design, bench, coverage and mutants on its copy, whose RTL is its own, the proofs of its
+# changed units, the lockstep bench against release 1.2, the descriptor reset and shared-slot benches, its flow
+# through global placement, and the same checks of the placed design
+ci-function-3.0: area-source base-source
+	$(SIGNOFF) run signoff/tmu_3_0.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function-3.0
+	$(MAKE) --no-print-directory check-desc-reset DESC_RESET_RTL="$(AREA_RTL_FILES)" DESC_RESET_DEFINES=+define+HAS_SCAN_EN \
+	  CHECKS_DIR=$(CI_DIR)/function-3.0
+	$(MAKE) --no-print-directory check-shared-slots SHARED_SLOTS_RTL="$(AREA_RTL_FILES)" CHECKS_DIR=$(CI_DIR)/function-3.0
+	@touch $(CI_DIR)/passed/function-3.0
+
+# Release 3.0's unit proofs and benches, with the random and enumerated runs shortened to a tenth or one depth less;
+# make signoff-3.0 runs them at full length
+ci-units-3.0: area-source base-source
+	$(MAKE) --no-print-directory blend BLEND_DIR=$(CI_DIR)/units-3.0/blend BLEND_CYCLES=2000000
+	$(MAKE) --no-print-directory lod-compare lod-pair LOD_DIR=$(CI_DIR)/units-3.0/lod LOD_ORDERS_DEPTH=8 LOD_STALLS_DEPTH=7 \
+	  LOD_RANDOM_CYCLES=2
+	$(MAKE) --no-print-directory check-store STORE_DIR=$(CI_DIR)/units-3.0/store
+	$(MAKE) --no-print-directory recip-checks RECIP_DIR=$(CI_DIR)/units-3.0/recip RECIP_RANDOM_CYCLES=2
+	$(MAKE) --no-print-directory check-lockstep LOCKSTEP_NEW_RTL="$(AREA_RTL_FILES)" LOCKSTEP_DIR=$(CI_DIR)/units-3.0/lockstep
+	@touch $(CI_DIR)/passed/units-3.0
+
+ci-flow-3.0: area-source
+	$(MAKE) --no-print-directory area-def
+	@touch $(CI_DIR)/passed/flow-3.0
+
+ci-equiv-3.0: ci-flow-3.0
+	$(MAKE) --no-print-directory area-equiv AREA_EQUIV_NETLIST=$(AREA_FLOW_DIR)/placed.v AREA_EQUIV_DIR=$(CI_DIR)/equiv-3.0
+	@touch $(CI_DIR)/passed/equiv-3.0
+
+ci-early-3.0: ci-flow-3.0
+	$(SIGNOFF) run signoff/tmu_3_0.toml --early $(AREA_FLOW_DIR)/placed.def -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/early-3.0
+	@touch $(CI_DIR)/passed/early-3.0
+
+ci-floorplan-3.0: ci-flow-3.0
+	$(AREA_MAKE) check-floorplan
+	@touch $(CI_DIR)/passed/floorplan-3.0
