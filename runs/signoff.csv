@@ -75,6 +75,25 @@ tmu-2.1,setup_slack_ns,0.012519
 tmu-2.1,synth_cells,32223
 tmu-2.1,timed_endpoints,38977
 tmu-2.1,wire_length_um,258731
+tmu-3.0,bench_cycles,7961
+tmu-3.0,bench_gnt_to_res_cycles,12
+tmu-3.0,bench_req_to_tap_cycles,24
+tmu-3.0,bench_throughput_pct,100
+tmu-3.0,bench_workload_from_ns,1030
+tmu-3.0,bench_workload_to_ns,7960
+tmu-3.0,cell_area_um2,4590.28
+tmu-3.0,core_area_um2,13349.9
+tmu-3.0,die_area_um2,14383.8
+tmu-3.0,excepted_endpoints,13234
+tmu-3.0,exceptions,9
+tmu-3.0,hold_slack_ns,0.008662
+tmu-3.0,max_delays_ns,11
+tmu-3.0,period_ns,1
+tmu-3.0,power_mw,37.5938
+tmu-3.0,setup_slack_ns,0.020303
+tmu-3.0,synth_cells,24575
+tmu-3.0,timed_endpoints,30149
+tmu-3.0,wire_length_um,188527
 tmu_1g2,bench_cycles,8245
 tmu_1g2,bench_gnt_to_res_cycles,12
 tmu_1g2,bench_req_to_tap_cycles,24
