@@ -220,7 +220,7 @@ signoff-3.0: area-final base-final
 	  CHECKS_DIR=$(AREA_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory check-shared-slots SHARED_SLOTS_RTL="$(AREA_RTL_FILES)" CHECKS_DIR=$(AREA_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory blend BLEND_DIR=$(AREA_DIR)/checks/blend || status=1; \
-	$(MAKE) --no-print-directory lod-compare lod-pair LOD_DIR=$(AREA_DIR)/checks/lod || status=1; \
+	$(MAKE) --no-print-directory lod-compare lod-pair lod-bound LOD_DIR=$(AREA_DIR)/checks/lod || status=1; \
 	$(MAKE) --no-print-directory check-store STORE_DIR=$(AREA_DIR)/checks/store || status=1; \
 	$(MAKE) --no-print-directory recip-checks RECIP_DIR=$(AREA_DIR)/checks/recip || status=1; \
 	$(MAKE) --no-print-directory check-lockstep LOCKSTEP_NEW_RTL="$(AREA_RTL_FILES)" LOCKSTEP_DIR=$(AREA_DIR)/checks/lockstep || status=1; \

@@ -121,7 +121,7 @@ ci-function-3.0: area-source base-source
 # make signoff-3.0 runs them at full length
 ci-units-3.0: area-source base-source
 	$(MAKE) --no-print-directory blend BLEND_DIR=$(CI_DIR)/units-3.0/blend BLEND_CYCLES=2000000
-	$(MAKE) --no-print-directory lod-compare lod-pair LOD_DIR=$(CI_DIR)/units-3.0/lod LOD_ORDERS_DEPTH=8 LOD_STALLS_DEPTH=7 \
+	$(MAKE) --no-print-directory lod-compare lod-pair lod-bound LOD_DIR=$(CI_DIR)/units-3.0/lod LOD_ORDERS_DEPTH=8 LOD_STALLS_DEPTH=7 \
 	  LOD_RANDOM_CYCLES=2
 	$(MAKE) --no-print-directory check-store STORE_DIR=$(CI_DIR)/units-3.0/store
 	$(MAKE) --no-print-directory recip-checks RECIP_DIR=$(CI_DIR)/units-3.0/recip RECIP_RANDOM_CYCLES=2

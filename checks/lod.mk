@@ -53,9 +53,14 @@ lod-pair: $(LOD_OLD_COPY)
 	@printf '%s\n' $(LOD_PAIR_FILES) > $(LOD_DIR)/pair.f
 	@$(call run_bench,$(call simulate,$(LOD_DIR)/pair.f,tmu_quad_lod_pair_tb),$(LOD_DIR)/pair.log,LOD-PAIR PASS)
 
-# Proof of the ring's assertion on the module itself, under the request stage's framing
+# Search of the framing model at the ring's nine slots, then the proof of the ring's assertion on the module itself,
+# under the request stage's framing, by k-induction with the invariants of tests/lod/ring_bound_invariants.sv
+LOD_RING_SLOTS ?= 9
+
 lod-bound:
 	@mkdir -p $(LOD_DIR)/bound
+	@python3 model/fifo_bound.py $(LOD_RING_SLOTS) > $(LOD_DIR)/bound/search.log 2>&1; status=$$?; \
+	  cat $(LOD_DIR)/bound/search.log; [ $$status -eq 0 ] || { echo "lod-bound: the framing model exceeds a bound"; exit 1; }
 	@sed -e 's|^RTL_QUAD_LOD|$(abspath $(LOD_NEW))|' -e 's|^RTL_CLOCK_GATE|$(abspath rtl/tmu_clock_gate.v)|' \
 	  -e 's|^CELL_CLOCK_GATE|$(abspath tb/cells/ICGx1_ASAP7_75t_L.v)|' -e 's|^tests/lod/|$(abspath tests/lod)/|' \
 	  tests/lod/ring_bound.sby > $(LOD_DIR)/bound/ring_bound.sby

@@ -8,7 +8,8 @@ bound is exceeded.
 import sys
 from collections import deque
 
-FIFO_ENTRIES = 16
+# Releases 1.0 to 1.2 hold 16 samples and release 3.0 nine; the command line gives the bound to check.
+FIFO_ENTRIES = int(sys.argv[1]) if len(sys.argv) > 1 else 16
 LEVEL_QUEUE_ENTRIES = 3
 LOD_STAGES = 6
 
@@ -60,7 +61,8 @@ def main():
             if following not in seen:
                 seen.add(following)
                 work.append(following)
-    print(f"states {len(seen)}, most samples in the FIFO {most_samples}, most levels queued {most_levels}")
+    print(f"states {len(seen)}, most samples in the FIFO {most_samples} (at most {FIFO_ENTRIES}), most levels queued "
+          f"{most_levels} (at most {LEVEL_QUEUE_ENTRIES})")
     if most_samples > FIFO_ENTRIES or most_levels > LEVEL_QUEUE_ENTRIES:
         print("FAIL: a bound is exceeded")
         return 1

@@ -96,4 +96,29 @@ module tmu_quad_lod_bound (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Strengthening invariants, checked from the first reset on. The ports left open here take the module's control;
+  // the proof's script connects them after flattening (connect -nounset -set u_invariants.<port> u_quad.<signal>).
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmu_quad_lod_ring_invariants u_invariants (
+    .clk              (clk),
+    .checking         (started),
+    .reset_n          (reset_n),
+    .stall            (stall),
+    .in_valid         (in_valid),
+    .in_position      (in_position),
+    .in_first         (in_first),
+    .quad_open        (quad_open),
+    .last_position    (last_position),
+    .write_slot       (),
+    .write_lap        (),
+    .read_slot        (),
+    .read_lap         (),
+    .slot_first       (),
+    .lod_valid        (),
+    .queue_count      (),
+    .module_quad_open (),
+    .depart           ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
 endmodule
