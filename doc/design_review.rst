@@ -467,3 +467,116 @@ plan came with four review cases. Each has its test or run below; the runs are r
      - ``make signoff`` in 178 minutes and ``make release`` in 179, both with exit status 0
        (``runs/release-1.2.rst``)
      - closed
+
+Release 3.0 (specification section "Release 3.0: area recovery of the 1.0 GHz part") is release 1.2's function in a
+smaller outline for the next chip, with the blend in row form, the sample FIFO as a ring of nine, the quad LOD's
+pairs one per cycle and a ceiling of 16,000 um2 on the die. Its plan came with five review cases, all high. The
+RTL and its outline were frozen at commit 591b943, and the rows below give what covers each case up to that
+freeze and, for A1, A4 and A5, since. ``make signoff-3.0`` passed on the layout built from the inputs of 5417a42.
+These commits, and the others that the rows name for release 3.0 (462f42d, eca415f, 407492a), were made on an
+earlier machine that was replaced before they were kept, so they are not in this repository's history. Their files,
+as they stood at the last of them, were committed again as d68cbf8 to 3776ad4, and the release run from a clean
+checkout of 3776ad4 passed for all six layouts (run record "Release 3.0, area recovery of the 1.0 GHz part").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - The floorplan script sizes the core from the scan-swapped netlist and fixed allowances, so only netlist
+       area moves the outline, and a die of 16,000 um2 needs at least about 470 um2 off release 1.2's netlist.
+       The three planned changes gave about 520 um2, so the blend alone decided the ceiling. Kept in five
+       stages, its column stage (17-bit subtraction, 8 x 17 product, add of ``256*r0``) was about eight cells
+       deeper than release 1.2's worst stage, roughly 240 ps short.
+     - high
+     - The estimate counts netlist area only. The blend's stage cut was settled at synthesis: stage 3 forms
+       r1 - r0 as a row of the texel differences, ``fx`` is registered once per row unit and ``fy`` once per
+       channel, and the blend keeps five stages. Four more items came from the area table, and the RTL was
+       frozen once the netlist was well over 470 um2 smaller.
+     - ``make area-synth`` at 591b943: 6,473.8 um2 against 7,616.9 (1,143.1 less, 575.3 without the blend),
+       24,583 cells against 31,692, 5,745 registers against 7,510, worst slack -31.6 ps against -43.8 ps on
+       the same request-port path, none of the 20 worst paths in a replaced module. ``make area-pin-list`` at
+       591b943: cells 4,140.1 um2 after the scan swap (5,736 flops), macros 2,809.0 um2, allowances 191.1 um2,
+       core 138.888 x 96.120 um (aspect 1.445), die 143.208 x 100.440 um = 14,383.8 um2, 1,527 taps,
+       starting utilization 53.8%. ``make signoff-3.0`` on the routed layout of 5417a42's inputs: SIGNOFF
+       PASS with 29 checks passed, die 14,383.8 um2 (goal at most 16,000), setup +43.1 ps in func and +20.3 ps
+       in shift at SS, hold +8.7 ps at FF, 37.59 mW, and the blend's stage at +34.8 ps in ``make
+       check-stages``. The release run gave the same layout and SIGNOFF PASS with 30 at the release bars, the
+       die goal judged.
+     - closed
+   * - A2
+     - Release 1.2 registers 640 partial-product and 160 sum bits that have no partner among the row form's
+       registers, so a register-matching equivalence check has no compare points inside those stages. The
+       flattened comparison, 48 input bits per channel, is a multiplier restructuring that a SAT-based check
+       rarely closes and simulation cannot exhaust, so under "kept only with its proof" the blend would be
+       dropped and A1 would follow.
+     - high
+     - Proof in pieces: the row, column and rounding units over every input, stages 1 and 2 equal to release
+       1.2's by the equivalence checker, the integer identity written once in the specification, and the
+       whole filter beside release 1.2's as regression.
+     - ``make blend`` at 462f42d: row unit 2^27 and 2^24 cases, column unit 2^26, rounding 2^24, no
+       mismatch; stages 1 and 2 proved equivalent; 20 million cycles beside release 1.2's filter without a
+       mismatch. Run again in CI and in ``make signoff-3.0``.
+     - closed
+   * - A3
+     - With whole quads back to back the (2, 0) pair's squares exist only three cycles after the close, so
+       "kept until the quad closes" keeps nothing. Held to the level stage instead, with positions 0, 1, 0, 1
+       the next quad's x squares overwrite the register one edge before the level stage reads it, and a pair
+       without its position 0 (0, 1, 1, 2, 3, or a lone 0) must leave no value behind.
+     - high
+     - One pair pipeline, started only after the quad's position 0. In place of the planned square registers
+       the quad keeps one held key, the larger of its pair keys, which the log stage takes and clears on the
+       edge where a next quad's first key can land. The module is compared with release 1.2's cycle by cycle
+       over every order and stall, and the block in lockstep on the four orders with ``tap_ready`` low on each
+       cycle from a quad's close to its level.
+     - ``make lod-compare`` and ``make lod-pair`` at eca415f: own cases, every order to depth 9, every order
+       with stalls to depth 8 and 20 million random cycles, no mismatch. ``make check-lockstep`` at 591b943:
+       2,880 quad cases and release 1.2's twelve bench runs, every output equal. Both in CI.
+     - closed
+   * - A4
+     - Release 1.2's settings set ``CORE_WIDTH`` 151.416 and ``CORE_HEIGHT`` 104.220, which the floorplan
+       script keeps, so the die stays 16,903.6 um2 and every change is judged on the old outline. With no pin
+       list the placer reorders the pins, as it did on 329 places in the grade's first layouts, and a uniform
+       rescale of release 1.1's positions pushes the grant and fill group about 0.8 um past the SRAM row.
+     - high
+     - ``flow/config_3_0.mk`` cleared the frozen core until the freeze and now holds release 3.0's own. The
+       committed pin list ``area/pins_3_0.txt``, derived from release 1.1's by ``area/pin_list.py``, keeps
+       each edge's order, layers and shapes and respaces each group inside its own region, with the grant and
+       fill group over the row.
+     - ``make area-pin-list`` at 591b943: outline sized from the netlist, committed list equal to the one
+       written for it and passing the script's checks of edge, track, region, order, layer, shape and
+       spacing. The floorplan check on the placed design runs in CI. The list was written again at 5417a42
+       for the SRAM row 0.486 um further east, and ``make area-pin-list`` passed in ``make signoff-3.0``, whose
+       frozen check against release 1.2's final layout passed ports and pin order with 0 changes. The LEF pin
+       check of ``make views-3.0`` passed on the layout of 407492a (615 pins of release 1.1's LEF, same order
+       along each edge: west 170, south 116, north 327), and passed again on the final layout's views in the
+       release run.
+     - closed
+   * - A5
+     - ``make release`` took 91, 122 and 179 minutes with three, four and five layouts, and ``make signoff``
+       178 beside it. A sixth layout and a fifth compare add 30 to 75 minutes each, so the pair needs about
+       four hours after CI. With no start deadline the runs end past the eighth hour of a session, and a
+       failed compare cannot be repeated.
+     - high
+     - Release 3.0 closes with ``make signoff-3.0`` and CI. Then ``make release``, which runs every sign-off,
+       own check and compare of ``make signoff`` at the release bars, runs once from a clean checkout beside
+       the project, with the lock compared, started no later than hour 3.5 of a session, in place of the pair.
+     - ``make release`` from a clean checkout of 3776ad4 beside the project, started five minutes into the
+       session: SIGNOFF PASS at the release bars for the six layouts (29, 30, 30, 30, 30, 30, lock compared),
+       own checks, proofs, compares and views passing, exit status 0 in 109 min; ``.ci/run`` 23 of 23
+       (``runs/release-3.0.rst``, section "Release run")
+     - closed
+
+Two smaller cases were taken into the plan. Release 1.2's sample FIFO writes all 16 slots in turn, so the change
+is a ring whose pointers wrap at nine, not the removal of unwritten entries. Release 3.0's RTL is its own, so CI
+runs coverage and mutants on its copy (``ci-function-3.0``). The review also worked through and found sound the
+row form's exactness in integers and its unchanged rounding, the register counts of the blend and the FIFO, the
+FIFO bound's model against the RTL's framing and stall, at most one LOD pair per cycle in every framing, the pins
+per edge, the SRAM row, the tap strip and the northwest block in the smaller outline, and insertion, skew, IR drop
+at the same strap pitch and power, which fewer flops only lower.

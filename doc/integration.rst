@@ -1494,6 +1494,250 @@ and runs the same view checks on them, then compares its LEF pins with release 1
 its layout alone into ``build/base/flow``, and ``make signoff-1.2`` signs it off and runs its own checks.
 
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.2's function, cycle for cycle, in a smaller outline for the next chip: die 143.208 x
+100.440 um (14,383.8 um2) instead of 155.736 x 108.540 um (16,903.6 um2). It is a new part, not a drop-in for
+release 1.2. Its outline, LEF, pin positions and M9 straps are its own, so the chip's floorplan and grid are drawn
+for it. The specification's section "Release 3.0: area recovery of the 1.0 GHz part" describes it, and the run
+record "Release 3.0, area recovery of the 1.0 GHz part" holds its sign-off. The figures below come from that
+record's closing run, ``make signoff-3.0`` on the layout built from the inputs of 5417a42 (SIGNOFF PASS, 29 checks
+passed), and from the own checks run on the same database. That commit was made on an earlier machine and is not
+in this repository's history. Its layout inputs are those of the release commit 3776ad4, whose release run rebuilt
+the layout and gave the same sign-off figures.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 3.0 against release 1.2
+   * - edges and pin order
+     - every port on the same edge as in release 1.1 and 1.2, in the same order along it, with the same layer
+       (M4 on the west edge, M5 on the north and south edges) and shape. Sign-off's frozen check against release
+       1.2's final layout passed ports and pin order with 0 changes
+   * - function
+     - release 1.2's at the ports, cycle for cycle. The lockstep bench compares every output of both RTLs on
+       every edge, and release 3.0's equivalence proof compares its routed netlist with its own RTL
+   * - latencies and throughput
+     - 24 cycles from request to tap and 12 from grant to result, 100% on the workload
+   * - Liberty timing at 1.0 ns
+     - both corners are written at 1.0 ns as for release 1.2, with release 3.0's own latencies (below)
+   * - port budgets outside the block
+     - the same in ps, counted from the block's own mean clock arrival
+   * - scan and resets
+     - the same 17 chains and scan ports, the same resets
+   * - limits
+     - release 1.2's: 1.0 ns at SS, hold at FF, insertion 350 ps and skew 80 ps, own IR drop 1.60% per rail,
+       40.0 mW on the workload
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 3.0
+   * - outline
+     - die 143.208 x 100.440 um (aspect 1.426), core 138.888 x 96.120 um with the same 2.16 um margin on each
+       side (release 1.2: die 155.736 x 108.540 um)
+   * - LEF
+     - its own abstract of 143.208 x 100.440 um with 615 pins (613 signal and the two supplies). The view check
+       compares its pins with release 1.1's LEF by name, direction, use, layers, shape sizes and order along
+       each edge. It passed on the views of the final layout in the release run at 3776ad4 (west 170, south
+       116, north 327 pins)
+   * - pin positions
+     - each group keeps its edge and order, respaced inside its own region of the new die, as the
+       specification's table "Pins on the frozen die" gives them. The SRAM row now spans x = 25.62 to 119.93
+       um, with the grant and fill pins over it from 25.692 to 112.956 um and the tap pins from 121.020 to
+       132.636 um. ``clk`` sits at x = 137.244 um on the south edge, near the southeast corner
+   * - M9 supply straps
+     - seven per rail, 1.6 um wide at a pitch of 21.6 um, at the same x as release 1.2's: ``VDD`` centred at
+       8.76 um and every 21.6 um to 138.36 um, each ``VSS`` strap 2.6 um west of its ``VDD`` strap. They run
+       from y = 2.151 um to 98.289 um (release 1.2: to 106.389 um)
+   * - power
+     - 37.59 mW on the workload at the typical corner, 30.91 mW of it in the SRAMs (release 1.2: 38.60 and
+       30.91). Estimates, as for the releases before
+   * - current per rail
+     - about 54 mA at 0.7 V (release 1.2: about 55 mA), on 14.9% less area, so about 14% more per um2
+   * - static IR drop inside the block
+     - 1.51% on ``VDD`` (10.6 mV) and 1.54% on ``VSS`` (10.8 mV), against the limit of 1.60%. With the chip's
+       grid closed at 1.40% as before, the sum stays under 3%. The worst point lies in the top rows west of the
+       SRAM row, at about (18, 98) um
+   * - clock arrival
+     - ``clk`` reaches the registers about 23 ps earlier at SS and 13 ps earlier at FF than in release 1.2
+       (table below)
+   * - clock gates
+     - 107 on ``clk`` (release 1.2: 116), one in front of each SRAM among them
+   * - spare cells
+     - 390 cells in 30 clusters, 43.3 um2 (release 1.2: 429 in 33), all in place after routing: 360 spare
+       gates and flops, all free, and 30 tie cells (``doc/spare_cells_3_0.csv``, from ``make
+       area-spare-list``, which also checks that none is in use)
+   * - scan chains
+     - the same ports, with 5,736 flops: 16 chains of 355 or 356 on ``clk`` and one of 54 on ``pclk``
+   * - GDS, netlist, SPEF, routed database
+     - release 3.0's own
+
+Sign-off's mean clock arrival at the registers, from which the neighbours' port budgets count:
+
+.. list-table:: Mean clock arrival at the registers, whole sign-offs, ps
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - clock and corner
+     - release 1.2
+     - release 3.0
+     - against 1.2
+   * - ``clk``, SS
+     - 254.2
+     - 231.6
+     - -22.6
+   * - ``clk``, TT
+     - 188.4
+     - 171.7
+     - -16.7
+   * - ``clk``, FF
+     - 150.8
+     - 137.5
+     - -13.3
+   * - ``pclk``, SS
+     - 61.8
+     - 58.7
+     - -3.1
+   * - ``pclk``, FF
+     - 36.4
+     - 35.1
+     - -1.4
+
+Release 3.0's smaller tree clocks its registers earlier. The project's arrival check (``make check-arrival``
+against release 1.2's final layout, run on its own at two threads) reads -22.0 ps at the budget reference and -23.8
+ps over the 576 ``clk`` port registers at SS, -12.8 and -13.7 ps at FF, and ``pclk`` within 3.4 ps. Its 10 ps
+bound is meant for a drop-in, so on this new part it fails and is not judged. The port budgets of the ports hold
+from release 3.0's own arrival, and its Liberty models carry that arrival. A chip whose clock tree was balanced for
+release 1.2's latency must be balanced again for release 3.0. Sign-off holds the ``clk`` port registers within
+50 ps of the mean, and they lie within 15.2 ps at SS. The hold slack of the APB inputs at FF is +8.7 ps on
+``apb_pwdata[14]``.
+
+Worst slack per stage
+~~~~~~~~~~~~~~~~~~~~~
+
+From ``make check-stages`` on release 3.0's routed database (``build/area/flow/final.odb``), in function mode at
+1.0 ns, with the flow's extraction of the routed wires, as ``make signoff-3.0`` ran it. Slacks are in ps.
+
+.. list-table:: Worst slack per stage, release 3.0
+   :header-rows: 1
+   :widths: 12 30 14 14 14 16
+
+   * - pipeline
+     - stage
+     - endpoints
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - address
+     - ``tmu_addr_ctrl``
+     - 270
+     - 97.6
+     - 28.8
+     - 8.6
+   * - address
+     - ``tmu_face_select``
+     - 256
+     - 174.1
+     - 35.7
+     - 11.5
+   * - address
+     - ``tmu_recip``
+     - 1,655
+     - 43.3
+     - 31.4
+     - 9.3
+   * - address
+     - ``tmu_project``
+     - 693
+     - 37.5
+     - 37.4
+     - 12.5
+   * - address
+     - ``tmu_quad_lod``
+     - 1,909
+     - 49.9
+     - 33.8
+     - 11.3
+   * - address
+     - ``tmu_tap_gen``
+     - 1,015
+     - 174.8
+     - 35.4
+     - 11.9
+   * - address
+     - outputs
+     - 122
+     - 263.4
+     - 87.0
+     - 37.2
+   * - filter
+     - ``tmu_store_arb``
+     - 456
+     - 88.1
+     - 32.1
+     - 10.1
+   * - filter
+     - ``tmu_texel_store``
+     - 1,229
+     - 233.4
+     - 31.8
+     - 10.1
+   * - filter
+     - ``tmu_filter``
+     - 1,487
+     - 34.8
+     - 31.9
+     - 10.0
+   * - filter
+     - ``tmu_result_fifo``
+     - 2,090
+     - 104.1
+     - 32.7
+     - 10.3
+   * - filter
+     - outputs
+     - 67
+     - 235.3
+     - 70.0
+     - 25.0
+
+Every stage meets setup and hold at 1.0 ns. The tightest are the filter's blend, the projection and the
+reciprocal. Sign-off, with its own extraction, gives +43.1 ps on the worst function path, from the reciprocal's
+output into the projection's first stage.
+
+Latency in the netlist bench runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's whole sign-off played the twelve bench runs on its synthesized and final netlists, with no cell
+delays, from three random power-up states and from all ones, and every run passed. The workload runs gave 24
+cycles from request to tap, 12 from grant to result and 100% throughput, with the bench's latency assertions on
+every uncontended sample.
+
+Views and rebuilding
+~~~~~~~~~~~~~~~~~~~~
+
+``make views-3.0`` (and ``make views``, which builds all six) writes release 3.0's views into ``build/views-3.0``
+and runs the same view checks on them, then compares its LEF pins with release 1.1's by name, direction, use,
+layers, shape sizes and order along each edge. In the release run (``runs/release-3.0.rst``, section "Release
+run") the views of the final layout passed their checks: the Liberty gives a ``clk`` latency of 244.6 ps at SS and
+145.2 ps at FF (release 1.2: 268.3 and 158.1), clock-to-output from 148.8 to 434.6 ps at SS and from 80.5 to 239.9
+ps at FF (release 1.2: 148.7 to 571.5 and 80.5 to 301.4), and times every port within 2.0 ps of the flat block.
+``make area-final`` rebuilds release 3.0's layout alone into ``build/area/flow``, and ``make signoff-3.0`` signs it
+off and runs its own checks.
+
+
 Hand-off views
 --------------
 

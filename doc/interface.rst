@@ -427,6 +427,16 @@ Release 1.2. Release 1.2 runs release 2.1's RTL at 1.0 GHz, with the same clock 
 1.1's place. Nothing at the ports changes against release 1.1 either: every port, rule, latency and
 reset behaviour in this document holds for it unchanged.
 
+Release 3.0. Release 3.0 is release 1.2 with less area, in an outline of its own for the next chip.
+Nothing at the ports changes against release 1.2: every port, rule, latency and reset behaviour in
+this document holds for it unchanged, cycle for cycle. The lockstep bench (``make check-lockstep``)
+runs release 1.2's RTL beside it and holds every output equal in every cycle of ``clk`` and
+``pclk``, compared at each falling edge, on release 1.2's bench runs, on its own quad cases with
+``tap_ready`` low across each level stage and on random traffic with resets. The pins keep release
+1.1's edges, their order along each edge, and their layers and shapes. Only their positions along
+the edges change, in the smaller outline given in the specification, section "Release 3.0: area
+recovery of the 1.0 GHz part".
+
 
 Ready outputs
 -------------

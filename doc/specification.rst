@@ -1556,6 +1556,712 @@ limit of 1.60%. Both figures rest on the SRAMs' typical-only model and the speci
 are estimates.
 
 
+Release 3.0: area recovery of the 1.0 GHz part
+-----------------------------------------------
+
+The next chip places 256 of the 1.0 GHz block again, and at release 1.2's die of 16,903.6 um2 they take 4.33 mm2 of
+it. Release 3.0 is release 1.2 in a smaller outline, with a ceiling of 16,000 um2 on the die. We cut the
+standard-cell area at its causes in the RTL and let the floorplan script size the outline again from the smaller
+netlist, at the same 54% starting utilization, so the saving never comes from packing the same cells tighter.
+Release 3.0 is a new part, not a drop-in, since its LEF, pin positions and M9 straps are its own. Releases 1.0,
+1.1, 2.0, 2.1 and 1.2 rebuild unchanged.
+
+Its source is release 1.2's copy with the files of ``area/rtl/`` put over it (``area/area.mk``): five replaced
+modules and the blend's row, column and rounding units in files of their own, which the copy adds to its design
+file list (``scripts/design_files.py``). The flow
+settings are release 1.2's with those of ``flow/config_3_0.mk``, the layout builds in ``build/area``, and the
+sign-off level is ``tmu-3.0`` (``signoff/tmu_3_0.toml``, with the locked limits in
+``signoff/tmu_3_0.limits.toml``).
+
+The commits that this section names for release 3.0's runs (591b943, 462f42d, eca415f, b9c6818, 407492a and
+5417a42) were made on an earlier machine that was replaced before they were kept, so they are not in this
+repository's history. Their files, as they stood at the last of them, were committed again as d68cbf8 to 3776ad4,
+the release commit, whose release run rebuilt the final layout with the same sign-off figures.
+
+.. list-table:: What stays and what changes
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - item
+     - release 1.2
+     - release 3.0
+   * - function at the ports
+     - release 1.1's, cycle for cycle
+     - release 1.2's, cycle for cycle. Every replaced module keeps its ports and its stage timing.
+   * - period and limits
+     - 1.0 ns at SS with 5% OCV, 30/10 ps uncertainty, hold at FF, port budgets, insertion 350 ps and skew
+       80 ps with the SRAMs in, SLVT 35%, latencies of 26 and 13 cycles, throughput, cells, layers
+     - the same
+   * - power on the workload
+     - 38.60 mW, ceiling 40.0 mW
+     - 37.59 mW, ceiling 40.0 mW, with the same 2.5 mW per SRAM
+   * - own static IR drop
+     - 1.15%, limit 1.60% per rail
+     - 1.51% on ``VDD`` and 1.54% on ``VSS``, limit 1.60% per rail
+   * - pins
+     - release 1.1's shapes and positions
+     - release 1.1's edges, order along each edge, layers and shapes, at new positions
+   * - outline
+     - release 1.0's, frozen, die 16,903.6 um2
+     - its own, sized from its netlist and frozen with its RTL at commit 591b943, die 14,383.8 um2
+   * - RTL
+     - release 2.1's
+     - release 1.2's with the blend, quad LOD, texel store, projection and tap generator replaced
+   * - floorplan
+     - release 1.0's
+     - release 1.0's drawn again on the new outline, with a region of its own for the tap generator and a strip
+       east of the SRAM row 0.486 um narrower
+   * - clock tree
+     - each SRAM aimed 20 ps ahead of the ungated registers' mean at SS
+     - the same; an aim at each SRAM's own input registers was tried and left out (``runs/area-first-tree.rst``)
+   * - frozen start in sign-off
+     - release 1.1's final layout
+     - release 1.2's final layout, for its ports and pin order
+
+Netlist at the RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each um2 taken off the netlist takes about 2 um2 off the die, so the ceiling needs at least about 470 um2 off
+release 1.2's netlist. The RTL was frozen at commit 591b943 with 1,143.1 um2 off. The figures come from ``make
+area-synth`` at that commit and from release 1.2's synthesis in ``build/base/synth``, with the same synthesis
+settings.
+
+.. list-table:: Synthesis, whole block
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.2
+     - release 3.0
+     - change
+   * - cells
+     - 31,692
+     - 24,583
+     - -7,109
+   * - registers
+     - 7,510
+     - 5,745
+     - -1,765
+   * - area with the SRAMs, um2
+     - 7,616.9
+     - 6,473.8
+     - -1,143.1
+   * - standard cells, um2
+     - 4,865.1
+     - 3,721.9
+     - -1,143.1 (-23.5%)
+   * - worst slack, ideal clocks
+     - -43.8 ps
+     - -31.6 ps
+     - +12.2 ps
+
+Synthesis counts each SRAM at its Liberty area of 343.985 um2, where the LEF outline gives 351.12 um2. For the
+standard cells the two agree. Synthesis builds paths about 10% longer than layout. The worst path is the same in
+both netlists, from ``req_desc`` into the address control's descriptor capture, and release 1.2's layout closed it.
+The twenty worst paths of release 3.0's netlist all end there, so none lies in a replaced module.
+
+The table below ranks the changes by the area they took off at synthesis. Each unit's area is the sum of its cells
+by instance path in the two netlists (``build/base/synth/tmu.v`` and ``build/area/synth/tmu.v``), at the kit's LEF
+sizes.
+
+.. list-table:: Changes ranked by area at synthesis
+   :header-rows: 1
+   :widths: 34 20 12 12 10 12
+
+   * - change
+     - unit
+     - release 1.2, um2
+     - release 3.0, um2
+     - saved, um2
+     - registers
+   * - blend in row form
+     - ``u_filter.u_blend``
+     - 1,315.2
+     - 747.4
+     - 567.9
+     - 1,469 to 741
+   * - sample FIFO as a ring of nine, LOD pairs one per cycle
+     - ``u_address.u_quad``
+     - 1,067.3
+     - 564.4
+     - 502.9
+     - 1,778 to 944
+   * - shared write-data registers (SRAMs not counted)
+     - ``u_filter.u_store``
+     - 299.2
+     - 253.8
+     - 45.4
+     - 561 to 433
+   * - one copy of the tap lanes' face and last-texel fields
+     - ``u_address.u_taps``
+     - 265.3
+     - 251.1
+     - 14.2
+     - 544 to 505
+   * - projection masks decoded from the shifts
+     - ``u_address.u_project``
+     - 505.6
+     - 493.4
+     - 12.2
+     - 381 to 345
+   * - unchanged units
+     - the rest
+     - 1,412.5
+     - 1,411.9
+     - 0.6
+     - 2,777 to 2,777
+   * - all standard cells
+     -
+     - 4,865.1
+     - 3,721.9
+     - 1,143.1
+     - 7,510 to 5,745
+
+No single change decides the ceiling. Without the blend the netlist would still be 575.3 um2 smaller, and without
+the quad LOD change 640.3 um2. The blend's slack is given below. The quad LOD's worst path had +39.4 ps in the
+synthesis at its commit (eca415f), and every path of the projection and the tap generator was positive in the
+synthesis at theirs (b9c6818).
+
+Blend in row form
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 forms each channel's sum as four products of a 17-bit weight and an 8-bit texel, split into texel
+halves, and registers 640 partial-product bits and 160 sum bits. Release 3.0 groups the same sum by rows. With the
+names of the filter section above (c0 and c1 on the y = 0 row, c2 and c3 on the y = 1 row):
+
+::
+
+    r0       = (256 - fx)*c0 + fx*c1  =  256*c0 + fx*(c1 - c0)        0 to 65280, 16 bits
+    r1       = (256 - fx)*c2 + fx*c3  =  256*c2 + fx*(c3 - c2)
+    r1 - r0  = 256*(c2 - c0) + fx*((c3 - c2) - (c1 - c0))             -65280 to 65280, 17 bits signed
+    sum      = (256 - fy)*r0 + fy*r1  =  256*r0 + fy*(r1 - r0)        0 to 255*65536, 24 bits
+
+Every step is an identity in integers, so the sum is exactly the filter's ``wx0*wy0*c0 + wx1*wy0*c1 + wx0*wy1*c2 +
+wx1*wy1*c3`` and the rounding ``(sum*257 + 32768) >> 16`` is unchanged. The corner substitute comes first as
+before, and a missing tap that is not substituted enters as 0.
+
+.. list-table:: Blend stages, registers from the netlists
+   :header-rows: 1
+   :widths: 12 36 36 16
+
+   * - stage
+     - release 1.2
+     - release 3.0
+     - registers
+   * - 1
+     - present texels, their sums, ``fx*fy`` in two halves
+     - present texels, their sums
+     - 212 to 188
+   * - 2
+     - substituted texels, the four weights copied per channel
+     - substituted texels, ``fx`` once for each of the eight row units, ``fy`` once per channel
+     - 388 to 224
+   * - 3
+     - 16 weight-by-half products per channel
+     - r0 and r1 - r0 per channel, each an 8 x 10 signed product and an add
+     - 640 to 164
+   * - 4
+     - sums of the halves
+     - ``256*r0 + fy*(r1 - r0)``, an 8 x 17 signed product and an add
+     - 160 to 96
+   * - 5
+     - rounding
+     - rounding
+     - 64 to 64
+
+The stage cut keeps the five stages, so grant to result stays 10 to 13 cycles. Formed from r0 and r1, the column
+stage would carry a 17-bit subtraction ahead of its product and be about eight cells deeper than release 1.2's
+worst stage. Because a row is linear in its texels, r1 - r0 is itself a row of the texel differences, and a second
+row unit beside r0's forms it in stage 3. The column stage is then a single product and an add. The fraction copies
+keep each bit on one product. No carry-save registers, sixth stage or faster cells were needed. In the whole-block
+synthesis with the blend alone replaced (commit 462f42d), the blend's worst path, into r1 - r0, had +60.1 ps,
+against +56.8 ps for release 1.2's product stage in the same flow.
+
+Sample FIFO as a ring of nine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's 16 entries are written in turn, so all 16 are used even though no more than 9 samples ever wait.
+Release 3.0 makes the FIFO a ring of nine 48-bit slots, each behind its own clock gate, whose write and read
+pointers count 0 to 8 and wrap to 0. A lap bit beside each pointer flips at the wrap, so the ring is empty when
+both pointers and both lap bits are equal, and full when the pointers are equal and the lap bits differ. This
+removes 336 registers and seven clock gates.
+
+At most nine samples wait at once, whatever the order of positions. A sample can arrive while all nine slots are
+held, but only in a cycle in which the head leaves, and it then writes the head's slot on the edge that reads it
+out. The ring therefore has no full check and never holds up the stages ahead of it, and only ``tap_ready`` stalls
+the address pipeline, as before. In every simulation the module reports an error if a sample is written into a full
+ring while the head stays. A proof by induction shows that this assertion holds on the RTL for every order of
+positions and stalls that the request stage's framing allows (see the proofs below).
+
+Quad LOD schedule
+~~~~~~~~~~~~~~~~~
+
+Positions arrive one per cycle and in order within a quad, so at most one of the quad's two pairs becomes known in
+any cycle. The x pair (position 1 against 0) starts in the cycle that position 1 is written, and the y pair
+(position 2 against 0) in the cycle that position 2 is written, provided that the quad's position 0 came first. A
+pair whose quad has no position 0, as in the second quad of 0, 1, 1, 2, 3, never starts. Both pairs share one
+pipeline with a single set of multipliers. For a pair started in cycle b:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - work on the pair
+   * - b
+     - seam move of the arriving sample into position 0's face frame
+   * - b + 1
+     - U and V differences against position 0, or one face width for an opposite face
+   * - b + 2
+     - partial products of the two differences, split at bit 10
+   * - b + 3
+     - squared length
+   * - b + 4
+     - leading-one key, merged into the quad's held key
+
+Position 0's face, U and V and the quad's face size are read in place in cycles b and b + 1. The next quad's first
+sample is written in cycle b + 1 at the earliest and replaces them only at the edge that ends that cycle, so they
+hold long enough.
+
+What travels with the quad along the six LOD stages is its clamp range and bias, as in release 1.2. The pairs'
+results do not travel. Instead the quad keeps one held key, the larger of its two pair keys, where the plan had two
+sets of square registers (Qx, Qy and their present bits, about 80 registers). One key of 9 bits and a nonzero bit
+is enough for two reasons:
+
+- The level depends on the pairs only through ``N = max(Qx, Qy)``, by way of its leading-one position e, the three
+  bits f3 below it, and whether N is 0. The key {e, f3} never falls as Q grows, so the larger of the two keys is
+  the key of N, and an absent pair (Q = 0) leaves the held key as it is.
+- A quad closes in cycle t, on its position 3 or on the next quad's first sample, and its last pair started in
+  cycle t - 1 at the latest, so both its keys are merged by the end of cycle t + 3. The log stage takes the held
+  key in cycle t + 5 and clears it, and the level follows in cycle t + 6, as in release 1.2. The next quad's pairs
+  start in cycle t + 1 at the earliest, so its first key lands on the edge that ends cycle t + 5 at the earliest.
+  That is the edge on which the log stage takes the old key, and the new key then starts the next value. With
+  positions 0, 1, 0, 1 the second quad's x key lands exactly on that edge. A quad without a pair, such as a lone
+  position 0 or 3, reads zero, and no value of one quad reaches another.
+
+Stalls freeze the ring, the pair pipeline, the held key and the LOD stages together, so these cycle counts hold in
+unstalled cycles. The level leaves in exactly the cycle and with exactly the value of release 1.2.
+
+.. list-table:: Quad LOD registers, from the netlists
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - group
+     - release 1.2
+     - release 3.0
+   * - sample FIFO slots
+     - 768 (16 x 48)
+     - 432 (9 x 48)
+   * - positions kept for the pairs, with present bits
+     - 120 (positions 0 to 2)
+     - 40 (position 0)
+   * - launch and move copies of the positions and the face width
+     - 179
+     - none
+   * - pair stages (seam move, differences, products, squares)
+     - 488 (x and y side by side)
+     - 247 (one pair)
+   * - held key and its nonzero bit
+     - none
+     - 10
+   * - other (clamp range and bias along the stages, level queue, outputs)
+     - 223
+     - 215
+   * - all
+     - 1,778
+     - 944
+
+Texel store write data
+~~~~~~~~~~~~~~~~~~~~~~
+
+Fill texel (i, j) goes to SRAM ``{line[0], j, i}``, so SRAMs k and k + 4 take the same texel of a fill, and a fill
+writes only the one that its line bit picks. Release 3.0 keeps one write-data register and one clock gate for each
+such pair, loaded on every fill. The SRAM of the pair that is not written sees its write data change while its
+write enable is low, and ignores it. This removes 128 registers and four clock gates. The store's contents, reads
+and outputs are release 1.2's cycle for cycle. Only the write-data pins of an SRAM that does not write differ.
+
+Projection masks and tap lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - module
+     - release 1.2
+     - release 3.0
+   * - projection
+     - stage 2 registers the two 18-bit masks of the product bits below the alignment cut beside the shifts
+     - stage 3 decodes the masks from the registered shifts (36 registers fewer)
+   * - tap generator
+     - stage 2 keeps a copy of the face (3 bits) and the last texel index (10 bits) for each of the four lanes
+     - one copy for all four lanes (39 registers fewer)
+
+Both modules keep their ports and their stage timing, so their outputs are release 1.2's on every cycle.
+
+Items not taken
+~~~~~~~~~~~~~~~
+
+The area table of release 1.2 (run record "Area table of release 1.2", section "Netlist area beyond the planned
+changes") ranked five items beyond the planned changes. The quad LOD's positions and copies, the store's write data
+and the tap lane copies are taken whole. From the projection's item only the masks are taken, and from the last
+item the face width, which the new quad LOD forms in place from the 4-bit size. The constant product bits that the
+table found in the quad LOD belong to registers that the new module replaced. The rest were left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - item
+     - estimate
+     - why not taken
+   * - alignment shifts formed before the reciprocal and carried as two shifts and two hidden bits instead of the
+       exponents (72 registers)
+     - about 21 um2 of registers
+     - it changes the ports of the face select, reciprocal and projection modules, and every replaced module keeps
+       its ports so that it can be compared with release 1.2's module at them
+   * - the repeated size registers of projection stages 1 and 2 (8), the face select's constant hidden bit (1)
+     - under 3 um2
+     - not needed, since the netlist was already well past the 470 um2 that the freeze asked for
+   * - descriptor fields read at the LOD stage instead of carried (about 180 registers)
+     - about 50 um2
+     - it would change which entry a quad uses when its descriptor is written in flight, which the interface
+       specification fixes
+   * - result FIFO depth
+     - none
+     - its 16 entries set when ``gnt_ready`` falls under ``res_ready`` backpressure, which the ports show
+
+Proofs
+~~~~~~
+
+Each change was kept with the checks below, run on the module as frozen. CI runs every ``make`` target below but
+``make check-lockstep-long``, with shorter random and enumerated runs, and ``make signoff-3.0`` runs the same set at
+full length with the layout's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 32 28
+
+   * - piece
+     - run
+     - what it covers
+     - what it does not cover
+   * - blend row unit
+     - ``make blend-units``
+     - every fx, left operand (9 bits) and step (10 bits), 2^27 cases, against ``256*left + fx*step`` modulo
+       2^17, and every fx, c0 and c1, 2^24 cases, against ``(256 - fx)*c0 + fx*c1`` exactly
+     - the texel differences that feed the second row unit
+   * - blend column unit
+     - ``make blend-units``
+     - every fy and every 17-bit r1 - r0, each at the smallest and largest r0 that the difference allows, 2^26
+       cases, against ``(256 - fy)*r0 + fy*r1``
+     - other values of r0, which enter only through the add and rest on that argument
+   * - blend rounding unit
+     - ``make blend-units``
+     - every 24-bit sum, 2^24 cases, against ``(sum*257 + 32768) >> 16`` in 32 bits
+     -
+   * - blend stages 1 and 2
+     - ``make blend-equiv``
+     - the equivalence checker proves them equal to release 1.2's stages 1 and 2, at the substituted texels,
+       the fractions and the valid bit
+     - the stage-2 fraction registers (release 1.2's weights, release 3.0's copies), which the cut compares at
+       stage 1 only
+   * - whole filter
+     - ``make blend-lockstep``
+     - beside release 1.2's filter, every output in every cycle, for 20 million cycles of random texels,
+       fractions, missing taps and valid gaps
+     - it is a simulation, the only check on the texel differences, the wiring between units and the fraction
+       copies
+   * - quad LOD
+     - ``make lod-compare``, ``make lod-pair``
+     - beside release 1.2's module, every output in every cycle: own cases (180,000 sequences), every order of
+       positions and idle cycles to a depth of 9 (1,953,125 sequences), every order with stalls to a depth of 8
+       (1,679,616), 20 million random cycles with resets, and a four-state run in the simulator
+     - orders longer than those depths, except at random
+   * - sample ring bound
+     - ``python3 model/fifo_bound.py``, the module's assertion, ``make lod-bound``
+     - the search of a cycle model of the framing, the LOD stages and the FIFO over every input order (31,468
+       states) finds at most 9 samples and 3 levels, and fails above the bound it is given (9 here, 16 for the
+       earlier releases). The assertion runs in every simulation of the module. ``make lod-bound`` proves it on
+       the RTL by k-induction, with a checker that keeps a copy of the ring in order from the head and asserts
+       that the module's pointers, first-sample bits, LOD stages, level queue and quad framing agree with it.
+       The induction closes at one clock cycle, and a base case of 15 cycles from reset goes with it.
+     - nothing within the framing. The framing itself (strictly rising positions inside a quad, the global
+       stall) is assumed from the request stage and not proved there.
+   * - texel store
+     - ``make check-store``
+     - the equivalence checker proves every output and SRAM pin but the write data equal to release 1.2's, a
+       k-induction proof with the open formal tools shows the write data equal in every cycle in which an SRAM
+       writes, and a bench runs both modules side by side on directed cases and four random runs of 2 million
+       cycles
+     - the write data of an SRAM that does not write, which differ by design
+   * - projection, tap generator
+     - ``make recip-checks``
+     - beside release 1.2's modules, every output in every cycle, on own cases and 20 million random cycles,
+       each from a zero and a random start
+     - it is a simulation
+   * - whole block
+     - ``make check-lockstep``, ``make check-lockstep-long``
+     - release 1.2's RTL beside release 3.0's, every output at every falling edge of ``clk`` and ``pclk``:
+       release 1.2's twelve bench runs, 2,880 own quad cases (0, 1, 0, 1; 0, 2, 0, 2; 0, 1, 1, 2, 3; 0 then 0,
+       1; a full sample FIFO) with ``tap_ready`` low across each level stage, random runs with resets, and 24
+       seeds of 10 million cycles outside CI
+     - it is a simulation
+
+Outline
+~~~~~~~
+
+The floorplan script sizes release 3.0's outline from its own netlist as it did release 1.0's: the scan-swapped
+cells, plus the allowances for what the flow adds, divided by 54% less the taps' share, at an aspect of 1.45,
+rounded to the site and row grid. The die keeps a margin of 2.16 um on each side of the core. Release 3.0's
+settings cleared release 1.0's frozen core until the freeze and hold release 3.0's own core since. The figures are
+those of the floorplan in ``make area-pin-list`` at commit 591b943, beside release 1.2's own floorplan, which kept
+release 1.0's frozen core.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.2 (release 1.0's outline)
+     - release 3.0 (frozen)
+   * - standard cells after the scan swap
+     - 5,411.9 um2, 7,501 scan flops
+     - 4,140.1 um2, 5,736 scan flops
+   * - allowances: hold buffers on the SRAM inputs, scan-enable and clock buffers
+     - 1,720, 375 and 468 cells, 211.4 um2
+     - 1,720, 286 and 358 cells, 191.1 um2
+   * - tap and end cells
+     - 1,857
+     - 1,527
+   * - eight SRAMs, 8.36 x 42 um each (LEF)
+     - 2,809.0 um2
+     - 2,809.0 um2
+   * - starting utilization
+     - 53.8%
+     - 53.8%
+   * - core
+     - 151.416 x 104.220 um, 15,780.6 um2, aspect 1.453
+     - 138.888 x 96.120 um, 13,349.9 um2, aspect 1.445
+   * - die
+     - 155.736 x 108.540 um, 16,903.6 um2, aspect 1.435
+     - 143.208 x 100.440 um, 14,383.8 um2, aspect 1.426
+
+The die is 14.9% smaller than release 1.2's and 1,616 um2 under the ceiling, and both core and die lie within the
+required 1.3:1 to 1.6:1. On the chip the 256 blocks take 3.68 mm2 instead of 4.33 mm2. The starting utilization of
+53.8% is the script's 54% after rounding to the grid.
+
+Pins and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The pins are release 1.1's, in the same order along each edge, with the same layers (M4 on the west edge, M5 on the
+north and south edges) and shapes. Only their positions change, each inside its group's region on the new die.
+``area/pin_list.py`` derives the committed list ``area/pins_3_0.txt`` from release 1.1's list and the outline
+report. Each pin keeps its distance in tracks from the start of its group's region where the group fits. Where it
+does not, the spare tracks between neighbours beyond the minimum of two shrink by one factor for the whole group,
+so that clusters of pins stay clusters. A uniform rescale is never used, because the SRAM row keeps its 94.3 um and
+the grant and fill group would pass its ends. The script checks its list before writing it: every port once, on its
+release 1.1 edge and inside the die, on a track, inside its group's region, in release 1.1's order, with release
+1.1's layer and shape, and clear of every other pin by the layer's spacing. ``make area-pin-list`` writes the list
+for the outline that the floorplan reports and fails unless the committed list equals it. The floorplan stops on a
+listed pin that lies on no edge of the die, so a list for another outline cannot be used.
+
+.. list-table:: Pins on the frozen die (positions along the edge, um)
+   :header-rows: 1
+   :widths: 10 30 8 20 32
+
+   * - edge
+     - group
+     - pins
+     - region
+     - pin centres, release 1.1 to release 3.0
+   * - west
+     - request
+     - 104
+     - 4.00 to 48.22
+     - 4.056 to 34.872, then 4.068 to 34.884
+   * - west
+     - result
+     - 66
+     - 52.22 to 96.44
+     - 56.280 to 79.512, then 52.260 to 75.492
+   * - north
+     - grant and fill, over the SRAM row
+     - 205
+     - 25.62 to 119.93
+     - 37.740 to 125.004, then 25.692 to 112.956
+   * - north
+     - tap, east of the row
+     - 122
+     - 120.93 to 139.21
+     - 133.068 to 144.684, then 121.020 to 132.636
+   * - south
+     - APB, ``pclk``, ``presetn`` and chain 16's scan pins
+     - 81
+     - 4.00 to 47.74
+     - 4.044 to 51.852, then 4.044 to 47.676
+   * - south
+     - ``rst_n``, ``scan_en`` and the scan pins of chains 0 to 15
+     - 34
+     - 47.74 to 131.21
+     - 51.948 to 143.724, then 47.772 to 131.196
+   * - south
+     - ``clk``, at the southeast corner
+     - 1
+     - 137.21 to 141.21
+     - 149.772, then 137.244
+
+The floorplan is release 1.0's, drawn again on the smaller outline from the same data flow. The eight SRAMs stand
+in their row along the north edge, four facing pairs 94.3 um long, now from x = 25.62 to 119.93 um, with a strip
+of 21.114 um east of them under the tap pins. The strip is 0.486 um narrower than release 1.0's, so that the rows at
+both ends of the SRAM row stand just past an M5 strap pair (see "Closure, power and IR" below). The filter path
+takes the northwest block and the band under the row, the address path the south band, and the APB slave and
+descriptor table a box at the southwest corner. The regions
+follow the units' cell areas, so the smaller outline moves the split between the bands and shrinks the northwest
+block with no setting.
+
+The one change is a region for the tap generator (``TAP_REGION``) at the top of the strip east of the SRAM row,
+under the tap pins, sized from its share of the cells like the others. Release 1.2's placer put the tap generator
+in the middle of the south band, and the tap requests crossed the block to their pins. Like the others, the region
+holds its cells during the first placement only.
+
+.. list-table:: Regions of the first placement (``make area-final``, release 3.0's settings with the narrower strip)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - region
+     - cells, um2
+     - region, um2
+     - release 1.2, cells in region, um2
+   * - northwest block and the band under the row (filter path)
+     - 1,657.7
+     - 3,674.1
+     - 2,333.7 in 4,997.5
+   * - south band and the rest of the strip (address path)
+     - 1,981.7
+     - 4,397.8
+     - 2,865.1 in 6,160.5, with the tap generator
+   * - top of the strip under the tap pins (tap generator)
+     - 287.9
+     - 643.7
+     - none
+   * - box at the southwest corner (APB slave, descriptor table)
+     - 212.9
+     - 478.3
+     - 213.1 in 466.6
+
+Each region is filled to 45% (release 1.2: about 47%), and the split between the north and south bands lies at y =
+32.40 um (release 1.2: 36.45 um). The power grid is release 1.2's: M5 straps at a pitch of 10.8 um, the M8 mesh at
+10.8 um and the M9 straps, which are the block's supply pins, at 21.6 um, each from the same offset at the core's
+corner, with M5 straps at 2.7 um over the SRAMs. The spare cells keep release 1.0's grid of 8 columns by 6 rows,
+and a cluster that would fall in the SRAM row's keep-out is left out.
+
+Closure, power and IR
+~~~~~~~~~~~~~~~~~~~~~
+
+The first routed layout, built from the inputs of 407492a, passed every check of the whole sign-off but the IR drop
+and the record, which had no row yet. The drop was 2.91% on ``VDD`` and 3.23% on ``VSS``, in the top rows just west
+of the SRAM row. With release 1.0's strip the row began at x = 25.14 um on the smaller die, and the cell rows that
+end at its west end stopped 10.7 um short of the nearest M5 strap pair, so they were fed only through their M2
+rails. The narrower strip moves the row 0.486 um east, so that both of its ends stand just past a strap pair. The
+layout built from the inputs of 5417a42 passed the whole sign-off (``make signoff-3.0``, SIGNOFF PASS with 29 checks
+passed) and the own checks. The run record "Release 3.0, area recovery of the 1.0 GHz part" holds these runs.
+
+.. list-table:: Release 3.0 against release 1.2, whole sign-offs and own checks on the final layouts
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.2
+     - release 3.0
+     - limit
+   * - die
+     - 16,903.6 um2
+     - 14,383.8 um2
+     - 16,000 um2
+   * - setup at SS, func / shift
+     - +32.1 / +7.1 ps
+     - +43.1 / +20.3 ps
+     - 0
+   * - hold at FF
+     - +8.5 ps
+     - +8.7 ps
+     - 0
+   * - insertion delay at SS, own check
+     - 289.7 ps
+     - 264.9 ps
+     - 350 ps
+   * - skew at SS, SRAMs included, own check
+     - 48.5 ps
+     - 58.1 ps
+     - 80 ps
+   * - mean ``clk`` arrival at the port registers against release 1.2, SS / FF
+     - reference
+     - -23.8 / -13.7 ps
+     - none, a new part
+   * - hold buffers on SRAM inputs, area table
+     - 166
+     - 237
+     - none
+   * - SLVT share of cells
+     - 5.3%
+     - 5.3%
+     - 35%
+   * - utilization of the routed core
+     - 56.1%
+     - 55.8%
+     - 54% at the start
+
+The worst function path at SS runs from the reciprocal's output into the projection's first stage. The blend's
+stage, the tightest in the flow's own timing, has +34.8 ps there against release 1.2's +26.6 ps. The SRAM inputs
+take more hold buffers than release 1.2's, for the reason given in the run record "Release 3.0: first placement and
+clock tree".
+
+.. list-table:: Sign-off's power on the workload at 1.0 ns, mW, typical corner (estimates, 2.5 mW per SRAM)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.2
+     - release 3.0
+     - change
+   * - ``power_mw``
+     - 38.60
+     - 37.59
+     - -1.01
+   * - ``macro_power_mw``
+     - 30.91
+     - 30.91
+     - -0.00
+   * - ``clock_power_mw``
+     - 1.54
+     - 1.45
+     - -0.09
+   * - ``sequential_power_mw``
+     - 3.39
+     - 2.77
+     - -0.62
+   * - ``combinational_power_mw``
+     - 2.76
+     - 2.46
+     - -0.30
+   * - ``leakage_power_mw``
+     - 1.08
+     - 1.07
+     - -0.01
+
+Release 3.0 draws 37.6 mW against the ceiling of 40.0 mW, 2.6% less than release 1.2, so 256 blocks draw about
+9.6 W on 3.68 mm2. The fewer registers take most of the saving, and the SRAMs draw what they drew in release 1.2.
+The power per um2 of die is 14% higher.
+
+The static IR drop inside the block is 1.51% on ``VDD`` (10.6 mV) and 1.54% on ``VSS`` (10.8 mV), against release
+1.2's 1.15% and the limit of 1.60%. The worst point still lies in the top rows west of the SRAM row, about 7.7 um
+from its west end, where release 1.2's lay on the SRAMs' own pins. The M9 straps stand where release 1.2's do, seven
+per rail at 21.6 um, and end 8.1 um lower with the die. The 0.06% left on ``VSS`` is the smallest margin of any
+release so far. Both figures rest on the SRAMs' typical-only model and the specification's 2.5 mW each, so they
+are estimates.
+
+
 Verification
 ------------
 
