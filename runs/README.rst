@@ -373,11 +373,53 @@ synthesis margin.
      - not routed here
      - 0
      - unchanged
+   * - `Release 3.0, first placement <area-first-tree.rst>`_
+     - 591b943
+     - placement
+     - -22.3
+     - -32.8
+     - -7.8
+     - not recorded
+     - not routed
+     - 4,398
+   * - `Release 3.0, first tree <area-first-tree.rst>`_
+     - 591b943, release 1.2's SRAM aim (407492a)
+     - clock tree; aimed at their own input registers instead, the SRAMs left 90.1 ps of skew at SS when routed
+     - +31.1
+     - 0
+     - +8.1
+     - not recorded
+     - not routed
+     - 4,552
+   * - `Release 3.0, first routed layout <release-3.0.rst>`_
+     - 55449b0, netlist equal to 591b943's (layout of 407492a)
+     - GDS; SIGNOFF FAIL on ir (2.91% on VDD, 3.23% on VSS, limit 1.60%) and record; 37.52 mW
+     - +6.7 (worse mode)
+     - 0
+     - +8.4
+     - not kept
+     - 0
+     - 4,564
+   * - `Release 3.0, area recovery of the 1.0 GHz part <release-3.0.rst>`_
+     - 3776ad4, netlist equal to 591b943's (layout first built from the inputs of 5417a42)
+     - GDS; SIGNOFF PASS, figures recorded as tmu-3.0; own checks; IR drop 1.51% and 1.54%; 37.59 mW; die
+       14,383.8 um2; ``make release`` from a clean checkout of 3776ad4, SIGNOFF PASS for all six layouts with the
+       recorded figures, exit status 0 in 109 min
+     - +43.1 (func), +20.3 (shift)
+     - 0
+     - +8.7
+     - 13 tracks, 0 edges short
+     - 0
+     - 4,590
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
 the kit's deck outside the classes that stock blocks break too. From the first route on the outline is frozen at a
-core of 151.416 by 104.220 um.
+core of 151.416 by 104.220 um, except in release 3.0's rows, whose core is its own, 138.888 by 96.120 um.
+
+Release 3.0's commits before 3776ad4 that its rows name (591b943, 407492a, 55449b0 and 5417a42) were made on an
+earlier machine that was replaced before they were kept, so they are not in this repository's history. Their files,
+as they stood at the last of them, were committed again as d68cbf8 to 3776ad4.
 
 A trial global route of the placement of c8082fb, on M2 to M7 and outside the flow, ended with no overflow after
 five rounds of rip-up, with 12.7% of the tracks used (M4 18.7%, M6 20.6%, the pin channels included).

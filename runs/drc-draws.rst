@@ -1030,3 +1030,503 @@ The 41 windows that no draw reached are listed by column and row. Twenty-nine li
 The other twelve are (0, 1), (1, 2) and (4, 0) near the south and west edges, (0, 9) and (0, 10) in the northwest
 corner, (14, 8), (14, 9) and column 15, rows 8 to 10, in the northeast corner, and column 15, rows 0 and 1, in the
 southeast corner. These windows stay unchecked by the deck.
+
+
+Release 3.0
+-----------
+
+The same sixteen draws, with seeds 2 to 17 at two threads each, ran on release 3.0's final layout (the layout inputs
+of 5417a42, a commit of an earlier machine that is not in this history, and of the release commit 3776ad4, as
+``make signoff-3.0`` built it), with the inputs that ``make signoff-3.0`` gives the whole sign-off::
+
+    signoff run signoff/tmu_3_0.toml --only drc --seed N -j 2 -D source=build/area/source \
+      -D layout=build/area/flow/final.def -D gds=build/area/flow/final.gds -D synth=build/area/synth/tmu.v \
+      -D start=build/base/flow/final.def --out FOLDER
+
+They ran three at a time, each in a folder of its own, beside the release run, and each took 23 to 29 minutes. The
+default draw is the whole sign-off in the record "Release 3.0, area recovery of the 1.0 GHz part", section "The
+closing run". Release 3.0's die is 143.208 x 100.440 um, which sign-off cuts into 15 by 11 windows, 165 in all.
+Every draw passed the drc check with 3 of 3 items, and none had a marker outside the rules that stock blocks break
+too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - DRC check
+     - Markers, all in stock rules
+     - Rules with markers
+     - Windows not in an earlier draw
+   * - default
+     - pass
+     - 9,780
+     - 13
+     - 36
+   * - seed 2
+     - pass
+     - 9,651
+     - 13
+     - 27
+   * - seed 3
+     - pass
+     - 10,833
+     - 13
+     - 12
+   * - seed 4
+     - pass
+     - 9,561
+     - 13
+     - 12
+   * - seed 5
+     - pass
+     - 10,521
+     - 13
+     - 6
+   * - seed 6
+     - pass
+     - 11,105
+     - 14
+     - 6
+   * - seed 7
+     - pass
+     - 10,827
+     - 15
+     - 5
+   * - seed 8
+     - pass
+     - 10,420
+     - 15
+     - 3
+   * - seed 9
+     - pass
+     - 9,957
+     - 13
+     - 2
+   * - seed 10
+     - pass
+     - 10,208
+     - 13
+     - 3
+   * - seed 11
+     - pass
+     - 10,251
+     - 15
+     - 2
+   * - seed 12
+     - pass
+     - 10,227
+     - 13
+     - 6
+   * - seed 13
+     - pass
+     - 10,364
+     - 13
+     - 1
+   * - seed 14
+     - pass
+     - 10,110
+     - 15
+     - 2
+   * - seed 15
+     - pass
+     - 10,942
+     - 13
+     - 2
+   * - seed 16
+     - pass
+     - 10,685
+     - 15
+     - 1
+   * - seed 17
+     - pass
+     - 11,140
+     - 11
+     - 0
+
+``make drc-windows`` takes the grid from the die and counted the windows together. Its vote by cut centres, which
+served releases 2.1 and 1.2, placed two windows of seed 6 on one square: one of them, under the SRAM row, holds one
+row of cells that lies across its south edge, so most of its cuts have their centres in the square below. The
+script now lets each via layer vote for the square of the middle of the box round its cuts, with the cut centres
+breaking ties. On the runs of releases 2.1 and 1.2 it gives the same windows, run by run, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Windows checked, together
+   * - sign-off run (default draw)
+     - 36
+   * - with seeds 2 to 5
+     - 93
+   * - with seeds 6 to 10
+     - 112
+   * - with seeds 11 to 17
+     - 126
+
+Seed 17 drew no window that was new. The markers of each draw, by rule, are listed below from the run's
+``drc/violations.txt``. A window that several draws checked counts in each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Default
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Seed 5
+     - Seed 6
+     - Seed 7
+     - Seed 8
+     - Seed 9
+   * - GATE.S.1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 11
+     - 0
+     - 0
+     - 0
+   * - LIG.LISD.S.7
+     - 28
+     - 48
+     - 44
+     - 48
+     - 40
+     - 36
+     - 74
+     - 60
+     - 42
+   * - LIG.S.4-5
+     - 1,971
+     - 1,759
+     - 2,038
+     - 1,673
+     - 1,761
+     - 2,001
+     - 1,736
+     - 1,906
+     - 1,694
+   * - LIG.SDT.S.8
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3
+     - 3
+     - 0
+   * - M1.S.2
+     - 2,024
+     - 1,848
+     - 2,127
+     - 1,751
+     - 1,855
+     - 2,062
+     - 1,867
+     - 1,927
+     - 1,757
+   * - M4.S.3
+     - 3
+     - 6
+     - 11
+     - 5
+     - 12
+     - 9
+     - 7
+     - 8
+     - 2
+   * - M4.S.4
+     - 3
+     - 4
+     - 9
+     - 5
+     - 6
+     - 7
+     - 7
+     - 8
+     - 2
+   * - M4.S.5
+     - 536
+     - 577
+     - 710
+     - 563
+     - 681
+     - 682
+     - 792
+     - 685
+     - 569
+   * - M5.S.5
+     - 48
+     - 56
+     - 58
+     - 65
+     - 90
+     - 89
+     - 74
+     - 78
+     - 65
+   * - M8.S.8
+     - 8
+     - 8
+     - 7
+     - 9
+     - 8
+     - 9
+     - 8
+     - 9
+     - 8
+   * - V0.S.1
+     - 45
+     - 36
+     - 47
+     - 49
+     - 40
+     - 59
+     - 59
+     - 49
+     - 34
+   * - V1.S.4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 6
+     - 6
+     - 0
+   * - V2.M3.AUX.2
+     - 950
+     - 958
+     - 1,025
+     - 997
+     - 925
+     - 1,026
+     - 1,013
+     - 951
+     - 1,001
+   * - V4.M5.AUX.2
+     - 2,068
+     - 2,060
+     - 2,098
+     - 2,162
+     - 2,270
+     - 2,264
+     - 2,314
+     - 2,094
+     - 2,266
+   * - V5.M6.AUX.2
+     - 1,742
+     - 1,918
+     - 2,280
+     - 1,850
+     - 2,444
+     - 2,431
+     - 2,442
+     - 2,248
+     - 2,129
+   * - V7.M8.AUX.2
+     - 354
+     - 373
+     - 379
+     - 384
+     - 389
+     - 419
+     - 425
+     - 388
+     - 388
+   * - All
+     - 9,780
+     - 9,651
+     - 10,833
+     - 9,561
+     - 10,521
+     - 11,105
+     - 10,827
+     - 10,420
+     - 9,957
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Seed 10
+     - Seed 11
+     - Seed 12
+     - Seed 13
+     - Seed 14
+     - Seed 15
+     - Seed 16
+     - Seed 17
+   * - GATE.S.1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - LIG.LISD.S.7
+     - 46
+     - 64
+     - 60
+     - 32
+     - 60
+     - 40
+     - 54
+     - 32
+   * - LIG.S.4-5
+     - 1,819
+     - 1,626
+     - 1,830
+     - 1,732
+     - 1,613
+     - 2,172
+     - 1,659
+     - 1,897
+   * - LIG.SDT.S.8
+     - 6
+     - 9
+     - 0
+     - 0
+     - 6
+     - 0
+     - 6
+     - 0
+   * - M1.S.2
+     - 1,902
+     - 1,708
+     - 1,887
+     - 1,829
+     - 1,708
+     - 2,252
+     - 1,734
+     - 1,982
+   * - M4.S.3
+     - 0
+     - 10
+     - 3
+     - 8
+     - 1
+     - 7
+     - 14
+     - 0
+   * - M4.S.4
+     - 0
+     - 10
+     - 3
+     - 6
+     - 1
+     - 7
+     - 8
+     - 0
+   * - M4.S.5
+     - 583
+     - 634
+     - 568
+     - 641
+     - 616
+     - 550
+     - 716
+     - 675
+   * - M5.S.5
+     - 84
+     - 99
+     - 90
+     - 72
+     - 94
+     - 58
+     - 71
+     - 95
+   * - M8.S.8
+     - 8
+     - 8
+     - 9
+     - 9
+     - 9
+     - 8
+     - 8
+     - 8
+   * - V0.S.1
+     - 49
+     - 49
+     - 42
+     - 29
+     - 46
+     - 50
+     - 53
+     - 45
+   * - V1.S.4
+     - 12
+     - 18
+     - 0
+     - 0
+     - 12
+     - 0
+     - 12
+     - 0
+   * - V2.M3.AUX.2
+     - 995
+     - 997
+     - 1,018
+     - 1,020
+     - 979
+     - 1,080
+     - 1,133
+     - 1,093
+   * - V4.M5.AUX.2
+     - 2,110
+     - 2,206
+     - 2,264
+     - 2,248
+     - 2,210
+     - 2,308
+     - 2,458
+     - 2,342
+   * - V5.M6.AUX.2
+     - 2,212
+     - 2,389
+     - 2,049
+     - 2,322
+     - 2,336
+     - 2,008
+     - 2,305
+     - 2,518
+   * - V7.M8.AUX.2
+     - 382
+     - 424
+     - 404
+     - 416
+     - 419
+     - 402
+     - 454
+     - 453
+   * - All
+     - 10,208
+     - 10,251
+     - 10,227
+     - 10,364
+     - 10,110
+     - 10,942
+     - 10,685
+     - 11,140
+
+GATE.S.1 (11 markers, in seed 6), LIG.SDT.S.8 (33 markers) and V1.S.4 (66 markers, both in seeds 7, 8, 10, 11, 14
+and 16) show up only in windows that the default draw did not reach. Sign-off counts them among the rules that
+stock blocks break too.
+
+The 39 windows that no draw reached are listed by column and row. Thirty-two lie over the SRAM row, which spans
+columns 2 to 12 and rows 6 to 10:
+
+- column 3, rows 7, 9 and 10, and column 4, rows 6 to 10
+- column 5, rows 7 to 10, column 6, rows 6 to 8 and 10, and column 7, rows 8 to 10
+- column 8, rows 7 to 9, column 9, rows 6, 7 and 10, and column 10, rows 6 to 8 and 10
+- column 11, rows 7 and 8, and column 12, row 6
+
+The other seven are (0, 8), (0, 9) and (0, 10) in the northwest corner, (11, 4) in the middle of the address path,
+and (14, 5), (14, 6) and (14, 7) on the east edge by the tap pins. These windows stay unchecked by the deck.
