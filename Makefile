@@ -226,6 +226,7 @@ signoff-3.0: area-final base-final
 	$(MAKE) --no-print-directory check-lockstep LOCKSTEP_NEW_RTL="$(AREA_RTL_FILES)" LOCKSTEP_DIR=$(AREA_DIR)/checks/lockstep || status=1; \
 	$(MAKE) --no-print-directory area-pin-list || status=1; \
 	$(MAKE) --no-print-directory area-tables || status=1; \
+	$(MAKE) --no-print-directory release-3.0-compare || status=1; \
 	exit $$status
 
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and

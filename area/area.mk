@@ -45,3 +45,8 @@ area-tables:
 	python3 scripts/area_compare.py $(BASE_DIR)/checks/area/area.csv $(AREA_DIR)/checks/area/area.csv 1.2 3.0 \
 	  > $(AREA_DIR)/checks/area/compare.txt
 	cat $(AREA_DIR)/checks/area/compare.txt
+
+# Release 3.0 rebuilt from its own commit, whose DEF and GDS must equal the ones that this checkout builds
+# Release 4.0 starts from release 3.0's copy and runs the same flow scripts, so an edit there must leave release 3.0
+# as released.
+$(eval $(call release_compare,3.0,3776ad4,area-final,$(AREA_FLOW_DIR)))
