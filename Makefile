@@ -255,3 +255,4 @@ include grade/grade.mk
 include power/power.mk
 include base/base.mk
 include area/area.mk
+include parity/parity.mk

@@ -5,6 +5,8 @@
 #   NAME_DIR           build folder
 #   NAME_COPY_PATCHES  patches applied in order after the copy
 #   NAME_MODULES       files put over the copy's rtl/ after the patches (may be empty)
+#   NAME_LATE_PATCHES  patches applied after the modules (may be empty; release 4.0's on release 3.0's modules)
+#   NAME_CELLS         simulation models of macros put into the copy's tb/cells/ (may be empty)
 #   NAME_PERIOD_NS     clk period of the copy's design file
 #   NAME_SDC           constraints the design file points at
 #   NAME_SETTINGS      flow settings over flow/config.mk
@@ -27,7 +29,7 @@ $(1)_MAKE = $$(MAKE) --no-print-directory FLOW_SETTINGS=$$($(1)_SETTINGS) SYNTH_
 $(2)-source: $$($(1)_SOURCE)/design.json
 
 $$($(1)_DIR)/source.sha: FORCE
-	$$(call stamp,$$(shell find $$(ECO_COPIED) -type f | sort) $$($(1)_COPY_PATCHES) $$($(1)_MODULES) eco/relocate.py \
+	$$(call stamp,$$(shell find $$(ECO_COPIED) -type f | sort) $$($(1)_COPY_PATCHES) $$($(1)_MODULES) $$($(1)_LATE_PATCHES) $$($(1)_CELLS) eco/relocate.py \
 	  grade/design_file.py scripts/design_files.py copies.mk $$($(1)_INCLUDE),$(1)_PERIOD_NS $(1)_SDC $(1)_SETTINGS)
 
 # Copy, patches, modules, the cases from the patched generator, and the design file pointed at the copy
@@ -40,6 +42,10 @@ $$($(1)_SOURCE)/design.json: $$($(1)_DIR)/source.sha
 	done
 	$$(if $$($(1)_MODULES),cp $$($(1)_MODULES) $$($(1)_SOURCE)/rtl/)
 	$$(if $$($(1)_MODULES),python3 scripts/design_files.py $$($(1)_SOURCE) $$($(1)_MODULES))
+	for file in $$($(1)_LATE_PATCHES); do \
+	  patch -d $$($(1)_SOURCE) -p1 -s --no-backup-if-mismatch < $$$$file || exit 1; \
+	done
+	$$(if $$($(1)_CELLS),cp $$($(1)_CELLS) $$($(1)_SOURCE)/tb/cells/)
 	python3 $$($(1)_SOURCE)/model/gen_cases.py > $$($(1)_DIR)/cases.log
 	python3 eco/relocate.py $$($(1)_SOURCE)
 	python3 grade/design_file.py $$@ $$($(1)_PERIOD_NS) $$($(1)_SDC) $$($(1)_SETTINGS)
