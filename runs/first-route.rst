@@ -54,10 +54,9 @@ before it.
 Routing
 -------
 
-The first detailed route stopped at once::
-
-    [ERROR DRT-0073] No access point for u_filter.u_store.u_sram_0.u_macro/rd_out[0] (fakeram7_256x32).
-    600 pins have none ... 600 pins of blocks lie on no track of their layer
+The first detailed route stopped at once, because the router found no access point for the SRAM pins (the first
+was ``u_filter.u_store.u_sram_0.u_macro/rd_out[0]``): all 600 pins of the blocks lay on no track of their layer.
+The router's lines are in ``tools/log_excerpts.rst``.
 
 The SRAM pins are squares of 24 nm on M4, and the row stands flush with the north core edge, which is 24 nm off
 the kit's M4 grid. The floorplan now lays the M4 tracks at their usual pitch with an offset taken from the SRAM

@@ -107,7 +107,7 @@ On the same database (``build/base/flow/final.odb``), with release 1.2's setting
    * - four-state and scan shift simulations
      - ``XCHECK PASS`` (1,347 cycles, 7,471 output samples, 0 unknown), ``SCAN PASS`` through all 17 chains
    * - ``make base-equiv`` on the routed netlist
-     - ``Verdict: EQUIVALENT``
+     - equal to the RTL (checker's lines in ``tools/log_excerpts.rst``)
    * - ``make check-arrival`` against release 1.1's final database
      - pass; ``clk`` -0.9 / -0.6 ps at SS and -0.1 / +0.0 ps at FF (budget reference / port registers),
        ``pclk`` within 0.1 ps; 576 of 576 ``clk`` port registers
@@ -216,7 +216,7 @@ release run below and, for its first two hours, sixteen DRC draws at four thread
 
 ``lock`` passed and ``record`` passed 21 of 21 items in each of the five. The clock, threshold and stage checks, the
 four-state and scan shift simulations and the floorplan check passed on all five layouts, the five equivalence
-proofs printed ``Verdict: EQUIVALENT``, the arrival checks of the grade, release 2.1 and release 1.2 passed at both
+proofs found each routed netlist equal to its RTL, the arrival checks of the grade, release 2.1 and release 1.2 passed at both
 corners, and the descriptor reset and shared-slot benches passed on the RTL of releases 2.1 and 1.2.
 
 Release run
@@ -253,7 +253,7 @@ rebuilt the release 1.0, 1.1, 2.0 and 2.1 commits for the compares, and built an
     make release exit status 0, 10753 s
 
 ``record`` passed 21 of 21 items in each sign-off, the own checks passed on all five layouts, the five equivalence
-proofs printed ``Verdict: EQUIVALENT``, and each of the five view checks wrote its report, which it does only when
+proofs found each routed netlist equal to its RTL, and each of the five view checks wrote its report, which it does only when
 every check passed. The lock is not applicable outside the project's folder. Release 1.2's final DEF from both
 clean checkouts equals the one above byte for byte, and their GDS compare equal (``strmcmp``).
 

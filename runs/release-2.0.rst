@@ -220,7 +220,8 @@ ended with exit status 0 after 5,447 s (91 minutes):
       and shapes) and its size, 155.736 x 108.54 um
 
 ``record`` passed 21 of 21 items in each sign-off, so every recorded figure of the three layouts was met again, and
-the three equivalence proofs printed ``Verdict: EQUIVALENT``. The lock is not applicable outside the project's
+the three equivalence proofs found each routed netlist equal to its RTL (the checker's lines are in
+``tools/log_excerpts.rst``). The lock is not applicable outside the project's
 folder. The grade's final DEF of the clean checkout equals the one above byte for byte, and its GDS compares equal
 (``strmcmp``).
 

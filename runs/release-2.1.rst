@@ -213,7 +213,7 @@ run below:
 
 ``lock`` passed and ``record`` passed 21 of 21 items in each of the four. The clock, threshold and stage checks, the
 four-state and scan shift simulations and the floorplan check passed on all four layouts, and the four equivalence
-proofs printed ``Verdict: EQUIVALENT``.
+proofs found each routed netlist equal to its RTL (the checker's lines are in ``tools/log_excerpts.rst``).
 
 Release run
 -----------
@@ -244,8 +244,8 @@ each of the four view checks wrote its report, which it does only when every che
       and shapes) and its size, 155.736 x 108.54 um
 
 ``record`` passed 21 of 21 items in each sign-off, the own checks (clock, threshold mix, stages, four-state and
-scan shift simulations, floorplan) passed on all four layouts, and the four equivalence proofs printed ``Verdict:
-EQUIVALENT``. The lock is not applicable outside the project's folder. Release 2.1's final DEF of the clean
+scan shift simulations, floorplan) passed on all four layouts, and the four equivalence proofs found each routed
+netlist equal to its RTL. The lock is not applicable outside the project's folder. Release 2.1's final DEF of the clean
 checkout equals the one above byte for byte, and its GDS compares equal (``strmcmp``).
 
 CI

@@ -152,7 +152,8 @@ As for the releases before, paths through the SRAM, the power and the IR drop ar
 typical timing view and no layout. The DRC deck ran on 36 of the die's 165 windows, and 9,780 markers lie in 13
 rules that stock blocks break too. Sixteen more draws, made later on the same layout, reached 126 windows (run
 record "Further DRC draws"). The rtl check leaves 578 of 17,810 compare points to 20,000 random cycles, and the
-project's own proof of the routed netlist (``make area-equiv``) printed ``Verdict: EQUIVALENT``. The frozen check
+project's own proof of the routed netlist (``make area-equiv``) found it equal to the RTL (the checker's lines are
+in ``tools/log_excerpts.rst``). The frozen check
 compares ports and pin order with release 1.2's final layout only, since the outline, pin positions and M9 straps
 are release 3.0's own.
 
@@ -672,17 +673,14 @@ two survivors, the same faults that survive in releases 2.1 and 1.2 (their mutan
 
 The locked bench misses both, so sign-off lists them. Our own benches catch both on copies of release 3.0's RTL with
 the mutation written into the copy (``build/area/survivor8`` and ``build/area/survivor31``). On mutant 8, ``make
-check-desc-reset`` fails::
-
-    ERROR: tests/descriptors/tmu_desc_reset_tb.sv:54: entry 9 reads 2e292 after a reset of 4 cycles, expected 00000
-    ERROR: tests/descriptors/tmu_desc_reset_tb.sv:54: entry 9 reads d1d6d after a reset of 1 cycle, expected 00000
-    FATAL: tests/descriptors/tmu_desc_reset_tb.sv:137: DESC-RESET FAIL: 2 mismatches
+check-desc-reset`` fails: entry 9 reads 2e292 after a reset of 4 cycles and d1d6d after a reset of 1 cycle, where
+00000 is expected, and the bench ends with DESC-RESET FAIL and 2 mismatches (the simulator's lines are in
+``tools/log_excerpts.rst``).
 
 On mutant 31, ``make check-shared-slots`` fails with 88 errors, of which it prints the first 10, and the store's
-equivalence check (``make check-store``) finds the old module and the mutated one different::
-
-    FATAL: tests/store/tmu_shared_slots_tb.sv:378: SHARED-SLOTS FAIL: 88 errors
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+equivalence check (``make check-store``) finds the old module and the mutated one different. The bench stops with
+88 errors at its own SHARED-SLOTS FAIL line, and the proof fails with exit status 1 (both tools' lines are in
+``tools/log_excerpts.rst``).
 
 Both benches run in ``make signoff-3.0`` and in CI's release 3.0 step, and passed on the RTL in the closing run.
 Coverage leaves out 2 of 500 points, the size clamp's upper arm, which the descriptor rule makes unreachable.
