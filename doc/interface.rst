@@ -4,7 +4,8 @@ Strawberry-TMU interface
 The unit has three neighbours. The texture front end sends sample requests and takes results on the
 west edge, the cache controller takes tap requests and returns grants and fills on the north edge,
 and an APB master programs the descriptors from the south edge. The five streams run on ``clk`` with
-valid/ready handshakes, and APB runs on ``pclk``. This document gives what is seen at the ports,
+valid/ready handshakes, and APB runs on ``pclk``. Release 4.0 adds a parity error log on APB and the
+interrupt ``irq_parity`` beside the APB pins. This document gives what is seen at the ports,
 fully enough to verify from. The function behind them is in ``doc/specification.rst``.
 
 
@@ -230,6 +231,19 @@ Ports
      - 1
      - error, valid with ``apb_pready``
 
+.. list-table:: Interrupt, on ``pclk`` (release 4.0)
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``irq_parity``
+     - out
+     - 1
+     - parity error interrupt, active high, south edge beside the APB group
+
 The taps of a sample are numbered 0 to 3 in the order (x0, y0), (x1, y0), (x0, y1), (x1, y1), and
 tap 0 is in the low bits of each packed field.
 
@@ -318,7 +332,8 @@ the core domain.
      - read as 0, ignored on write
 
 Each entry resets to 0: a 1x1 face, levels 0 to 0, bias 0. Any transfer with ``apb_paddr[7:6]`` or
-``apb_paddr[1:0]`` not zero completes with ``apb_pslverr`` high, writes nothing and reads 0.
+``apb_paddr[1:0]`` not zero completes with ``apb_pslverr`` high, writes nothing and reads 0. Release
+4.0 takes the three addresses 0x60, 0x64 and 0x68 out of that set (see Parity registers below).
 
 Descriptor rule (release 1.1). A write to ``DESC`` i whose ``log2_size`` is above 10, or whose
 ``min_level`` is above its ``max_level``, is refused, so that a driver fault shows at the write and
@@ -328,6 +343,101 @@ writes nothing, starts no handshake into the core and completes with ``apb_pslve
 example, 0x0000000B (``log2_size`` 11) and 0x00000150 (``min_level`` 5, ``max_level`` 1, size 1) are
 refused, while 0x0000000A and 0x00000550 are written. Reads are never refused, and the entry keeps
 the value it had. Release 1.0 has no such rule and writes every word.
+
+Parity registers (release 4.0). Release 4.0 stores two even-parity bits with every texel and logs
+the taps that read a word whose parity fails. Three registers give the driver the log, and they
+exist in release 4.0 only. All three reset to 0, and unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``apb_paddr``
+     - register
+     - access
+     - reset value
+   * - 0x60
+     - ``PAR_CONTROL``
+     - read, write
+     - 0x00000000
+   * - 0x64
+     - ``PAR_STATUS``
+     - read, write to acknowledge
+     - 0x00000000
+   * - 0x68
+     - ``PAR_LOCATION``
+     - read
+     - 0x00000000
+
+.. list-table:: ``PAR_CONTROL`` fields
+   :header-rows: 1
+   :widths: 12 15 73
+
+   * - bits
+     - field
+     - meaning
+   * - [0]
+     - ``enable``
+     - interrupt enable, written and read back
+   * - [1]
+     - ``inject``
+     - a write of 1 arms an injection by setting ``pending``, and a write of 0 leaves ``pending`` as
+       it is. Reads 0.
+   * - [3:2]
+     - ``halves``
+     - halves whose parity bit an injection inverts, bit 2 the low half and bit 3 the high half,
+       written and read back
+   * - [4]
+     - ``pending``
+     - an injection is armed and waits for the next fill. Read only.
+   * - [31:5]
+     -
+     - read as 0, ignored on write
+
+.. list-table:: ``PAR_STATUS`` fields
+   :header-rows: 1
+   :widths: 12 15 73
+
+   * - bits
+     - field
+     - meaning
+   * - [0]
+     - ``error``
+     - at least one tap in error is logged, which is the case exactly when ``count`` is above 0. A
+       write with bit 0 set is an acknowledge.
+   * - [1]
+     - ``overflow``
+     - the log holds a tap in error that ``PAR_LOCATION`` does not describe. Read only.
+   * - [15:2]
+     -
+     - read as 0, ignored on write
+   * - [31:16]
+     - ``count``
+     - taps in error, saturating at 65,535. An acknowledge subtracts bits [31:16] of its write data.
+
+.. list-table:: ``PAR_LOCATION`` fields
+   :header-rows: 1
+   :widths: 12 15 73
+
+   * - bits
+     - field
+     - meaning
+   * - [10:0]
+     - ``slot``
+     - store slot (``gnt_slot`` field of the tap) of the first tap in error logged while ``count``
+       was 0
+   * - [12:11]
+     - ``halves``
+     - its halves in error, bit 11 the low half and bit 12 the high half
+   * - [31:13]
+     -
+     - read as 0
+
+A write to ``PAR_LOCATION`` is taken like any other parity register write and changes nothing. A
+write to ``PAR_STATUS`` with bit 0 clear changes nothing either. The descriptor rule applies to
+descriptor writes only, so no write to a parity register is refused. Every address outside 0x00
+to 0x3C and 0x60 to 0x68, for example 0x40, 0x44, 0x6C, 0x7C or 0x80, keeps the rule of release 3.0
+and completes with ``apb_pslverr`` high in its first access cycle, with ``apb_prdata`` 0.
 
 
 APB transfers
@@ -357,12 +467,130 @@ as it does after its own reset. The handshake of an abandoned transfer still run
 core, so an abandoned write may land in the table. Its completion is never given to a later
 transfer, which is served after that handshake ends or after the slave's reset.
 
+In release 4.0 a transfer to a parity register (0x60, 0x64 or 0x68) goes through the same
+handshake with the same timing as a descriptor transfer. We call T the edge at which the core takes
+it, the third ``clk`` edge after the ``pclk`` edge that ends the setup phase (in simulation, one edge
+later in silicon when the first synchronizer flop misses). A read returns the register as it stands
+after edge T - 1, because the read copy is loaded at T. A write lands at edge L = T + 1, the edge at
+which a descriptor entry would change. Transfers to the parity registers complete with
+``apb_pslverr`` low.
+
 A transfer to any other address, and in release 1.1 a refused descriptor write, does not reach the
 core. It completes with ``apb_pslverr`` high and ``apb_prdata`` 0. When the slave is idle, it
 completes in its first access cycle, with no wait state. Otherwise it waits like any other transfer.
 Behind the handshake of an abandoned transfer it is taken at the first ``pclk`` edge after that
 handshake has ended, and it completes at the next edge. Behind the slave's reset it is taken at
 ``pclk`` edge 6 after ``presetn`` rises and completes at edge 7 (see Resets below).
+
+
+Parity log (release 4.0)
+------------------------
+
+Release 4.0 keeps two parity bits beside each texel in the store. Every SRAM word holds the texel in
+bits [31:0], bit 32 the even parity of bits [15:0] (the low half) and bit 33 the even parity of bits
+[31:16] (the high half), so the XOR of each half with its parity bit is 0. A fill writes both bits of
+each of its four words from the data it writes. Texels go to the filter as read, so every result is
+release 3.0's bit for bit whether or not its taps are in error. The rules in this section are
+release 4.0's.
+
+Fill write data. A fill accepted at edge A has its four words registered beside the SRAMs at edge
+W = A + 1 when it takes the next store slot, and the SRAMs write them at W + 1. When a grant accepted
+before the fill still has read slots to issue in the cycles after A, the fill waits for them, and W
+is one edge later for each such slot. A fill accepted in the same cycle as a grant goes ahead of that
+grant, so with no older grant waiting it has W = A + 1. A fill accepted at G + 1 behind a grant
+accepted at G that needs three slots has W = G + 4.
+
+Tap check. Every tap whose ``gnt_missing`` bit is clear is checked on the 34-bit word that it
+reads, replay reads included. Two taps that share one read are checked as two taps. A tap is in error
+when either half fails, and its halves in error are given as {high half, low half}. A tap with its
+missing bit set is never checked. The taps of a grant accepted at edge G that are read in its first
+slot, with no fill ahead, are counted at edge G + 5. A tap read in the grant's k-th slot is counted at
+G + 4 + k, and one edge later when a fill goes ahead of the grant. The taps counted at one edge
+therefore come from one read slot of one grant.
+
+Log update. At each edge the log first applies an acknowledge and then the taps in error counted at
+that edge:
+
+1. An acknowledge is a write to ``PAR_STATUS`` with bit 0 set. If one lands at this edge, the count
+   becomes c = max(count - pwdata[31:16], 0). If c is 0, error, overflow and ``PAR_LOCATION`` clear.
+   Otherwise overflow is set and error stays set. Without an acknowledge, c is the count.
+2. If n taps in error are counted at this edge (n > 0), and c is 0, ``PAR_LOCATION`` takes the slot
+   and halves of the lowest-numbered of them and error is set. Overflow is set if any of the n taps
+   has a slot other than the logged one, which is the slot just taken when c was 0. The count
+   becomes min(c + n, 65535).
+
+Overflow compares slots only, not halves. Some examples, each from an empty log:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - events
+     - log after them
+   * - tap 1 of a sample reads an upset word at slot S, and tap 0 of the next sample reads it again
+     - count 2, error, no overflow, location S
+   * - taps 0 and 2 of one read slot are in error on different words
+     - count 2, error, overflow, location of tap 0
+   * - the driver reads count 1, another word is counted, then the acknowledge of 1 lands
+     - count 1, error, overflow, the old location
+   * - an acknowledge of 0 lands while the count is 3
+     - count 3, error, overflow
+   * - an acknowledge of 5 lands while the count is 3
+     - count 0, everything clear
+   * - 65,536 taps in error without an acknowledge
+     - count 65,535, where it stays
+
+Inject. A ``PAR_CONTROL`` write with bit 1 set sets ``pending`` at its landing edge L. The first fill
+whose write data are registered after L (W > L) has the parity bits of its four words selected by
+``halves`` inverted, and ``pending`` clears at that W. ``halves`` is taken as it stands before W,
+so a write that changes it at W does not apply to that fill. A fill registered at L itself is written
+with good parity, which is the case for a fill accepted at L - 1 with the store free, while a fill
+accepted at L with the store free is the one injected (W = L + 1). With ``halves`` 0 the injection
+is spent on the fill and no bit is inverted. ``pending`` is one bit, so arming again while it is set
+still gives one injection. A read of ``PAR_CONTROL`` returns bit 1 as 0, so writing back what was read
+neither arms a second injection nor cancels the pending one. Inject does not depend on ``enable``. The
+taps that later read an injected word are in error in the inverted halves.
+
+Interrupt. A core flag loads error AND enable, as they stand after each ``clk`` edge, at the next
+edge, so it rises one edge after the edge at which error or enable becomes 1 and falls one edge after
+either becomes 0. ``irq_parity`` is this flag passed through a two-flop synchronizer on ``pclk`` and
+an output flop. It rises at the third ``pclk`` edge after the flag rises and falls at the third
+``pclk`` edge after the flag falls. As for the APB handshake, these counts hold in simulation, and in
+silicon either change can come one ``pclk`` edge later. For example, with enable set, a tap in error
+of a grant accepted at G is counted at G + 5, the flag rises at G + 6, and ``irq_parity`` rises at the
+third ``pclk`` edge after that ``clk`` edge. The output flop takes the synchronized APB reset, as
+``apb_pready`` does, so ``irq_parity`` is low from ``pclk`` edge 3 after ``presetn`` falls. It sits
+on the ``pclk`` scan chain and toggles during scan shift.
+
+.. list-table:: Where parity events meet in one cycle
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - an acknowledge lands at the edge at which taps in error are counted
+     - the acknowledge is applied first. If it brings the count to 0, the new taps start a fresh
+       log with their own location, and overflow is set only if they read two different slots.
+       Otherwise they are added and overflow is set.
+   * - a ``PAR_STATUS`` read is taken at the edge at which taps in error are counted
+     - the read returns the log without them, since it copies the log as it stood after the edge
+       before. They stay in the count for the next read.
+   * - a ``PAR_CONTROL`` write with bit 1 set lands at the edge at which a fill's data are registered
+     - that fill is written with good parity, and the next fill is injected
+   * - the same, with ``pending`` already set by an earlier write
+     - that fill takes the earlier injection with the old ``halves``, and ``pending`` stays set for
+       the next fill
+   * - a ``PAR_CONTROL`` write sets enable at the edge at which error becomes 1, or while error is set
+     - the flag rises at the next edge
+   * - a ``PAR_CONTROL`` write clears enable while error is set
+     - the flag falls at the next edge and ``irq_parity`` follows. The log is kept.
+   * - an injected fill and a grant that reads its words are accepted in the same cycle
+     - the fill is written first, and the grant's taps read the injected words and are in error
+   * - taps in error are counted while the log is in APB reset
+     - they are lost
+
+An acknowledge and a ``PAR_CONTROL`` write never land at the same edge, because the handshake
+carries one transfer at a time.
 
 
 Latency and throughput
@@ -436,6 +664,12 @@ runs release 1.2's RTL beside it and holds every output equal in every cycle of 
 1.1's edges, their order along each edge, and their layers and shapes. Only their positions along
 the edges change, in the smaller outline given in the specification, section "Release 3.0: area
 recovery of the 1.0 GHz part".
+
+Release 4.0. Release 4.0 is release 3.0 with texel parity, the parity registers and
+``irq_parity``. Every other port keeps release 3.0's behaviour, cycle for cycle, including every
+result, latency, ready rule, throughput and reset edge in this document, and every APB address
+outside 0x60 to 0x68 answers as in release 3.0. The pins keep release 3.0's order along each edge, and
+``irq_parity`` is added on the south edge beside the APB group.
 
 
 Ready outputs
@@ -630,6 +864,19 @@ transfer (see APB transfers above), and an abandoned write is cleared with the t
 ``presetn`` pulse, however short, all entries read 0 until written. An APB reset leaves the core
 pipelines, the texel store and the ``clk`` ports as they are. Quads whose first request reads the
 table after it was cleared use the all-zero entry.
+
+Parity log in release 4.0. The log, ``PAR_CONTROL`` (with ``pending``) and the core flag take the
+APB reset with the descriptor table, at ``clk`` edge 3 after the synchronized APB reset falls, and
+leave it at ``clk`` edge 6 after it rises. Taps in error that would be counted at the edges from 3
+after the fall to 5 after the rise are not counted, and a pending injection is dropped.
+``irq_parity`` is low from ``pclk`` edge 3 after ``presetn`` falls until a tap in error is counted
+with enable set again. The texel store keeps its words, so an injected or upset word is still in
+error when it is read after the reset.
+
+A core reset alone keeps the log, ``PAR_CONTROL`` and ``irq_parity``. The check pipeline takes the
+core reset at edge 3 after ``rst_n`` falls. Taps that reach the log by that edge are counted, and
+from edge 4 no tap is counted until a grant accepted after the reset is read. A fill whose data are
+registered at edge 3 spends a pending injection, although the reset then drops its write.
 
 While either reset is asserted, no port accepts a transfer that depends on logic in reset. The two
 resets are independent, and either can be asserted during the other.

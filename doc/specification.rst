@@ -2262,6 +2262,189 @@ release so far. Both figures rest on the SRAMs' typical-only model and the speci
 are estimates.
 
 
+Release 4.0: texel parity for the data-centre chip
+--------------------------------------------------
+
+The data-centre chip places 256 of the 1.0 GHz block, so it holds 2 MB of texel SRAM, and its
+soft-error budget asks that an upset in that memory is detected and reported to the driver. Release
+4.0 is release 3.0 with eight fakeram7_256x34 SRAMs in place of the 256x32 ones, two parity bits in
+every texel word, an error log on APB and the interrupt output ``irq_parity``. It is a new part with
+an outline, LEF, pin positions and M9 straps of its own. Releases 1.0 to 3.0 rebuild unchanged.
+
+Its source is release 3.0's copy with the modules of ``parity/rtl/`` added and the patches of
+``parity/`` applied over them (``make parity-source``), the 256x34 SRAM model among the cell models,
+and the flow settings of ``flow/config_4_0.mk``. The layout builds in ``build/parity``, and the
+sign-off level is ``tmu-4.0`` (``signoff/tmu_4_0.toml``, with the locked limits in
+``signoff/tmu_4_0.limits.toml``).
+
+.. list-table:: What stays and what changes
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - item
+     - release 3.0
+     - release 4.0
+   * - results, latencies, throughput, readies
+     - release 1.2's, cycle for cycle
+     - release 3.0's, cycle for cycle, at every port but ``irq_parity``
+   * - APB map
+     - descriptors at 0x00 to 0x3C
+     - the same, and the parity registers at 0x60 to 0x68. Every other address answers as in
+       release 3.0.
+   * - SRAMs
+     - eight fakeram7_256x32, 8.36 x 42 um
+     - eight fakeram7_256x34, 8.93 x 42 um, behind a wrapper of their own
+   * - ports
+     - release 1.1's
+     - the same, and ``irq_parity`` on the south edge beside the APB group, with a budget of 4 ns on
+       ``pclk``
+   * - limits
+     - die at most 16,000 um2, power at most 40.0 mW, IR drop 1.60% per rail
+     - the same, and the bench figures ``parity_detected_pct`` (at least 100) and
+       ``parity_false_errors`` (0)
+   * - frozen start in sign-off
+     - release 1.2's final layout
+     - release 3.0's final layout, with ``irq_parity`` the one port added to its pin order
+
+Word layout and check
+~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM word holds the texel in bits [31:0] as before. Bit 32 is the even parity of bits [15:0] and
+bit 33 the even parity of bits [31:16], so the XOR of each half with its parity bit is 0. A fill
+writes both bits of each of its four words from the data it writes. For example, the texel
+0x80402010 has one bit set in each byte, so both halves hold two set bits and the word is
+0x0_80402010, while 0x000000FF gives 0x0_000000FF and 0x00000001 gives 0x1_00000001.
+
+Every tap whose ``gnt_missing`` bit is clear is checked on the word that it reads, replay reads
+included, and two taps that share one read are checked as two taps. A missing tap is not checked,
+because its slot need not hold a filled word. A tap is in error when either half fails. The texels go
+to the filter as read, so a result is release 3.0's bit for bit whether or not its taps are in error.
+The driver learns of an error only through the log and the interrupt.
+
+Registers and log
+~~~~~~~~~~~~~~~~~
+
+Three registers hold the log and its control: ``PAR_CONTROL`` at 0x60 (interrupt enable, inject,
+the halves to inject and a pending bit), ``PAR_STATUS`` at 0x64 (error, overflow and a count of taps
+in error that saturates at 65,535) and ``PAR_LOCATION`` at 0x68 (the slot and halves of the first tap
+in error logged while the count was 0). They sit in the core domain beside the descriptor table and
+are reached through the same four-phase handshake, so a transfer to them takes the same wait states
+as a descriptor transfer. The fields, reset values and the exact edges of every rule below are in the
+interface document, sections "Registers" and "Parity log (release 4.0)".
+
+We chose 0x60 to 0x68 because release 3.0's bench probes 0x40, 0x41, 0x43, 0x44, 0x7C and the
+addresses from 0x80 up and expects an error response with no wait state. With the registers out of
+those places, release 3.0's bench runs unchanged on release 4.0.
+
+The driver acknowledges what it has read rather than clearing the log. A write to ``PAR_STATUS``
+with bit 0 set subtracts its bits [31:16] from the count. When the count reaches 0, error, overflow
+and the location clear. When taps were counted between the driver's read and its acknowledge, the
+count stays above 0, error and the interrupt stay set, and overflow is set, since the location now
+belongs to an acknowledged error. A plain clear would have wiped such a tap, and if the controller
+replaced its line before it was read again, the upset would never be reported. Taps in error at the
+edge of an acknowledge are counted after the subtraction.
+
+Overflow is set by a tap in error whose slot differs from the logged location, and by an acknowledge
+that leaves the count above 0. A single upset is often read again by the neighbouring samples of a
+quad, since their footprints share a column at the chosen level. Counting those reads raises the
+count but not overflow, so overflow still tells the driver that a second word was hit.
+
+Inject is one-shot. A ``PAR_CONTROL`` write with bit 1 set arms it at the edge L where it lands, and
+the first fill whose write data are registered after L has the selected parity bits of its four
+words inverted, which clears the pending bit. The fill whose data are registered at L itself, such as
+a fill accepted at L - 1, is written with good parity. Bit 1 reads 0 and a write of 0 leaves the
+pending bit alone, so a read-modify-write of ``PAR_CONTROL`` never arms a second injection or cancels
+the pending one.
+
+Interrupt and resets
+~~~~~~~~~~~~~~~~~~~~
+
+A core flag is loaded with error AND enable at every ``clk`` edge. It crosses into ``pclk`` through a
+``tmu_sync`` and an output flop that takes the synchronized APB reset, as ``apb_pready`` does. So
+``irq_parity`` rises at the third ``pclk`` edge after the flag rises in simulation, one edge later in
+silicon when the first stage misses, and it is low from ``pclk`` edge 3 after ``presetn`` falls. The
+flop is on the ``pclk`` scan chain, so the output toggles during scan shift and the integrator masks
+it in test. The crossing is the only new one and is listed in the sign-off configuration.
+
+The log, ``PAR_CONTROL`` and the flag are configuration and take the APB reset in the core domain
+(the descriptor table's reset), so an APB reset alone clears them, drops a pending injection and
+brings ``irq_parity`` low. A core reset alone keeps them for the driver to read, and ``irq_parity``
+stays as it is. The check pipeline (the lane registers' valid bits and the error vector) takes the
+core reset, so no tap of the traffic that a core reset cuts off is counted after the reset. Taps in
+error that arrive while the log is in reset are not counted. Neither reset changes the texel store, so
+an injected or upset word stays in error until it is filled again.
+
+Pipeline placement
+~~~~~~~~~~~~~~~~~~
+
+Parity is generated between the fill skid and the registered SRAM write data, one 16-input XOR tree per
+half beside the write-data multiplexer, so the SRAM inputs are still driven straight from flops. The
+write-data registers of each SRAM pair widen to 34 bits, and the inversion for inject is applied in the
+same cycle.
+
+The check stays off the SRAM-to-crossbar path, which starts with the SRAM's 218 ps clock-to-output.
+The crossbar's lane registers widen to 34 bits, each with a valid bit, and the check runs on them in
+the next cycle. Each lane's 11-bit slot is carried beside it from the bank address stage through the
+SRAM stage for the location. The error vector (per lane the error bit, the halves and the slot) is
+registered before the log, so the count's adder and the location multiplexer have a cycle of their
+own. For a grant accepted at edge G with one read slot and no fill ahead, the lane registers load at
+G + 3, the error vector at G + 4 and the log at G + 5, while the result leaves at G + 10 as before.
+
+The parity check sits with the crossbar and corner-substitute cells in the band under the SRAM row,
+and the log next to the descriptor table's core half.
+
+Estimate
+~~~~~~~~
+
+.. list-table:: Area at synthesis (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - um2
+   * - release 3.0's netlist
+     - 6,530.9
+   * - SRAMs, 8 x (375.1 - 351.1) of LEF outline
+     - +192
+   * - parity generation and check, about 250 XOR2
+     - +36
+   * - lane parity bits and slots carried through two stages, log, control and synchronizer, about
+       200 flops
+     - +60
+   * - APB decode, acknowledge subtraction and read multiplexer
+     - +25
+   * - all
+     - about 6,840
+
+With release 3.0's ratio of die to netlist (2.20) the die comes to about 15,050 um2, under the ceiling
+of 16,000 um2. The SRAM row grows by 4.6 um to about 98.9 um, which a die about 147 um wide holds with
+release 3.0's channels. Power on the workload rises by about 0.6 mW (wider SRAM pins and the XOR trees)
+to about 38.2 mW against the ceiling of 40.0 mW. These figures are estimates made before synthesis,
+and they rest on the SRAMs' abstract and typical-only models.
+
+Release 3.0 closed its IR drop at 1.54% of 1.60%, and its worst point lies in the top rows 7.7 um west
+of the SRAM row, where the longer row narrows the block. Release 4.0's grid therefore adds M5 strap
+pairs through the cell rows beside both ends of the row, found by query from the macros' positions,
+and the parity logic goes in the band under the row rather than in that corner. The flow's own grid
+analysis at the first placement must read at most 1.50% on each rail before the layout goes on.
+
+Outline
+~~~~~~~
+
+The outline is derived from the frozen netlist at 54% starting utilization and about 1.45:1, as release
+3.0's was. Its figures are filled in at the RTL freeze.
+
+Model of the parity log
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's parity part (``model/tmu_parity.py``) sits beside the locked model and leaves its results
+alone. It gives the word layout with inject, and a cycle model of the log in the core domain, which
+takes per ``clk`` edge the error vector, the acknowledges and ``PAR_CONTROL`` writes that land and the
+fills' write-data registrations. It returns count, overflow, error, location, halves, pending, the
+injected fills and the core flag at every edge. ``python3 model/tmu_parity.py --self-test`` runs its
+worked cases, and ``make parity-model`` holds it against release 4.0's RTL on recorded traffic.
+
+
 Verification
 ------------
 
