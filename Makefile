@@ -246,6 +246,7 @@ include checks/lockstep.mk
 include checks/lod.mk
 include checks/store.mk
 include checks/recip.mk
+include checks/parity.mk
 include ci.mk
 include model/murphi/model.mk
 include flow/views.mk
