@@ -19,7 +19,7 @@ foreach vt {LVT SLVT RVT} {
         lappend libraries $nldm/asap7sc7p5t_[subst $kind]
     }
 }
-lappend libraries $nldm/fakeram7_256x32.lib
+lappend libraries $nldm/[setting SRAM_MACRO].lib
 
 # Reference from the RTL, without the outputs that only the stitched netlist drives
 set reference [list gatesyn ref --top $top -G BANKS=[setting BANKS] -o $work/in/reference.v --findings $work/in/reference.findings]

@@ -19,7 +19,7 @@ foreach vt {LVT SLVT RVT} {
         lappend libraries $nldm/asap7sc7p5t_[subst $kind]
     }
 }
-lappend libraries $nldm/fakeram7_256x32.lib
+lappend libraries $nldm/[setting SRAM_MACRO].lib
 set library_flags [concat {*}[lmap library $libraries { list --lib $library }]]
 
 proc run {log command} {

@@ -15,11 +15,11 @@ foreach vt $::env(SYNTH_VTS) {
         lappend libraries $nldm/asap7sc7p5t_[subst $kind]
     }
 }
-lappend libraries $nldm/fakeram7_256x32.lib
+lappend libraries $nldm/$::env(SRAM_MACRO).lib
 read_liberty $libraries
 read_lef [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform/lef/fakeram7_256x32.lef]
+    $platform/lef/$::env(SRAM_MACRO).lef]
 source $platform/setRC.tcl
 
 # Every flop must have a scan twin (DFFHQNx1-3 become SDFHx1-3 after the floorplan), and flops and clock gates
