@@ -10,7 +10,8 @@ include tools/tools.mk
 export SYNTH_DIR ?= build/synth
 export FLOW_DIR ?= build/flow
 export NETLIST = $(SYNTH_DIR)/tmu.v
-CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
+CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc \
+	$(SDC_SOURCED_FILES)
 
 .PHONY: synth floorplan place def picture cts route eco final gds spare-list check-floorplan early signoff signoff-1.0 \
 	signoff-1.1 signoff-1g2 signoff-2.1 signoff-1.2 \
@@ -34,17 +35,17 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),BANKS DONT_USE SYNTH_EFFORT SYNTH_EXTRA_DERATE SYNTH_VTS THREADS)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),BANKS DONT_USE SRAM_MACRO SYNTH_EFFORT SYNTH_EXTRA_DERATE SYNTH_VTS THREADS)
 
 $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/report.tcl \
-	  $(CONSTRAINTS) $(PIN_LIST),LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_GAP SRAM_HALO \
-	  TAP_STRIP TAP_DISTANCE ROW_MIN_WIDTH CORE_WIDTH CORE_HEIGHT M8_STRAP_WIDTH SRAM_M5_PITCH HOLD_BUFFERS_PER_SRAM_INPUT FLOPS_PER_SCAN_ENABLE_BUFFER \
-	  FLOPS_PER_CLOCK_BUFFER PORT_BUFFER PIN_LIST TAP_REGION)
+	  $(CONSTRAINTS) $(PIN_LIST),LAYOUT_DONT_USE SRAM_MACRO MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SRAM_CHANNEL SRAM_GAP SRAM_HALO \
+	  TAP_STRIP TAP_DISTANCE ROW_MIN_WIDTH CORE_WIDTH CORE_HEIGHT M8_STRAP_WIDTH SRAM_M5_PITCH SRAM_END_STRAPS SRAM_ROW_M8_PAIRS HOLD_BUFFERS_PER_SRAM_INPUT FLOPS_PER_SCAN_ENABLE_BUFFER \
+	  FLOPS_PER_CLOCK_BUFFER PORT_BUFFER PIN_LIST TAP_REGION SRAM_BAND_REGION)
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report.tcl,PLACE_DENSITY \
-	  SRAM_CLOCK_GATES PORT_BUFFER SLEW_MARGIN CAP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SPARE_MIX SPARE_TIE SPARE_COLUMNS SPARE_ROWS SPARE_MARGIN SRAM_HALO TAP_REGION)
+	  SRAM_CLOCK_GATES PORT_BUFFER SLEW_MARGIN CAP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SPARE_MIX SPARE_TIE SPARE_COLUMNS SPARE_ROWS SPARE_MARGIN SRAM_HALO TAP_REGION SRAM_BAND_REGION)
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/place.sha flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/report.tcl,CTS_ROOT_BUFFER CTS_BUFFERS \

@@ -344,4 +344,5 @@ def main():
         print(name, layer, *box)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -20,6 +20,9 @@ STAGE_DB ?= $(LATEST_DB)
 VT_DB ?= $(LATEST_DB)
 HOLD_DB ?= $(LATEST_DB)
 
+# Simulation model of the SRAM macro for the gate-level runs
+SRAM_MODEL ?= tb/cells/$(SRAM_MACRO).v
+
 # Parasitics for the timing scripts, CORNER standing for each corner's name; empty for extraction or estimates
 CHECK_SPEF ?=
 
@@ -62,7 +65,7 @@ $(KIT_MODELS): tests/models/kit_cells.tcl
 # Four-state run, on the RTL and on the synthesized netlist
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 XCHECK_RTL_FILES = $(XCHECK_RTL) $(wildcard tb/cells/*.v) tests/xcheck/tmu_xcheck_tb.sv
-XCHECK_NETLIST_FILES = $(XCHECK_NETLIST) $(KIT_MODELS) tb/cells/fakeram7_256x32.v tests/xcheck/tmu_xcheck_tb.sv
+XCHECK_NETLIST_FILES = $(XCHECK_NETLIST) $(KIT_MODELS) $(SRAM_MODEL) tests/xcheck/tmu_xcheck_tb.sv
 XCHECK_RTL_RUN = $(call simulate,$(XCHECK_DIR)/rtl.f,tmu_xcheck_tb)
 XCHECK_NETLIST_RUN = $(call simulate_netlist,$(XCHECK_DIR)/netlist.f,tmu_xcheck_tb)
 
@@ -81,7 +84,7 @@ check-xcheck-netlist: $(XCHECK_NETLIST) $(KIT_MODELS)
 # Scan shift through every chain of the stitched database
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_ENV = SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE)
-SCAN_FILES = $(SCAN_NETLIST) $(KIT_MODELS) tb/cells/fakeram7_256x32.v tests/scan/tmu_scan_tb.sv
+SCAN_FILES = $(SCAN_NETLIST) $(KIT_MODELS) $(SRAM_MODEL) tests/scan/tmu_scan_tb.sv
 SCAN_RUN = $(call simulate_netlist,$(SCAN_DIR)/scan.f,tmu_scan_tb) +chains=$(SCAN_DIR)/chains.hex
 
 check-scan: $(KIT_MODELS)
@@ -175,6 +178,24 @@ check-stages-compare:
 	  CHECK_SPEF=$(STAGE_COMPARE_SPEF) CHECKS_DIR=$(STAGE_COMPARE_DIR)/layout || failed="$$failed, the layout's run"; \
 	$(STAGE_COMPARE_ENV) tclsh scripts/stage_compare.tcl || failed="$$failed, the joined table"; \
 	[ -z "$$failed" ] || { echo "check-stages-compare: failed in$${failed#,}"; exit 1; }
+
+# Static IR drop of the first placement on both rails
+# The layout tool's own grid analysis has read above sign-off's on the same layout, and the block has no activity
+# at placement, so the cells share the power ceiling less the SRAMs by area, and the bar stays under the limit.
+IR_DB ?= $(FLOW_DIR)/place.odb
+IR_LIMIT_PCT ?= 1.50
+IR_POWER_MW ?= 40.0
+IR_SRAM_MW ?= 2.5
+IR_VOLTS ?= 0.70
+IR_ENV = CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(IR_DB) CHECK_SPEF= CHECK_WORK=$(CHECKS_DIR)/ir \
+	IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_POWER_MW=$(IR_POWER_MW) IR_SRAM_MW=$(IR_SRAM_MW) IR_VOLTS=$(IR_VOLTS)
+
+.PHONY: check-ir
+
+check-ir:
+	@mkdir -p $(CHECKS_DIR)/ir
+	@rm -f $(CHECKS_DIR)/ir/ir.rpt
+	@$(call run_script,$(IR_ENV),scripts/check_ir.tcl,$(CHECKS_DIR)/ir/ir.log,check-ir)
 
 # Hold buffers of a database by path class, with its cell count and area
 hold-buffers:

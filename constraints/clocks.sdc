@@ -17,6 +17,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has a typical view only, so it gets twice the derate of the kit's cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+# The SRAM has a typical view only, so it gets twice the derate of the kit's cells. The pattern takes whichever
+# of the kit's 7 nm SRAMs the release reads.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]

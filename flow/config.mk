@@ -4,6 +4,9 @@ export DESIGN = tmu
 export BANKS ?= 8
 export THREADS = 8
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# SRAM macro of the texel store, as the kit names its LEF and Liberty and the testbench its model
+export SRAM_MACRO = fakeram7_256x32
 export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
@@ -32,6 +35,12 @@ export M8_STRAP_WIDTH = 0.576
 # Pitch of the M5 pairs over the SRAMs, in um
 export SRAM_M5_PITCH = 2.7
 
+# M5 pairs through the cell rows just outside both ends of the SRAM row (0: the core grid's alone)
+export SRAM_END_STRAPS = 0
+
+# M8 pairs just under the SRAM row's halo and along the core's top edge (0: the core grid's alone)
+export SRAM_ROW_M8_PAIRS = 0
+
 # The outline, frozen: core width and height in um
 export CORE_WIDTH ?= 151.416
 export CORE_HEIGHT ?= 104.220
@@ -44,6 +53,8 @@ export TAP_STRIP = 21.6
 export TAP_DISTANCE = 25
 # A unit whose cells get a region of their own under the tap pins (empty: none)
 export TAP_REGION =
+# Cells, by name pattern, that get a band of their own right under the SRAM row (empty: none)
+export SRAM_BAND_REGION =
 export ROW_MIN_WIDTH = 14
 export HOLD_BUFFERS_PER_SRAM_INPUT = 5
 export FLOPS_PER_SCAN_ENABLE_BUFFER = 20

@@ -14,7 +14,7 @@ source flow/report.tcl
 # one on the register tree afterwards. Where each SRAM has a clock gate of its own, the gate comes off the clock
 # instead and stays in front of the SRAM.
 set sram_clocks {}
-foreach inst [instances_of fakeram7_256x32] {
+foreach inst [instances_of $::env(SRAM_MACRO)] {
     set pin [$inst findITerm clk]
     $inst setDoNotTouch 0
     if {$::env(SRAM_CLOCK_GATES)} {

@@ -93,7 +93,7 @@ set core_llx [microns [$core xMin]]
 set core_lly [microns [$core yMin]]
 set core_urx [microns [$core xMax]]
 set core_ury [microns [$core yMax]]
-set srams [lsort -dictionary -index 0 [lmap inst [instances_of fakeram7_256x32] {list [$inst getName] $inst}]]
+set srams [lsort -dictionary -index 0 [lmap inst [instances_of $::env(SRAM_MACRO)] {list [$inst getName] $inst}]]
 set sram_width [microns [[[lindex $srams 0 1] getMaster] getWidth]]
 set sram_height [microns [[[lindex $srams 0 1] getMaster] getHeight]]
 set channel $::env(SRAM_CHANNEL)
@@ -163,5 +163,5 @@ source flow/pins.tcl
 # Power grid
 source flow/pdn.tcl
 
-set_dont_touch [instances_of fakeram7_256x32]
+set_dont_touch [instances_of $::env(SRAM_MACRO)]
 write_db $build/floorplan.odb

@@ -17,7 +17,7 @@ lefdef.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
-    "fakeram7_256x32.lef",
+    os.environ["SRAM_MACRO"] + ".lef",
 )]
 
 # Cells come in empty and take their layout from the kit's GDS. The SRAM has no layout in the kit and stays an

@@ -6,7 +6,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/$::env(SRAM_MACRO).lef
 read_def $def
 
 save_image -resolution 0.2 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \

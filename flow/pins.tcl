@@ -23,10 +23,10 @@ set_io_pin_constraint -region left:4-[expr {$middle - 2}] -pin_names [ports_name
 set_io_pin_constraint -region top:[expr {$row_west}]-[expr {$row_east}] -pin_names [ports_named gnt_* fill_*]
 set_io_pin_constraint -region top:[expr {$row_east + 1}]-[expr {$die_width - 4}] -pin_names [ports_named tap_*]
 
-# South: APB and its reset at the west end, scan and the core reset in the middle, clk at the east corner
+# South: APB, its reset and interrupt at the west end, scan and the core reset in the middle, clk at the east corner
 set south_third [expr {$die_width / 3}]
 set_io_pin_constraint -region bottom:4-$south_third \
-    -pin_names [concat [ports_named apb_* pclk presetn] [list {scan_in[16]} {scan_out[16]}]]
+    -pin_names [concat [ports_named apb_* irq_* pclk presetn] [list {scan_in[16]} {scan_out[16]}]]
 set core_scan {}
 for {set chain 0} {$chain < 16} {incr chain} { lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]" }
 set_io_pin_constraint -region bottom:$south_third-[expr {$die_width - 12}] \

@@ -14,7 +14,7 @@ source flow/report.tcl
 # enable's buffers are placed and sized for it, and legalization then moves it only to the nearest free site.
 set sram_gates {}
 if {$::env(SRAM_CLOCK_GATES)} {
-    foreach inst [instances_of fakeram7_256x32] {
+    foreach inst [instances_of $::env(SRAM_MACRO)] {
         set pin [$inst findITerm clk]
         set gate ""
         foreach iterm [[$pin getNet] getITerms] {

@@ -6,8 +6,10 @@
 # the few cells of the top level go with the APB box.
 
 set tap_region [expr {[info exists ::env(TAP_REGION)] ? $::env(TAP_REGION) : ""}]
+set band_region [expr {[info exists ::env(SRAM_BAND_REGION)] ? $::env(SRAM_BAND_REGION) : ""}]
 set unit_area {filter 0.0 address 0.0 apb 0.0}
 if {$tap_region ne ""} { dict set unit_area taps 0.0 }
+if {$band_region ne ""} { dict set unit_area band 0.0 }
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
@@ -19,12 +21,18 @@ set total_area [tcl::mathop::+ {*}[dict values $unit_area]]
 set keep_out_area [expr {($row_width + 2 * $halo) * ($sram_height + $halo)}]
 set free_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly) - $keep_out_area}]
 
-# North band: the block west of the row down to the split, and the strip under the row
+# North band: the block west of the row down to the split, and the strip under the row, which holds the cells
+# under the row as well where they have a band of their own
 set filter_share [expr {$free_area * [dict get $unit_area filter] / $total_area}]
+set under_row_share 0.0
+if {$band_region ne ""} {
+    set under_row_share [expr {$free_area * [dict get $unit_area band] / $total_area}]
+    if {$under_row_share == 0.0} { error "SRAM_BAND_REGION ($band_region) matches no cell" }
+}
 set row_bottom [expr {$sram_y - $halo}]
 set west_block [expr {($row_west - $halo - $core_llx) * ($core_ury - $row_bottom)}]
 set band_width [expr {$row_east + $halo - $core_llx}]
-set split [expr {$row_bottom - ($filter_share - $west_block) / $band_width}]
+set split [expr {$row_bottom - ($filter_share + $under_row_share - $west_block) / $band_width}]
 set split [expr {$core_lly + 0.27 * round(($split - $core_lly) / 0.27)}]
 
 # APB box, square-ish, at the south-west corner
@@ -51,6 +59,20 @@ if {$tap_region ne ""} {
     if {$tap_bottom <= $split} { error "the tap generator's region reaches below the split at y $split um" }
     dict set boxes taps [list [list $strip_west $tap_bottom $core_urx $core_ury]]
     dict set boxes address [lreplace [dict get $boxes address] 2 2 [list $strip_west $split $core_urx $tap_bottom]]
+}
+
+# Cells under the SRAM row
+# The units that SRAM_BAND_REGION names take a band right under the row, as wide as the row with its halo, cut
+# from the top of the filter path's strip.
+if {$band_region ne ""} {
+    set under_west [expr {$row_west - $halo}]
+    set under_east [expr {$row_east + $halo}]
+    set under_bottom [expr {$row_bottom - $under_row_share / ($under_east - $under_west)}]
+    set under_bottom [expr {$core_lly + 0.27 * floor(($under_bottom - $core_lly) / 0.27)}]
+    if {$under_bottom <= $split} { error "the band under the SRAM row reaches below the split at y $split um" }
+    dict set boxes band [list [list $under_west $under_bottom $under_east $row_bottom]]
+    dict set boxes filter [list [lindex [dict get $boxes filter] 0] [list $core_llx $split $under_west $row_bottom] \
+        [list $under_west $split $under_east $under_bottom]]
 }
 
 set report [open $build/reports/regions.rpt w]

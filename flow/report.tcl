@@ -12,7 +12,7 @@ proc cell_area {} {
 
 proc macro_area {} {
     set area 0.0
-    foreach inst [instances_of fakeram7_256x32] {
+    foreach inst [instances_of $::env(SRAM_MACRO)] {
         set master [$inst getMaster]
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
@@ -140,10 +140,16 @@ proc unit_of {name} {
     }
 }
 
-# Unit whose region holds a cell; the tap generator has a region of its own where TAP_REGION names it
+# Unit whose region holds a cell; the tap generator has a region of its own where TAP_REGION names it, and the
+# cells that SRAM_BAND_REGION's patterns name one under the SRAM row
 proc region_unit {name} {
     if {[info exists ::env(TAP_REGION)] && $::env(TAP_REGION) ne "" && [string match $::env(TAP_REGION).* $name]} {
         return taps
+    }
+    if {[info exists ::env(SRAM_BAND_REGION)]} {
+        foreach pattern $::env(SRAM_BAND_REGION) {
+            if {[string match $pattern $name]} { return band }
+        }
     }
     unit_of $name
 }

@@ -17,7 +17,7 @@ proc read_libraries {} {
             read_liberty -corner $corner $nldm/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz
             read_liberty -corner $corner $nldm/asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz
         }
-        read_liberty -corner $corner $nldm/fakeram7_256x32.lib
+        read_liberty -corner $corner $nldm/$::env(SRAM_MACRO).lib
     }
 }
 
@@ -26,7 +26,7 @@ proc read_lefs {} {
     foreach vt {L SL R} {
         read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $::platform/lef/fakeram7_256x32.lef
+    read_lef $::platform/lef/$::env(SRAM_MACRO).lef
 }
 
 # Wire values of the kit, with M8 and M9 added for the power grid's drop

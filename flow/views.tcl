@@ -13,7 +13,7 @@ foreach vt {LVT SLVT RVT} {
     read_liberty $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
-read_liberty $nldm/fakeram7_256x32.lib
+read_liberty $nldm/$::env(SRAM_MACRO).lib
 
 read_spef $build/final.spef
 set ::clock_tree_built 1

@@ -14,7 +14,7 @@ foreach vt {LVT SLVT RVT} {
     read_liberty $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
-read_liberty $nldm/fakeram7_256x32.lib
+read_liberty $nldm/$::env(SRAM_MACRO).lib
 read_verilog $views/tmu.v
 link_design tmu
 read_spef $views/tmu.spef

@@ -7,7 +7,7 @@ set layout $::env(TABLE_LAYOUT)
 set input $::env(TABLE_INPUT)
 set out $::env(TABLE_OUT)
 set platform $::env(PLATFORM_DIR)
-set sram_master fakeram7_256x32
+set sram_master $::env(SRAM_MACRO)
 set_thread_count $::env(TABLE_THREADS)
 
 proc fail {message} {
@@ -210,7 +210,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/$sram_master.lef
 if {$layout eq "netlist"} {
     read_verilog $input
     link_design tmu
@@ -244,7 +244,7 @@ foreach vt {LVT SLVT RVT} {
     read_liberty $nldm/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
     read_liberty $nldm/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
 }
-read_liberty $nldm/fakeram7_256x32.lib
+read_liberty $nldm/$sram_master.lib
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc

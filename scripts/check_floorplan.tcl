@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        if {[$master getName] eq "fakeram7_256x32"} { lappend srams $inst }
+        if {[$master getName] eq $::env(SRAM_MACRO)} { lappend srams $inst }
     } else {
         set cell_area [expr {$cell_area + $area}]
     }

@@ -5,7 +5,7 @@
 # the count.
 set database $::env(HOLD_DB)
 set hold_pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : {^hold[0-9]+$}}]
-set sram_master fakeram7_256x32
+set sram_master $::env(SRAM_MACRO)
 
 proc fail {message} {
     puts "hold-buffers: $message"

@@ -27,7 +27,7 @@ proc read_corners {corners} {
             read_liberty -corner $corner $nldm/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz
             read_liberty -corner $corner $nldm/asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz
         }
-        read_liberty -corner $corner $nldm/fakeram7_256x32.lib
+        read_liberty -corner $corner $nldm/$::env(SRAM_MACRO).lib
     }
 }
 

@@ -41,11 +41,11 @@ LABELS = [label for label, pattern, colour in UNITS]
 RESETS = LABELS.index("reset synchronizers, enlarged")
 OTHER = LABELS.index("other logic of the pipelines and top")
 FILL = LABELS.index("fill and taps")
-SRAM_MASTER = "fakeram7_256x32"
+SRAM_MASTER = os.environ["SRAM_MACRO"]
 
 # Cell sizes from the kit's LEF
 sizes = {}
-lefs = ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "SL", "R")] + ["fakeram7_256x32.lef"]
+lefs = ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "SL", "R")] + [SRAM_MASTER + ".lef"]
 for name in lefs:
     macro = None
     with open(os.path.join(platform, "lef", name)) as lef:
