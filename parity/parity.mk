@@ -16,3 +16,28 @@ PARITY_SPARES = doc/spare_cells_4_0.csv
 
 PARITY_COPY_PATCHES = $(AREA_COPY_PATCHES)
 $(eval $(call release_copy,PARITY,parity))
+
+# Release 4.0's pins for the outline that the floorplan script sizes from its netlist
+# The floorplan runs without a pin list in a folder of its own, and the list is written for the outline it reports
+# from release 3.0's (parity/pin_list.py); the committed list must equal it.
+PARITY_OUTLINE_DIR = $(PARITY_DIR)/outline
+
+.PHONY: parity-pin-list parity-pin-list-write
+
+parity-pin-list: parity-synth
+	$(MAKE) --no-print-directory FLOW_SETTINGS=$(PARITY_SETTINGS) SYNTH_DIR=$(PARITY_SYNTH_DIR) FLOW_DIR=$(PARITY_OUTLINE_DIR) \
+	  RTL_FILES="$(PARITY_RTL_FILES)" PIN_LIST= floorplan
+	$(MAKE) --no-print-directory FLOW_SETTINGS=$(PARITY_SETTINGS) parity-pin-list-write
+	@cmp -s $(PARITY_DIR)/pins_4_0.txt parity/pins_4_0.txt || \
+	  { echo "parity-pin-list: parity/pins_4_0.txt differs from $(PARITY_DIR)/pins_4_0.txt, written for $$(grep -m1 core $(PARITY_OUTLINE_DIR)/reports/outline.rpt)"; exit 1; }
+	@echo "parity-pin-list: parity/pins_4_0.txt holds release 4.0's $$(grep -vc '^#' parity/pins_4_0.txt) signal pins for its outline"
+
+# The script takes the floorplan's settings from the environment, so it runs in a make that reads release 4.0's.
+parity-pin-list-write:
+	python3 parity/pin_list.py --outline $(PARITY_OUTLINE_DIR)/reports/outline.rpt > $(PARITY_DIR)/pins_4_0.txt
+
+# Static IR drop of release 4.0's first placement, which must stay under the bar before the layout goes on
+.PHONY: parity-ir
+
+parity-ir: parity-place
+	$(PARITY_MAKE) check-ir IR_DB=$(PARITY_FLOW_DIR)/place.odb CHECKS_DIR=$(PARITY_DIR)/checks
