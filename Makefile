@@ -15,7 +15,7 @@ CONSTRAINTS = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/clocks.sdc constraints/p
 
 .PHONY: synth floorplan place def picture cts route eco final gds spare-list check-floorplan early signoff signoff-1.0 \
 	signoff-1.1 signoff-1g2 signoff-2.1 signoff-1.2 \
-	signoff-3.0 release FORCE
+	signoff-3.0 signoff-4.0 release FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -44,7 +44,7 @@ $(FLOW_DIR)/floorplan.sha: $(NETLIST) FORCE
 	  FLOPS_PER_CLOCK_BUFFER PORT_BUFFER PIN_LIST TAP_REGION SRAM_BAND_REGION)
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report.tcl,PLACE_DENSITY \
+	$(call stamp,$(FLOW_DIR)/floorplan.sha flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/scan_enable_branch.tcl flow/spare_cells.tcl flow/report.tcl,PLACE_DENSITY SCAN_ENABLE_PCLK_BRANCH \
 	  SRAM_CLOCK_GATES PORT_BUFFER SLEW_MARGIN CAP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SPARE_MIX SPARE_TIE SPARE_COLUMNS SPARE_ROWS SPARE_MARGIN SRAM_HALO TAP_REGION SRAM_BAND_REGION)
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
@@ -121,6 +121,7 @@ SIGNOFF_OUT_1G2 = $(SIGNOFF_OUT)-1g2
 SIGNOFF_OUT_2_1 = $(SIGNOFF_OUT)-2.1
 SIGNOFF_OUT_1_2 = $(SIGNOFF_OUT)-1.2
 SIGNOFF_OUT_3_0 = $(SIGNOFF_OUT)-3.0
+SIGNOFF_OUT_4_0 = $(SIGNOFF_OUT)-4.0
 layout_checks = CLOCK_DB=$(1)/final.odb STAGE_DB=$(1)/final.odb VT_DB=$(1)/final.odb SCAN_DB=$(1)/final.odb \
 	CHECK_DB=$(1)/final.odb
 
@@ -132,6 +133,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	$(MAKE) --no-print-directory signoff-3.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-4.0 || status=1; \
 	exit $$status
 
 signoff-1.0: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
@@ -228,6 +230,23 @@ signoff-3.0: area-final base-final
 	$(MAKE) --no-print-directory area-pin-list || status=1; \
 	$(MAKE) --no-print-directory area-tables || status=1; \
 	$(MAKE) --no-print-directory release-3.0-compare || status=1; \
+	exit $$status
+
+# Release 4.0 against its copy's RTL, with the release 3.0 final layout as the frozen start
+# The own checks of the gate-level netlists take the copy's model of the 256x34 SRAM, and the four-state run checks
+# irq_parity as well.
+signoff-4.0: parity-final area-final
+	@status=0; \
+	$(SIGNOFF) run signoff/tmu_4_0.toml $(SIGNOFF_FLAGS) -D source=$(PARITY_SOURCE) -D layout=$(PARITY_FLOW_DIR)/final.def \
+	  -D gds=$(PARITY_FLOW_DIR)/final.gds -D synth=$(PARITY_NETLIST) -D start=$(AREA_FLOW_DIR)/final.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT_4_0) || status=1; \
+	$(PARITY_MAKE) -k checks check-floorplan $(call layout_checks,$(PARITY_FLOW_DIR)) CHECKS_DIR=$(PARITY_DIR)/checks \
+	  XCHECK_RTL="$(PARITY_RTL_FILES)" XCHECK_NETLIST=$(PARITY_NETLIST) XCHECK_CELLS="$(PARITY_CELL_MODELS)" \
+	  XCHECK_DEFINES=+define+HAS_IRQ SRAM_MODEL=$(PARITY_SRAM_MODEL) || status=1; \
+	$(MAKE) --no-print-directory parity-equiv || status=1; \
+	$(MAKE) --no-print-directory parity-model || status=1; \
+	$(MAKE) --no-print-directory parity-pin-list || status=1; \
+	$(MAKE) --no-print-directory parity-tables || status=1; \
 	exit $$status
 
 # Release: the same layouts and checks, with the sign-off held to the release bars, where nothing may be open, and

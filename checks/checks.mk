@@ -64,8 +64,11 @@ $(KIT_MODELS): tests/models/kit_cells.tcl
 
 # Four-state run, on the RTL and on the synthesized netlist
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
-XCHECK_RTL_FILES = $(XCHECK_RTL) $(wildcard tb/cells/*.v) tests/xcheck/tmu_xcheck_tb.sv
-XCHECK_NETLIST_FILES = $(XCHECK_NETLIST) $(KIT_MODELS) $(SRAM_MODEL) tests/xcheck/tmu_xcheck_tb.sv
+# Release 4.0 passes its copy's cell models and +define+HAS_IRQ, which checks irq_parity too.
+XCHECK_CELLS ?= $(wildcard tb/cells/*.v)
+XCHECK_DEFINES ?=
+XCHECK_RTL_FILES = $(XCHECK_DEFINES) $(XCHECK_RTL) $(XCHECK_CELLS) tests/xcheck/tmu_xcheck_tb.sv
+XCHECK_NETLIST_FILES = $(XCHECK_DEFINES) $(XCHECK_NETLIST) $(KIT_MODELS) $(SRAM_MODEL) tests/xcheck/tmu_xcheck_tb.sv
 XCHECK_RTL_RUN = $(call simulate,$(XCHECK_DIR)/rtl.f,tmu_xcheck_tb)
 XCHECK_NETLIST_RUN = $(call simulate_netlist,$(XCHECK_DIR)/netlist.f,tmu_xcheck_tb)
 

@@ -100,6 +100,9 @@ export CTS_NDR = root_only
 # A buffer between the clock pin and the tree's root, to match an earlier layout's clock arrival (empty: none)
 export CLOCK_ROOT_DELAY =
 
+# The pclk registers' scan enables on a branch of their own from the port's buffer (flow/scan_enable_branch.tcl)
+export SCAN_ENABLE_PCLK_BRANCH = 0
+
 # Repair of the scan enable in shift mode once the tree is built (0: at placement and on the routed database only)
 export CTS_SHIFT_REPAIR = 0
 

@@ -35,6 +35,11 @@ export TAP_REGION = u_address.u_taps
 export SRAM_BAND_REGION = u_parity_log.* u_filter.u_store.error_*
 
 # Placement
+# The pclk registers' scan enables hang from a buffer of their own at the port. On one tree with the core's, the
+# first routed layout left scan_en to u_apb.hold_index[1] 14 ps short of the crossings' bound in shift mode, eight
+# buffers deep.
+export SCAN_ENABLE_PCLK_BRANCH = 1
+
 # About 1% of the cells as spares, in a coarser grid of clusters than release 3.0's 1.4%
 export SPARE_COLUMNS = 7
 export SPARE_ROWS = 5

@@ -37,6 +37,7 @@ set boxes [region_boxes]
 report_regions $build/reports/regions_first.rpt $boxes
 
 source flow/scan_stitch.tcl
+if {$::env(SCAN_ENABLE_PCLK_BRANCH)} { source flow/scan_enable_branch.tcl }
 
 # Placement for timing, with ideal clocks
 # The regions are dropped here, because the buffers that repair adds join no region and would have to stand

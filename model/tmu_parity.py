@@ -288,18 +288,16 @@ def selftest_cases():
 
 
 def selftest():
-    failures = 0
     cases = selftest_cases()
-    for name, got, expected in cases:
-        if got != expected:
-            failures += 1
-            print("FAIL %s: got %r, expected %r" % (name, got, expected))
-    print("%d passed, %d failed" % (len(cases) - failures, failures))
-    return failures == 0
+    misses = [(name, got, expected) for name, got, expected in cases if got != expected]
+    for name, got, expected in misses:
+        print("FAIL %s: got %r, expected %r" % (name, got, expected))
+    print("%d passed, %d failed" % (len(cases) - len(misses), len(misses)))
+    return not misses
 
 
 if __name__ == "__main__":
-    if sys.argv[1:] == ["--self-test"]:
-        sys.exit(0 if selftest() else 1)
-    print("usage: tmu_parity.py --self-test")
-    sys.exit(2)
+    if sys.argv[1:] != ["--self-test"]:
+        print("usage: tmu_parity.py --self-test")
+        sys.exit(2)
+    sys.exit(0 if selftest() else 1)

@@ -17,6 +17,13 @@ PARITY_SPARES = doc/spare_cells_4_0.csv
 PARITY_COPY_PATCHES = $(AREA_COPY_PATCHES)
 $(eval $(call release_copy,PARITY,parity))
 
+# The equivalence check reads the copy's SRAM from the Liberty that its settings name.
+parity-equiv: export SRAM_MACRO = fakeram7_256x34
+
+# Cell models of the copy, with its 256x34 SRAM, for the own simulations of its RTL and netlists
+PARITY_CELL_MODELS = $(sort $(wildcard $(PARITY_SOURCE)/tb/cells/*.v))
+PARITY_SRAM_MODEL = $(PARITY_SOURCE)/tb/cells/fakeram7_256x34.v
+
 # Release 4.0's pins for the outline that the floorplan script sizes from its netlist
 # The floorplan runs without a pin list in a folder of its own, and the list is written for the outline it reports
 # from release 3.0's (parity/pin_list.py); the committed list must equal it.
@@ -41,3 +48,14 @@ parity-pin-list-write:
 
 parity-ir: parity-place
 	$(PARITY_MAKE) check-ir IR_DB=$(PARITY_FLOW_DIR)/place.odb CHECKS_DIR=$(PARITY_DIR)/checks
+
+# Area tables of release 3.0's and release 4.0's netlists and final layouts, side by side, with the hold buffers
+# read on each flow's own extraction
+.PHONY: parity-tables
+
+parity-tables:
+	$(AREA_MAKE) area-table TABLE_DB=$(AREA_FLOW_DIR)/final.odb TABLE_NETLIST=$(AREA_NETLIST) TABLE_OUT=$(AREA_DIR)/checks/area
+	$(PARITY_MAKE) area-table TABLE_DB=$(PARITY_FLOW_DIR)/final.odb TABLE_NETLIST=$(PARITY_NETLIST) TABLE_OUT=$(PARITY_DIR)/checks/area
+	python3 scripts/area_compare.py $(AREA_DIR)/checks/area/area.csv $(PARITY_DIR)/checks/area/area.csv 3.0 4.0 \
+	  > $(PARITY_DIR)/checks/area/compare.txt
+	cat $(PARITY_DIR)/checks/area/compare.txt

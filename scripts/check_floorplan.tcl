@@ -141,7 +141,7 @@ foreach bterm [$block getBTerms] {
                 res_* { set ok [expr {$edge eq "west" && $y > $die_height / 2}] }
                 gnt_* - fill_* { set ok [expr {$edge eq "north" && $x >= $row_west && $x <= $row_east}] }
                 tap_* { set ok [expr {$edge eq "north" && $x > $row_east}] }
-                apb_* - pclk - presetn { set ok [expr {$edge eq "south" && $x < $die_width / 3}] }
+                apb_* - pclk - presetn - irq_* { set ok [expr {$edge eq "south" && $x < $die_width / 3}] }
                 clk { set ok [expr {$edge eq "south" && $x > $die_width - 6 * $scale}] }
                 rst_n - scan_* { set ok [expr {$edge eq "south"}] }
                 default { set ok 0 }

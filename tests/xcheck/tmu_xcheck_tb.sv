@@ -60,6 +60,8 @@ module tmu_xcheck_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
+  // Release 4.0's parity interrupt
+  wire irq_parity;
 
   tmu dut (
     .clk         (clk),
@@ -108,6 +110,10 @@ module tmu_xcheck_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr)
+`ifdef HAS_IRQ
+    ,
+    .irq_parity  (irq_parity)
+`endif
   );
 
   // Clocks
@@ -163,6 +169,9 @@ module tmu_xcheck_tb;
     if (apb_armed) begin
       expect_known("apb_pready", apb_pready);
       expect_known("apb_pslverr", apb_pslverr);
+`ifdef HAS_IRQ
+      expect_known("irq_parity", irq_parity);
+`endif
       if (apb_psel && apb_penable && !apb_pwrite && apb_pready === 1'b1)
         expect_known("apb_prdata", apb_prdata);
     end
@@ -187,6 +196,9 @@ module tmu_xcheck_tb;
     expect_known({"apb_prdata ", when}, apb_prdata);
     expect_known({"apb_pready ", when}, apb_pready);
     expect_known({"apb_pslverr ", when}, apb_pslverr);
+`ifdef HAS_IRQ
+    expect_known({"irq_parity ", when}, irq_parity);
+`endif
   endtask
 
   // Requests
