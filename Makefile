@@ -244,6 +244,9 @@ signoff-4.0: parity-final area-final
 	  XCHECK_RTL="$(PARITY_RTL_FILES)" XCHECK_NETLIST=$(PARITY_NETLIST) XCHECK_CELLS="$(PARITY_CELL_MODELS)" \
 	  XCHECK_DEFINES=+define+HAS_IRQ SRAM_MODEL=$(PARITY_SRAM_MODEL) || status=1; \
 	$(MAKE) --no-print-directory parity-equiv || status=1; \
+	$(MAKE) --no-print-directory parity-locked-bench || status=1; \
+	$(MAKE) --no-print-directory check-units-4.0 || status=1; \
+	$(MAKE) --no-print-directory check-lockstep-4.0 || status=1; \
 	$(MAKE) --no-print-directory parity-model || status=1; \
 	$(MAKE) --no-print-directory parity-pin-list || status=1; \
 	$(MAKE) --no-print-directory parity-tables || status=1; \

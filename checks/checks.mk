@@ -228,6 +228,7 @@ power-split:
 
 # Reset of the descriptor table alone, on either release's table
 # Release 2.1's table has a scan_en port, which the bench ties low when DESC_RESET_DEFINES defines HAS_SCAN_EN.
+# Release 4.0's also passes parity register writes, which the bench makes when it defines HAS_PARITY.
 DESC_RESET_RTL ?= $(RTL_FILES)
 DESC_RESET_DEFINES ?=
 DESC_RESET_DIR = $(CHECKS_DIR)/desc_reset
@@ -244,12 +245,13 @@ check-desc-reset:
 
 # Grants whose taps share a slot next to a collision in one bank, on either release's RTL
 # SHARED_SLOTS_MODELS and SHARED_SLOTS_ARGS let the same bench run on another tmu, such as a netlist with its own
-# cell models.
+# cell models. Release 4.0 adds its parity cases with SHARED_SLOTS_DEFINES=+define+HAS_PARITY.
 SHARED_SLOTS_RTL ?= $(RTL_FILES)
 SHARED_SLOTS_MODELS ?= $(wildcard tb/cells/*.v)
 SHARED_SLOTS_ARGS ?=
+SHARED_SLOTS_DEFINES ?=
 SHARED_SLOTS_DIR = $(CHECKS_DIR)/shared_slots
-SHARED_SLOTS_FILES = $(SHARED_SLOTS_RTL) $(SHARED_SLOTS_MODELS) tests/store/tmu_shared_slots_tb.sv
+SHARED_SLOTS_FILES = $(SHARED_SLOTS_DEFINES) $(SHARED_SLOTS_RTL) $(SHARED_SLOTS_MODELS) tests/store/tmu_shared_slots_tb.sv
 SHARED_SLOTS_RUN = $(call simulate,$(SHARED_SLOTS_DIR)/shared_slots.f,tmu_shared_slots_tb) $(SHARED_SLOTS_ARGS)
 
 .PHONY: check-shared-slots

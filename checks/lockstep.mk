@@ -1,4 +1,5 @@
-# Release 3.0's RTL in lockstep with release 1.2's, compared at the ports in every cycle
+# Release 3.0's RTL in lockstep with release 1.2's, and release 4.0's with release 3.0's, compared at the ports in
+# every cycle
 
 ifndef simulate
 include tools/checks.mk
@@ -19,6 +20,9 @@ LOCKSTEP_NEW_RTL ?= $(filter-out $(addprefix $(LOCKSTEP_SOURCE)/rtl/,$(notdir $(
 LOCKSTEP_BENCH ?= $(LOCKSTEP_SOURCE)/tb/tmu_tb.sv
 LOCKSTEP_CELLS ?= $(sort $(wildcard $(dir $(LOCKSTEP_BENCH))cells/*.v))
 LOCKSTEP_DESIGN ?= $(LOCKSTEP_SOURCE)/design.json
+
+# Defines of the wrapper and the own cases (+define+LOCKSTEP_PARITY for release 4.0)
+LOCKSTEP_DEFINES ?=
 
 # Random runs: seeds and cycles of each, and how many long runs go side by side (each takes about 1.4 cores)
 LOCKSTEP_SEEDS ?= 1 2 3 4
@@ -60,7 +64,7 @@ lockstep-copies:
 	  if [ -z "$$old" ]; then changed="$$changed $$(basename $$file)(new)"; \
 	  elif ! cmp -s $$file $$old; then changed="$$changed $$(basename $$file)"; fi; \
 	done; echo "lockstep-copies: files of the new side that differ from the old side:$${changed:- none}"
-	@{ cat $(LOCKSTEP_DIR)/old/files.f $(LOCKSTEP_DIR)/new/files.f; \
+	@{ $(if $(LOCKSTEP_DEFINES),printf '%s\n' $(LOCKSTEP_DEFINES);) cat $(LOCKSTEP_DIR)/old/files.f $(LOCKSTEP_DIR)/new/files.f; \
 	  printf '%s\n' $(LOCKSTEP_CELLS) tests/lockstep/tmu_lockstep.sv; } > $(LOCKSTEP_DIR)/designs.f
 	@{ cat $(LOCKSTEP_DIR)/designs.f; echo "+incdir+$(dir $(LOCKSTEP_BENCH))"; echo $(LOCKSTEP_BENCH); } > $(LOCKSTEP_BENCH_FILES)
 	@{ cat $(LOCKSTEP_DIR)/designs.f; echo tests/lockstep/tmu_lockstep_tb.sv; } > $(LOCKSTEP_CASES_FILES)
@@ -101,3 +105,26 @@ check-lockstep-long: lockstep-copies
 	done; \
 	echo "check-lockstep-long: $(words $(LOCKSTEP_LONG_SEEDS)) runs of $(LOCKSTEP_LONG_CYCLES) cycles, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Release 4.0's RTL against release 3.0's at every port but irq_parity, on release 3.0's bench and the own cases, then
+# on every run of release 4.0's own bench
+# Transfers to 0x60, 0x64 and 0x68 go to release 4.0 alone, and its APB outputs are not compared for them.
+# LOCKSTEP_4_0_NEW_RTL names other files for release 4.0's side, such as an altered copy.
+LOCKSTEP_4_0_DIR ?= $(PARITY_DIR)/lockstep
+LOCKSTEP_4_0_NEW_RTL ?= $(PARITY_RTL_FILES)
+LOCKSTEP_4_0_BENCH = $(PARITY_SOURCE)/tb/tmu_tb.sv
+lockstep_4_0 = LOCKSTEP_SOURCE=$(AREA_SOURCE) LOCKSTEP_OLD_RTL="$(AREA_RTL_FILES)" LOCKSTEP_NEW_RTL="$(LOCKSTEP_4_0_NEW_RTL)" \
+	LOCKSTEP_CELLS="$(sort $(wildcard $(PARITY_SOURCE)/tb/cells/*.v))" LOCKSTEP_DEFINES=+define+LOCKSTEP_PARITY
+
+.PHONY: check-lockstep-4.0
+
+check-lockstep-4.0: area-source parity-source
+	@status=0; \
+	$(MAKE) --no-print-directory check-lockstep $(lockstep_4_0) LOCKSTEP_DIR=$(LOCKSTEP_4_0_DIR) || status=1; \
+	if [ ! -f parity/bench.patch ] || cmp -s $(LOCKSTEP_4_0_BENCH) $(AREA_SOURCE)/tb/tmu_tb.sv; then \
+	  echo "check-lockstep-4.0: release 4.0's own bench is not in this checkout, so its runs were not compared"; status=1; \
+	else \
+	  $(MAKE) --no-print-directory check-lockstep-bench $(lockstep_4_0) LOCKSTEP_BENCH=$(LOCKSTEP_4_0_BENCH) \
+	    LOCKSTEP_DESIGN=$(PARITY_SOURCE)/design.json LOCKSTEP_DIR=$(LOCKSTEP_4_0_DIR)-own || status=1; \
+	fi; \
+	exit $$status

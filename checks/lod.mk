@@ -1,9 +1,11 @@
 # Release 3.0's quad LOD against release 1.2's module, and the bound of its sample ring
+# LOD_NEW and LOD_CLOCK_GATE name another copy's files, such as release 4.0's, for the same checks.
 
 LOD_DIR ?= build/lod/checks
 LOD_NEW ?= area/rtl/tmu_quad_lod.v
 LOD_OLD ?= rtl/tmu_quad_lod.v
-LOD_CELLS = rtl/tmu_clock_gate.v tb/cells/ICGx1_ASAP7_75t_L.v
+LOD_CLOCK_GATE ?= rtl/tmu_clock_gate.v
+LOD_CELLS = $(LOD_CLOCK_GATE) tb/cells/ICGx1_ASAP7_75t_L.v
 LOD_THREADS ?= 4
 LOD_SEED ?= 1
 
@@ -61,7 +63,7 @@ lod-bound:
 	@mkdir -p $(LOD_DIR)/bound
 	@python3 model/fifo_bound.py $(LOD_RING_SLOTS) > $(LOD_DIR)/bound/search.log 2>&1; status=$$?; \
 	  cat $(LOD_DIR)/bound/search.log; [ $$status -eq 0 ] || { echo "lod-bound: the framing model exceeds a bound"; exit 1; }
-	@sed -e 's|^RTL_QUAD_LOD|$(abspath $(LOD_NEW))|' -e 's|^RTL_CLOCK_GATE|$(abspath rtl/tmu_clock_gate.v)|' \
+	@sed -e 's|^RTL_QUAD_LOD|$(abspath $(LOD_NEW))|' -e 's|^RTL_CLOCK_GATE|$(abspath $(LOD_CLOCK_GATE))|' \
 	  -e 's|^CELL_CLOCK_GATE|$(abspath tb/cells/ICGx1_ASAP7_75t_L.v)|' -e 's|^tests/lod/|$(abspath tests/lod)/|' \
 	  tests/lod/ring_bound.sby > $(LOD_DIR)/bound/ring_bound.sby
 	@cd $(LOD_DIR)/bound && timeout $(LOD_BOUND_TIME) sby -f ring_bound.sby > sby.log 2>&1; status=$$?; \

@@ -59,3 +59,38 @@ parity-tables:
 	python3 scripts/area_compare.py $(AREA_DIR)/checks/area/area.csv $(PARITY_DIR)/checks/area/area.csv 3.0 4.0 \
 	  > $(PARITY_DIR)/checks/area/compare.txt
 	cat $(PARITY_DIR)/checks/area/compare.txt
+
+# Release 3.0's bench with its data and its twelve runs on release 4.0's RTL, judged by sign-off's lock, design and
+# bench checks
+# PARITY_LOCKED_SOURCE names another copy of release 4.0's RTL, such as an altered one.
+PARITY_LOCKED_SOURCE ?= $(PARITY_SOURCE)
+PARITY_LOCKED_DIR ?= $(PARITY_DIR)/locked-bench
+PARITY_LOCKED_JOBS ?= $(THREADS)
+
+.PHONY: parity-locked-bench
+
+parity-locked-bench: area-source
+	@if [ "$(PARITY_LOCKED_SOURCE)" = "$(PARITY_SOURCE)" ]; then $(MAKE) --no-print-directory parity-source; fi
+	@[ -f $(PARITY_LOCKED_SOURCE)/rtl/tmu_parity_log.v ] || \
+	  { echo "parity-locked-bench: $(PARITY_LOCKED_SOURCE) holds no release 4.0 RTL"; exit 1; }
+	@rm -rf $(PARITY_LOCKED_DIR)
+	@mkdir -p $(PARITY_LOCKED_DIR)
+	python3 scripts/bench_design.py $(PARITY_LOCKED_SOURCE)/design.json $(AREA_SOURCE)/design.json \
+	  $(PARITY_LOCKED_DIR)/design.json
+	$(SIGNOFF) run signoff/tmu_4_0_locked_bench.toml --only lock,design,bench -D design=$(PARITY_LOCKED_DIR)/design.json \
+	  -j $(PARITY_LOCKED_JOBS) --out $(PARITY_LOCKED_DIR)/signoff
+
+# The descriptor reset, shared-slot and ring bound checks on release 4.0's copy, with the parity cases of the first
+# two
+.PHONY: check-units-4.0
+
+check-units-4.0: parity-source
+	@status=0; \
+	$(MAKE) --no-print-directory check-desc-reset DESC_RESET_RTL="$(PARITY_RTL_FILES)" \
+	  DESC_RESET_DEFINES="+define+HAS_SCAN_EN +define+HAS_PARITY" CHECKS_DIR=$(PARITY_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-shared-slots SHARED_SLOTS_RTL="$(PARITY_RTL_FILES)" \
+	  SHARED_SLOTS_MODELS="$(sort $(wildcard $(PARITY_SOURCE)/tb/cells/*.v))" SHARED_SLOTS_DEFINES=+define+HAS_PARITY \
+	  CHECKS_DIR=$(PARITY_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory lod-bound LOD_NEW=$(PARITY_SOURCE)/rtl/tmu_quad_lod.v \
+	  LOD_CLOCK_GATE=$(PARITY_SOURCE)/rtl/tmu_clock_gate.v LOD_DIR=$(PARITY_DIR)/checks/lod || status=1; \
+	exit $$status

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 // Reset of the descriptor table: every entry must read 0 after any reset, however short
+// With HAS_PARITY the table also passes writes to the parity registers, which must leave every entry as it is.
 module tmu_desc_reset_tb;
 
   localparam int ENTRIES = 16;
@@ -13,8 +14,15 @@ module tmu_desc_reset_tb;
   logic [3:0] hold_index = '0;
   logic [19:0] hold_data = '0;
   wire acknowledge;
-  wire [19:0] read_data;
   wire [319:0] descriptors;
+`ifdef HAS_PARITY
+  logic hold_parity = 1'b0;
+  wire [31:0] read_data;
+  wire control_write;
+  wire status_write;
+`else
+  wire [19:0] read_data;
+`endif
 
   tmu_desc_table dut (
     .clk         (clk),
@@ -28,6 +36,12 @@ module tmu_desc_reset_tb;
     .hold_data   (hold_data),
     .acknowledge (acknowledge),
     .read_data   (read_data),
+`ifdef HAS_PARITY
+    .hold_parity   (hold_parity),
+    .control_write (control_write),
+    .status_write  (status_write),
+    .parity_value  (32'hC35A_96E1),
+`endif
     .descriptors (descriptors)
   );
 
@@ -114,6 +128,50 @@ module tmu_desc_reset_tb;
     check_table($sformatf("the write of %h to entry %0d in the first cycle after %s", value, index, after));
   endtask
 
+`ifdef HAS_PARITY
+  // Parity register writes
+  int control_writes = 0;
+  int status_writes = 0;
+
+  always @(posedge clk) begin
+    if (control_write === 1'b1)
+      control_writes++;
+    if (status_write === 1'b1)
+      status_writes++;
+  end
+
+  task automatic write_parity_register(int register, logic [19:0] value);
+    hold_parity <= 1'b1;
+    start_transfer(register, value);
+    finish_transfer(register);
+    hold_parity <= 1'b0;
+    check_table($sformatf("the write of %h to parity register %0d", value, register));
+  endtask
+
+  // Every register once, in the first cycle after a reset too: one strobe each for 0x60 and 0x64, none for 0x68
+  task automatic parity_writes();
+    if (control_writes != 0 || status_writes != 0) begin
+      failures++;
+      $error("descriptor writes strobed the parity registers (%0d, %0d)", control_writes, status_writes);
+    end
+    for (int register = 0; register < 3; register++)
+      write_parity_register(register, pattern(register + 3, 1));
+    reset_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    reset_n <= 1'b1;
+    foreach (expected[entry])
+      expected[entry] = '0;
+    write_parity_register(0, pattern(9, 0));
+    repeat (2) @(posedge clk);
+    if (control_writes != 2 || status_writes != 1) begin
+      failures++;
+      $error("parity register strobes: %0d control and %0d status, expected 2 and 1", control_writes, status_writes);
+    end
+    $display("DESC-RESET: 4 parity register writes, %0d control and %0d status strobes",
+             control_writes, status_writes);
+  endtask
+`endif
+
   // Sequence
   initial begin
     foreach (expected[entry])
@@ -132,6 +190,9 @@ module tmu_desc_reset_tb;
       else
         pulse_reset(1, 12, pattern(12, 0));
     end
+`ifdef HAS_PARITY
+    parity_writes();
+`endif
 
     if (failures > 0)
       $fatal(1, "DESC-RESET FAIL: %0d mismatches", failures);

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
 // Old and new copies of the block on the same inputs, driving the ports from the new one
+// With LOCKSTEP_PARITY the new copy is release 4.0 and the old one release 3.0: irq_parity comes from the new copy
+// alone, and transfers to the parity registers go to the new copy only.
 module tmu #(
   parameter BANKS = 8
 ) (
@@ -55,7 +57,12 @@ module tmu #(
   input  [31:0]   apb_pwdata,
   output [31:0]   apb_prdata,
   output          apb_pready,
+`ifdef LOCKSTEP_PARITY
+  output          apb_pslverr,
+  output          irq_parity
+`else
   output          apb_pslverr
+`endif
 );
 
   // Outputs of the old copy
@@ -77,6 +84,16 @@ module tmu #(
   wire [31:0] old_apb_prdata;
   wire        old_apb_pready;
   wire        old_apb_pslverr;
+
+  // APB select of the old copy
+`ifdef LOCKSTEP_PARITY
+  wire parity_transfer = apb_psel && (apb_paddr == 8'h60 || apb_paddr == 8'h64 || apb_paddr == 8'h68);
+  wire old_apb_psel = apb_psel && !parity_transfer;
+  wire old_apb_penable = apb_penable && !parity_transfer;
+`else
+  wire old_apb_psel = apb_psel;
+  wire old_apb_penable = apb_penable;
+`endif
 
   old_tmu #(
     .BANKS (BANKS)
@@ -119,8 +136,8 @@ module tmu #(
     .res_valid   (old_res_valid),
     .res_ready   (res_ready),
     .res_rgba    (old_res_rgba),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
+    .apb_psel    (old_apb_psel),
+    .apb_penable (old_apb_penable),
     .apb_pwrite  (apb_pwrite),
     .apb_paddr   (apb_paddr),
     .apb_pwdata  (apb_pwdata),
@@ -177,8 +194,53 @@ module tmu #(
     .apb_pwdata  (apb_pwdata),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
+`ifdef LOCKSTEP_PARITY
+    .apb_pslverr (apb_pslverr),
+    .irq_parity  (irq_parity)
+`else
     .apb_pslverr (apb_pslverr)
+`endif
   );
+
+  // APB outputs left out of the compare
+  // A parity transfer's completion is the new copy's alone, up to the first pclk edge after it. Its read data stay
+  // in the new copy's apb_prdata until the next transfer that loads the old copy's, so apb_prdata is left out until
+  // then. Bits 31:20 of apb_prdata are 0 in the old copy but unknown in the new one until the first load, so they
+  // are compared from that load on.
+`ifdef LOCKSTEP_PARITY
+  bit parity_transfer_seen = 1'b0;
+  bit prdata_apart = 1'b0;
+  bit prdata_loaded = 1'b0;
+  longint parity_transfers = 0;
+  wire old_prdata_load = u_old.u_apb.error_start || (u_old.u_apb.answer && !u_old.u_apb.hold_write);
+
+  always @(posedge pclk) begin
+    parity_transfer_seen <= parity_transfer;
+    if (parity_transfer && !parity_transfer_seen)
+      parity_transfers++;
+    if (parity_transfer)
+      prdata_apart <= 1'b1;
+    else if (old_prdata_load)
+      prdata_apart <= 1'b0;
+    if (old_prdata_load)
+      prdata_loaded <= 1'b1;
+  end
+
+  // Taps in error in the new copy, whose results must still equal the old copy's
+  longint parity_error_taps = 0;
+
+  always @(posedge clk)
+    if (!$isunknown(u_new.u_parity_log.error_lanes))
+      parity_error_taps += $countones(u_new.u_parity_log.error_lanes);
+
+  wire compare_completion = !(parity_transfer || parity_transfer_seen);
+  wire compare_read_data = compare_completion && !prdata_apart;
+  wire [31:0] prdata_compared = prdata_loaded ? 32'hFFFF_FFFF : 32'h000F_FFFF;
+`else
+  wire compare_completion = 1'b1;
+  wire compare_read_data = 1'b1;
+  wire [31:0] prdata_compared = 32'hFFFF_FFFF;
+`endif
 
   // Compare
   // Every output is settled at a falling edge of either clock. Values are compared in four states, so an unknown
@@ -213,9 +275,12 @@ module tmu #(
     compare_port("fill_ready", 64'(old_fill_ready), 64'(fill_ready));
     compare_port("res_valid", 64'(old_res_valid), 64'(res_valid));
     compare_port("res_rgba", old_res_rgba, res_rgba);
-    compare_port("apb_prdata", 64'(old_apb_prdata), 64'(apb_prdata));
-    compare_port("apb_pready", 64'(old_apb_pready), 64'(apb_pready));
-    compare_port("apb_pslverr", 64'(old_apb_pslverr), 64'(apb_pslverr));
+    if (compare_read_data)
+      compare_port("apb_prdata", 64'(old_apb_prdata & prdata_compared), 64'(apb_prdata & prdata_compared));
+    if (compare_completion) begin
+      compare_port("apb_pready", 64'(old_apb_pready), 64'(apb_pready));
+      compare_port("apb_pslverr", 64'(old_apb_pslverr), 64'(apb_pslverr));
+    end
   endtask
 
   always @(negedge clk) begin
@@ -229,6 +294,10 @@ module tmu #(
   end
 
   final begin
+`ifdef LOCKSTEP_PARITY
+    $display("LOCKSTEP: %0d transfers to the parity registers went to the new copy only, %0d taps in error there",
+             parity_transfers, parity_error_taps);
+`endif
     if (mismatch)
       $display("LOCKSTEP FAIL");
     else if (clk_compares == 0 || pclk_compares == 0)

@@ -133,9 +133,19 @@ module tmu_lockstep_tb;
   wire       probe_closes = dut.u_old.u_address.u_quad.closes_quad;
   wire       probe_stall = dut.u_old.u_address.u_quad.stall_lod;
   wire [5:0] probe_lod_valid = dut.u_old.u_address.u_quad.lod_valid;
+`ifdef LOCKSTEP_PARITY
+  // The old copy is release 3.0 here, whose sample FIFO is a ring of nine slots with a lap bit on each pointer.
+  wire [3:0] probe_write_slot = dut.u_old.u_address.u_quad.write_slot;
+  wire       probe_write_lap = dut.u_old.u_address.u_quad.write_lap;
+  wire [3:0] probe_read_slot = dut.u_old.u_address.u_quad.read_slot;
+  wire       probe_read_lap = dut.u_old.u_address.u_quad.read_lap;
+  wire [4:0] probe_occupancy = {1'b0, probe_write_slot} - {1'b0, probe_read_slot}
+                                + ((probe_write_lap == probe_read_lap) ? 5'd0 : 5'd9);
+`else
   wire [4:0] probe_write_pointer = dut.u_old.u_address.u_quad.write_pointer;
   wire [4:0] probe_read_pointer = dut.u_old.u_address.u_quad.read_pointer;
   wire [4:0] probe_occupancy = probe_write_pointer - probe_read_pointer;
+`endif
 
   // The new copy's quad LOD keeps release 1.2's ports, so its inputs must be the old copy's in every cycle.
   wire [48:0] old_lod_inputs = {dut.u_old.u_address.u_quad.in_valid, dut.u_old.u_address.u_quad.in_first,
@@ -854,6 +864,13 @@ module tmu_lockstep_tb;
       int choice;
       repeat (rnd(20)) @(posedge pclk);
       choice = rnd(10);
+`ifdef LOCKSTEP_PARITY
+      // Parity registers of the new copy: enables, injections, acknowledges and reads
+      if (chance(25)) begin
+        apb_transfer(chance(60), 8'h60 + 8'(4 * rnd(3)), random32());
+        continue;
+      end
+`endif
       if (choice < 6)
         apb_transfer(1'b1, 8'(4 * rnd(16)), random_descriptor());
       else if (choice < 9)

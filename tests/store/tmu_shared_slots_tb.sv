@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
 // Grants in which taps share a slot next to a collision in the same bank, for every order of the taps
+// With HAS_PARITY the patterns run again after a fill with inverted parity, and every tap that reads one of its
+// words must be counted once in PAR_STATUS, shared and replayed reads included.
 module tmu_shared_slots_tb;
 
   localparam int REPORT_LIMIT = 10;
@@ -67,6 +69,9 @@ module tmu_shared_slots_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
+`ifdef HAS_PARITY
+  wire irq_parity;
+`endif
 
   tmu dut (
     .clk         (clk),
@@ -114,7 +119,12 @@ module tmu_shared_slots_tb;
     .apb_pwdata  (apb_pwdata),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
+`ifdef HAS_PARITY
+    .apb_pslverr (apb_pslverr),
+    .irq_parity  (irq_parity)
+`else
     .apb_pslverr (apb_pslverr)
+`endif
   );
 
   // Clocks
@@ -133,8 +143,11 @@ module tmu_shared_slots_tb;
   always @(posedge clk)
     edges++;
 
-  // Texels written, by store slot
+  // Texels written, by store slot, and the slots written with inverted parity
   logic [31:0] texel [2048];
+  bit injected [2048];
+  bit injected_read [2048];
+  int error_taps = 0;
   int failures = 0;
 
   function automatic void fail(string message);
@@ -208,8 +221,13 @@ module tmu_shared_slots_tb;
     longint transferred;
     int waits;
 
-    for (int tap = 0; tap < 4; tap++)
+    for (int tap = 0; tap < 4; tap++) begin
       texels[32*tap +: 32] = texel[slot[11*tap +: 11]];
+      if (!missing[tap] && injected[slot[11*tap +: 11]]) begin
+        error_taps++;
+        injected_read[slot[11*tap +: 11]] = 1'b1;
+      end
+    end
     expected = filtered(texels, frac_x, frac_y, missing);
 
     @(negedge clk);
@@ -344,6 +362,54 @@ module tmu_shared_slots_tb;
     end
   endtask
 
+`ifdef HAS_PARITY
+  // APB master, changing on the rising edge of pclk
+  task automatic apb_transfer(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data);
+    int waits;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < 20);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+      fail($sformatf("APB transfer to %h: pready %b, pslverr %b", address, apb_pready, apb_pslverr));
+    read_data = apb_prdata;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // Overflow is set once a second word in error is read.
+  function automatic void check_status(string after, logic [31:0] status, int count, int words);
+    if (status !== {16'(count), 14'd0, words > 1, count > 0})
+      fail($sformatf("PAR_STATUS %h after %s, expected %0d taps in error on %0d words", status, after, count, words));
+  endfunction
+
+  // Line 2, block 0 again with the same texels and the low half's parity inverted
+  task automatic inject_block();
+    logic [31:0] unused;
+    logic [127:0] data;
+    apb_transfer(1'b1, 8'h60, 32'h0000_0006, unused);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 2; i++) begin
+        data[32 * (2 * j + i) +: 32] = texel[texel_slot(FIRST_LINE, i, j)];
+        injected[texel_slot(FIRST_LINE, i, j)] = 1'b1;
+      end
+    fill(FIRST_LINE, 0, data);
+  endtask
+
+  always @(negedge clk)
+    if (presetn && edges > 20 && irq_parity !== 1'b0)
+      fail($sformatf("irq_parity is %b with the interrupt disabled", irq_parity));
+`endif
+
   task automatic wait_core_ready();
     int waits = 0;
     while (!(gnt_ready === 1'b1 && fill_ready === 1'b1) && waits < 200) begin
@@ -371,6 +437,29 @@ module tmu_shared_slots_tb;
 
     shared_slot_grants();
     repeat (20) @(negedge clk);
+
+`ifdef HAS_PARITY
+    begin
+      logic [31:0] status;
+      int words;
+      apb_transfer(1'b0, 8'h64, 32'd0, status);
+      check_status("the patterns", status, 0, 0);
+      inject_block();
+      repeat (4) @(negedge clk);
+      error_taps = 0;
+      pattern_count = 0;
+      shared_slot_grants();
+      repeat (20) @(negedge clk);
+      apb_transfer(1'b0, 8'h64, 32'd0, status);
+      words = 0;
+      foreach (injected_read[slot])
+        words += injected_read[slot];
+      check_status("the patterns on the injected block", status, error_taps, words);
+      $display("parity: %0d taps read an injected word, PAR_STATUS %h", error_taps, status);
+      if (error_taps == 0)
+        fail("no tap read an injected word");
+    end
+`endif
 
     $display("%0d patterns in each of 8 SRAMs: grants %0d (2 slots %0d, 3 slots %0d), results %0d", pattern_count,
              grants, grants_by_slots[2], grants_by_slots[3], results);
