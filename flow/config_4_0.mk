@@ -10,10 +10,10 @@ SDC_SOURCED_FILES = constraints/shift.sdc constraints/irq.sdc
 export SRAM_MACRO = fakeram7_256x34
 
 # Floorplan
-# The outline is sized by the floorplan script from the netlist, at 54% starting utilization and an aspect of 1.45,
-# until it is frozen with the RTL.
-export CORE_WIDTH =
-export CORE_HEIGHT =
+# Release 4.0's own core, frozen with its RTL: the floorplan script's outline for the netlist of the freeze, at 54%
+# starting utilization and an aspect of 1.45 (die 147.096 x 102.600 um)
+export CORE_WIDTH = 142.776
+export CORE_HEIGHT = 98.280
 
 # The pins are release 3.0's, each edge in the same order, layers and shapes, respaced for this outline, with
 # irq_parity after the APB group on the south edge (parity/pins_4_0.txt, from area/pins_3_0.txt by
