@@ -7,9 +7,9 @@ CI_DIR ?= build/ci
 CI_JOBS ?= 2
 CI_SIGNOFF_JOBS ?= 6
 # The longest steps come first, so that the two jobs end close together.
-CI_STEPS = function-3.0 function function-1.1 units-3.0 flow equiv early floorplan function-1g2 function-2.1 flow-2.1 \
-	equiv-2.1 early-2.1 floorplan-2.1 function-1.2 flow-1.2 equiv-1.2 early-1.2 floorplan-1.2 flow-3.0 equiv-3.0 \
-	early-3.0 floorplan-3.0
+CI_STEPS = function-3.0 function-4.0 function function-1.1 units-3.0 units-4.0 flow equiv early floorplan function-1g2 \
+	function-2.1 flow-2.1 equiv-2.1 early-2.1 floorplan-2.1 function-1.2 flow-1.2 equiv-1.2 early-1.2 floorplan-1.2 \
+	flow-3.0 equiv-3.0 early-3.0 floorplan-3.0 flow-4.0 equiv-4.0 early-4.0 floorplan-4.0
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -143,3 +143,35 @@ ci-early-3.0: ci-flow-3.0
 ci-floorplan-3.0: ci-flow-3.0
 	$(AREA_MAKE) check-floorplan
 	@touch $(CI_DIR)/passed/floorplan-3.0
+
+# Release 4.0: the lock, design, bench, coverage and mutants on its copy with its own bench, release 3.0's bench
+# unchanged on its RTL, the descriptor reset, shared-slot and ring bound checks on its copy, the lockstep against
+# release 3.0 and the parity model's check, its flow through global placement with the IR check of the first
+# placement, and the same checks of the placed design
+ci-function-4.0: parity-source area-source
+	$(SIGNOFF) run signoff/tmu_4_0.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/function-4.0
+	$(MAKE) --no-print-directory parity-locked-bench PARITY_LOCKED_DIR=$(CI_DIR)/function-4.0-locked PARITY_LOCKED_JOBS=$(CI_SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory check-units-4.0
+	@touch $(CI_DIR)/passed/function-4.0
+
+# The lockstep's random runs and the model's traces at a quarter of their length; make signoff-4.0 runs them in full
+ci-units-4.0: parity-source area-source
+	$(MAKE) --no-print-directory check-lockstep-4.0 LOCKSTEP_CYCLES=25000
+	$(MAKE) --no-print-directory parity-model PARITY_MODEL_DIR=$(CI_DIR)/units-4.0/model PARITY_MODEL_CYCLES=25000
+	@touch $(CI_DIR)/passed/units-4.0
+
+ci-flow-4.0: parity-source
+	$(MAKE) --no-print-directory parity-def parity-ir
+	@touch $(CI_DIR)/passed/flow-4.0
+
+ci-equiv-4.0: ci-flow-4.0
+	$(MAKE) --no-print-directory parity-equiv PARITY_EQUIV_NETLIST=$(PARITY_FLOW_DIR)/placed.v PARITY_EQUIV_DIR=$(CI_DIR)/equiv-4.0
+	@touch $(CI_DIR)/passed/equiv-4.0
+
+ci-early-4.0: ci-flow-4.0
+	$(SIGNOFF) run signoff/tmu_4_0.toml --early $(PARITY_FLOW_DIR)/placed.def -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/early-4.0
+	@touch $(CI_DIR)/passed/early-4.0
+
+ci-floorplan-4.0: ci-flow-4.0
+	$(PARITY_MAKE) check-floorplan
+	@touch $(CI_DIR)/passed/floorplan-4.0
