@@ -115,7 +115,7 @@ views-1g2-pins:
 	tclsh scripts/lef_pins.tcl $(VIEWS_PINS_REFERENCE) $(VIEWS_PINS_LEF)
 
 ifeq ($(VIEWS_DIR),build/views)
-views: views-1g2 views-2.1 views-1.2 views-3.0
+views: views-1g2 views-2.1 views-1.2 views-3.0 views-4.0
 endif
 
 # Hand-off views of release 2.1, from its own settings, with clk at the grade's period
@@ -158,4 +158,18 @@ views-3.0: area-final views-1.1
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_3_0_DIR) VIEWS_LAYOUT=$(AREA_FLOW_DIR) FLOW_SETTINGS=$(AREA_SETTINGS) \
 	  || status=1; \
 	tclsh scripts/lef_pin_order.tcl build/views-1.1/tmu.lef $(VIEWS_3_0_DIR)/tmu.lef || status=1; \
+	exit $$status
+
+# Hand-off views of release 4.0, from its own settings, with clk at 1.0 ns
+# It is a new part with release 3.0's pins and irq_parity in its own outline, so its LEF pins are compared with
+# release 3.0's as release 3.0's are with release 1.1's, irq_parity on the south edge the one addition.
+VIEWS_4_0_DIR = build/views-4.0
+
+.PHONY: views-4.0
+
+views-4.0: parity-final views-3.0
+	@status=0; \
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_4_0_DIR) VIEWS_LAYOUT=$(PARITY_FLOW_DIR) FLOW_SETTINGS=$(PARITY_SETTINGS) \
+	  || status=1; \
+	tclsh scripts/lef_pin_order.tcl $(VIEWS_3_0_DIR)/tmu.lef $(VIEWS_4_0_DIR)/tmu.lef "irq_parity south" || status=1; \
 	exit $$status

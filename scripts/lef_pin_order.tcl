@@ -79,7 +79,12 @@ proc edge_orders {pins width height} {
     return $orders
 }
 
-lassign $argv reference candidate
+# A new part may add pins, each named with its edge (e.g. "irq_parity south"), which the orders leave out
+lassign $argv reference candidate added
+if {[llength $added] % 2} {
+    puts "lef-pin-order: FAIL added pins must come as pairs of a name and an edge: $added"
+    exit 1
+}
 if {[catch {
     lassign [read_pins $reference] reference_width reference_height reference_pins
     lassign [read_pins $candidate] candidate_width candidate_height candidate_pins
@@ -105,7 +110,16 @@ dict for {pin fields} $reference_pins {
     }
 }
 dict for {pin fields} $candidate_pins {
-    if {![dict exists $reference_pins $pin]} { lappend differences "$pin added" }
+    if {[dict exists $reference_pins $pin]} continue
+    if {![dict exists $added $pin]} { lappend differences "$pin added"; continue }
+    set edge [lindex [edge_of [lindex [lindex $fields 3] 0] $candidate_width $candidate_height] 0]
+    if {$edge ne [dict get $added $pin]} { lappend differences "$pin added on the $edge edge, not the [dict get $added $pin]" }
+    dict set candidate_orders $edge [lsearch -all -inline -exact -not [dict get $candidate_orders $edge] $pin]
+}
+dict for {pin edge} $added {
+    if {![dict exists $candidate_pins $pin] || [dict exists $reference_pins $pin]} {
+        lappend differences "$pin is not a pin that the candidate adds"
+    }
 }
 set counts {}
 dict for {edge order} $reference_orders {
@@ -125,6 +139,7 @@ if {[llength $differences]} {
     if {[llength $differences] > 20} { puts "  and [expr {[llength $differences] - 20}] more" }
     exit 1
 }
+set additions [expr {[dict size $added] ? ", and adds [join [dict keys $added] {, }]" : ""}]
 puts "lef-pin-order: $candidate has the [dict size $reference_pins] pins of $reference (names, direction, use, layers\
-    and shape sizes) in the same order along each edge ([join $counts {, }]); block\
+    and shape sizes) in the same order along each edge ([join $counts {, }])$additions; block\
     [number $candidate_width] x [number $candidate_height] um, was [number $reference_width] x [number $reference_height] um"
