@@ -62,7 +62,7 @@ proc kind_of {inst} {
     } elseif {[regexp {^(clkbuf_|sram_clock_buffer_[0-9]+$|clk_root_delay_buffer$)} $name]} {
         set flow_kind clock
     } elseif {[regexp {^(rebuffer|load_slew|input|output|split|wire|max_length|max_cap)[0-9]+$} $name] ||
-              $name eq "scan_enable_port_buffer"} {
+              $name in {scan_enable_port_buffer scan_enable_pclk_buffer}} {
         set flow_kind repair
     }
     # Repair's remapping rebuilds a cone in other gates, named remap<N>
