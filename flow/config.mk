@@ -115,6 +115,11 @@ export SRAM_CLOCK_REACH = 40
 # fast-corner clock of the registers that drive each SRAM's inputs
 export SRAM_CLOCK_AIM =
 
+# Delay buffers behind the clock gates of the registers that drive the SRAMs' write data: cell (empty: none) and
+# how many in a row
+export SRAM_DATA_CLOCK_DELAY =
+export SRAM_DATA_CLOCK_STAGES = 1
+
 # SRAMs behind clock gates of their own: the tree step keeps each gate in front of its SRAM (0: SRAMs on the tree)
 export SRAM_CLOCK_GATES = 0
 

@@ -48,6 +48,14 @@ export SPARE_ROWS = 5
 # Each SRAM has a clock gate of its own, which the tree step keeps in front of the SRAM's channel buffer.
 export SRAM_CLOCK_GATES = 1
 
+# The SRAMs keep release 3.0's aim and the write-data registers the tree's clock. Their SRAM inputs take 244 hold
+# buffers, 235 of them on write data: the SRAM holds its write data 50 ps after its clock, and at FF the SRAMs are
+# clocked only 4.6 ps ahead of the write-data registers. Aimed 30 ps ahead (SRAM_CLOCK_LEAD = 30), they came 12.4
+# ps ahead with as many buffers. One BUFx2 behind each write-data register's clock leaf (SRAM_DATA_CLOCK_DELAY)
+# cut the SRAM inputs' buffers to 106 but moved them to the paths into those registers, 2,012 in all against
+# 1,965, with the skew at 64.4 ps; two and three raised the skew to 86.9 and 103.5 ps against the specification's
+# 80 ps.
+
 # The scan enable drives the same test enables as release 3.0's, so its paths are repaired once more with the
 # built tree.
 export CTS_SHIFT_REPAIR = 1

@@ -127,6 +127,26 @@ proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
 # registers' slow-corner mean.
 proc early {pin} { get_property [get_pins $pin] arrival_min_rise }
 
+# Registers behind a net, through buffers and inverters
+proc input_registers_of_net {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            set master [[$source getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend queue [[$source findITerm A] getNet]
+            } elseif {[regexp {^SDF} $master]} {
+                lappend found $source
+            }
+        }
+    }
+    return $found
+}
+
 proc input_registers {inst} {
     set found {}
     foreach iterm [$inst getITerms] {
@@ -235,6 +255,63 @@ foreach {inst gate} $sram_clocks {
     if {$gate ne ""} { set through "[$gate getName] and $through" }
     puts [format "%s: clock %.1f ps through %s on %s" [$inst getName] $late $through [$feed getName]]
     incr index
+}
+
+# Write-data registers' clock
+# An SRAM holds its write data for 50 ps after its clock at every corner, and the registers that drive its write
+# data are clocked with it, so every bit would take hold buffers. Delay buffers behind those registers' clock gates
+# clock them later by about the SRAM's hold instead. Their paths into the SRAMs have most of a period to spare, and
+# they stay within the span of the registers' arrivals, so the skew does not grow.
+if {$::env(SRAM_DATA_CLOCK_DELAY) ne ""} {
+    set data_registers {}
+    foreach {inst gate} $sram_clocks {
+        foreach iterm [$inst getITerms] {
+            if {![string match wd_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach register [input_registers_of_net [$iterm getNet]] { dict set data_registers [$register getName] $register }
+        }
+    }
+
+    # Each leaf net of these registers' gated clocks must clock them alone, so that a delay there moves nothing else.
+    set leaf_nets {}
+    dict for {name register} $data_registers {
+        set net [[$register findITerm CLK] getNet]
+        dict set leaf_nets [$net getName] $net
+    }
+    dict for {name net} $leaf_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![dict exists $data_registers [[$iterm getInst] getName]]} {
+                error "clock net $name also clocks [[$iterm getInst] getName], which drives no SRAM write data"
+            }
+        }
+    }
+
+    set delay_master [[ord::get_db] findMaster $::env(SRAM_DATA_CLOCK_DELAY)]
+    set index 0
+    dict for {name net} $leaf_nets {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        for {set stage 0} {$stage < $::env(SRAM_DATA_CLOCK_STAGES)} {incr stage} {
+            set delay [odb::dbInst_create [block] $delay_master sram_data_clock_delay_${index}_$stage]
+            set delayed [odb::dbNet_create [block] sram_data_clock_${index}_$stage]
+            $delayed setSigType CLOCK
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $delayed
+            $delay setLocation {*}[$driver getLocation]
+            $delay setPlacementStatus PLACED
+            set net $delayed
+        }
+        incr index
+    }
+    estimate_parasitics -placement
+    puts [format "write-data registers: %d on %d leaf nets, each behind %d %s" [dict size $data_registers] \
+        [dict size $leaf_nets] $::env(SRAM_DATA_CLOCK_STAGES) $::env(SRAM_DATA_CLOCK_DELAY)]
 }
 global_connect
 detailed_placement

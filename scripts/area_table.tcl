@@ -59,7 +59,7 @@ proc kind_of {inst} {
     set flow_kind ""
     if {[regexp {^hold[0-9]+$} $name]} {
         set flow_kind hold
-    } elseif {[regexp {^(clkbuf_|sram_clock_buffer_[0-9]+$|clk_root_delay_buffer$)} $name]} {
+    } elseif {[regexp {^(clkbuf_|sram_clock_buffer_[0-9]+$|sram_data_clock_delay_[0-9]+_[0-9]+$|clk_root_delay_buffer$)} $name]} {
         set flow_kind clock
     } elseif {[regexp {^(rebuffer|load_slew|input|output|split|wire|max_length|max_cap)[0-9]+$} $name] ||
               $name in {scan_enable_port_buffer scan_enable_pclk_buffer}} {
