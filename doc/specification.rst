@@ -2431,8 +2431,53 @@ analysis at the first placement must read at most 1.50% on each rail before the 
 Outline
 ~~~~~~~
 
-The outline is derived from the frozen netlist at 54% starting utilization and about 1.45:1, as release
-3.0's was. Its figures are filled in at the RTL freeze.
+The floorplan script sizes release 4.0's outline from its frozen netlist as it did release 3.0's: the
+scan-swapped cells, plus the allowances for what the flow adds, divided by 54% less the taps' share, at an
+aspect of 1.45, rounded to the site and row grid, with a margin of 2.16 um round the core. The figures are those
+of the floorplan of the RTL that release 4.0 froze at a46f826 (its RTL is that of 2b2cd56), whose core
+``flow/config_4_0.mk`` has held since.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 3.0
+     - release 4.0 (frozen)
+   * - netlist at synthesis, SRAMs at their LEF outline
+     - 6,530.9 um2, 24,583 cells
+     - 6,889.4 um2, 25,562 cells
+   * - standard cells after the scan swap
+     - 4,140.1 um2, 5,736 scan flops
+     - 4,327.9 um2, 6,022 scan flops
+   * - allowances: hold buffers on the SRAM inputs, scan-enable and clock buffers
+     - 1,720, 286 and 358 cells, 191.1 um2
+     - 1,800, 301 and 376 cells, 200.3 um2
+   * - tap and end cells
+     - 1,527
+     - 1,563
+   * - eight SRAMs (LEF outline)
+     - 8.36 x 42 um each, 2,809.0 um2
+     - 8.93 x 42 um each, 3,000.5 um2
+   * - starting utilization
+     - 53.8%
+     - 54.0%
+   * - core
+     - 138.888 x 96.120 um, aspect 1.445
+     - 142.776 x 98.280 um, 14,032.0 um2, aspect 1.453
+   * - die
+     - 143.208 x 100.440 um, 14,383.8 um2, aspect 1.426
+     - 147.096 x 102.600 um, 15,092.1 um2, aspect 1.434
+
+The die is 708 um2 larger than release 3.0's, close to the estimate of about 15,050 um2, and 908 um2 under the
+ceiling of 16,000 um2. The SRAM row is 98.9 um long, from x 24.46 to 123.34 um.
+
+The pins are release 3.0's, in the same order along each edge, with the same layers and shapes, respaced inside
+each group's region of the new die by ``parity/pin_list.py`` from ``area/pins_3_0.txt`` into
+``parity/pins_4_0.txt``. ``irq_parity`` is added on the south edge on M5, with ``apb_pready``'s shape, right
+after the APB group at x 47.77 um, so the next pin east of it, ``rst_n``, follows it in the order. ``make
+parity-pin-list`` writes the list for the outline that the floorplan reports and fails unless the committed list
+equals it.
 
 Model of the parity log
 ~~~~~~~~~~~~~~~~~~~~~~~
