@@ -35,10 +35,11 @@ LOCKSTEP_BENCH_FILES = $(LOCKSTEP_DIR)/bench.f
 LOCKSTEP_CASES_FILES = $(LOCKSTEP_DIR)/cases.f
 
 # A run passes on a clean exit with its own pass line and the wrapper's; a failed run shows its first difference or
-# error and the end of its log.
+# error and the end of its log. Release 4.0's runs also show their windows after parity transfers.
+lockstep_windows = sed -n 's/^LOCKSTEP: \([0-9]*\) windows .*, \([0-9]*\) completions .*/, \1 windows, \2 completions not compared/p'
 lockstep_run = $(call simulate,$(1),$(2)) $(3) > $(4) 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^$(5)' $(4) && grep -q '^LOCKSTEP PASS' $(4); then \
-	  echo "passed: $(4) ($$(grep -h '^LOCKSTEP PASS' $(4) | cut -d' ' -f6) clk cycles compared)"; \
+	  echo "passed: $(4) ($$(grep -h '^LOCKSTEP PASS' $(4) | cut -d' ' -f6) clk cycles compared$$($(lockstep_windows) $(4)))"; \
 	else \
 	  grep -m 3 -h '^LOCKSTEP MISMATCH\|^ERROR' $(4); tail -2 $(4); echo "failed: $(4)"; exit 1; \
 	fi
@@ -108,7 +109,8 @@ check-lockstep-long: lockstep-copies
 
 # Release 4.0's RTL against release 3.0's at every port but irq_parity, on release 3.0's bench and the own cases, then
 # on every run of release 4.0's own bench
-# Transfers to 0x60, 0x64 and 0x68 go to release 4.0 alone, and its APB outputs are not compared for them.
+# Transfers to 0x60, 0x64 and 0x68 go to release 4.0 alone, and its APB outputs are not compared for them, nor for
+# the completions that its handshake delays after them.
 # LOCKSTEP_4_0_NEW_RTL names other files for release 4.0's side, such as an altered copy.
 LOCKSTEP_4_0_DIR ?= $(PARITY_DIR)/lockstep
 LOCKSTEP_4_0_NEW_RTL ?= $(PARITY_RTL_FILES)

@@ -86,10 +86,14 @@ module tmu #(
   wire        old_apb_pslverr;
 
   // APB select of the old copy
+  // After a parity transfer the old copy can complete the next transfer before the new one, whose acknowledge is
+  // still falling. Its select is then held low until the access phase ends, to avoid serving a transfer twice.
 `ifdef LOCKSTEP_PARITY
+  bit old_served = 1'b0;
   wire parity_transfer = apb_psel && (apb_paddr == 8'h60 || apb_paddr == 8'h64 || apb_paddr == 8'h68);
-  wire old_apb_psel = apb_psel && !parity_transfer;
-  wire old_apb_penable = apb_penable && !parity_transfer;
+  wire old_held = old_served && apb_penable;
+  wire old_apb_psel = apb_psel && !parity_transfer && !old_held;
+  wire old_apb_penable = apb_penable && !parity_transfer && !old_held;
 `else
   wire old_apb_psel = apb_psel;
   wire old_apb_penable = apb_penable;
@@ -203,21 +207,59 @@ module tmu #(
   );
 
   // APB outputs left out of the compare
-  // A parity transfer's completion is the new copy's alone, up to the first pclk edge after it. Its read data stay
-  // in the new copy's apb_prdata until the next transfer that loads the old copy's, so apb_prdata is left out until
-  // then. Bits 31:20 of apb_prdata are 0 in the old copy but unknown in the new one until the first load, so they
-  // are compared from that load on.
+  // A parity transfer opens a window in which the two copies' APB slaves may be a few pclk cycles apart, because
+  // the new copy's handshake still has its acknowledge to drop. Completions in the window are compared only where
+  // both copies show them at once, and apb_prdata and apb_pslverr also where the new copy completes a transfer that
+  // the old copy has completed already. The window closes at a pclk edge where both slaves are idle, with apb_psel
+  // low or with their last completions at the same edge.
+  // A parity read's data stay in the new copy's apb_prdata until the next transfer that loads the old copy's, so
+  // apb_prdata is left out until then. Bits 31:20 of apb_prdata are 0 in the old copy but unknown in the new one
+  // until the first load, so they are compared from that load on.
 `ifdef LOCKSTEP_PARITY
   bit parity_transfer_seen = 1'b0;
+  bit apart = 1'b0;
+  bit same_completion = 1'b1;
   bit prdata_apart = 1'b0;
   bit prdata_loaded = 1'b0;
   longint parity_transfers = 0;
+  longint windows = 0;
+  longint window_edges = 0;
+  longint completions_skipped = 0;
+  longint old_holds = 0;
   wire old_prdata_load = u_old.u_apb.error_start || (u_old.u_apb.answer && !u_old.u_apb.hold_write);
+  wire old_idle = !u_old.u_apb.request && !u_old.acknowledge && !u_old.u_apb.acknowledge_sync && !old_apb_pready;
+  wire new_idle = !u_new.u_apb.request && !u_new.acknowledge && !u_new.u_apb.acknowledge_sync && !apb_pready;
+  wire window = parity_transfer || apart;
+  wire both_complete = old_apb_pready && apb_pready;
 
   always @(posedge pclk) begin
     parity_transfer_seen <= parity_transfer;
     if (parity_transfer && !parity_transfer_seen)
       parity_transfers++;
+
+    // window
+    if (parity_transfer && !apart)
+      windows++;
+    if (window)
+      window_edges++;
+    if (parity_transfer)
+      apart <= 1'b1;
+    else if (old_idle && new_idle && (!apb_psel || same_completion))
+      apart <= 1'b0;
+    if (old_apb_pready || apb_pready)
+      same_completion <= both_complete;
+    if (window && !parity_transfer && apb_pready && !old_apb_pready)
+      completions_skipped++;
+
+    // old copy held after its own completion
+    if (!apb_psel || !apb_penable)
+      old_served <= 1'b0;
+    else if (window && old_apb_pready && !apb_pready) begin
+      old_served <= 1'b1;
+      old_holds++;
+    end
+
+    // read data
     if (parity_transfer)
       prdata_apart <= 1'b1;
     else if (old_prdata_load)
@@ -233,11 +275,13 @@ module tmu #(
     if (!$isunknown(u_new.u_parity_log.error_lanes))
       parity_error_taps += $countones(u_new.u_parity_log.error_lanes);
 
-  wire compare_completion = !(parity_transfer || parity_transfer_seen);
-  wire compare_read_data = compare_completion && !prdata_apart;
+  wire compare_completion = !window || both_complete;
+  wire compare_answer = compare_completion || (apb_pready && old_served);
+  wire compare_read_data = compare_answer && !prdata_apart;
   wire [31:0] prdata_compared = prdata_loaded ? 32'hFFFF_FFFF : 32'h000F_FFFF;
 `else
   wire compare_completion = 1'b1;
+  wire compare_answer = 1'b1;
   wire compare_read_data = 1'b1;
   wire [31:0] prdata_compared = 32'hFFFF_FFFF;
 `endif
@@ -277,10 +321,10 @@ module tmu #(
     compare_port("res_rgba", old_res_rgba, res_rgba);
     if (compare_read_data)
       compare_port("apb_prdata", 64'(old_apb_prdata & prdata_compared), 64'(apb_prdata & prdata_compared));
-    if (compare_completion) begin
+    if (compare_completion)
       compare_port("apb_pready", 64'(old_apb_pready), 64'(apb_pready));
+    if (compare_answer)
       compare_port("apb_pslverr", 64'(old_apb_pslverr), 64'(apb_pslverr));
-    end
   endtask
 
   always @(negedge clk) begin
@@ -297,6 +341,8 @@ module tmu #(
 `ifdef LOCKSTEP_PARITY
     $display("LOCKSTEP: %0d transfers to the parity registers went to the new copy only, %0d taps in error there",
              parity_transfers, parity_error_taps);
+    $write("LOCKSTEP: %0d windows after parity transfers over %0d pclk edges, ", windows, window_edges);
+    $display("%0d completions not compared in them, old copy held %0d times", completions_skipped, old_holds);
 `endif
     if (mismatch)
       $display("LOCKSTEP FAIL");
