@@ -94,6 +94,27 @@ tmu-3.0,setup_slack_ns,0.020303
 tmu-3.0,synth_cells,24575
 tmu-3.0,timed_endpoints,30149
 tmu-3.0,wire_length_um,188527
+tmu-4.0,bench_cycles,8068
+tmu-4.0,bench_gnt_to_res_cycles,12
+tmu-4.0,bench_parity_detected_pct,100
+tmu-4.0,bench_parity_false_errors,0
+tmu-4.0,bench_req_to_tap_cycles,24
+tmu-4.0,bench_throughput_pct,100
+tmu-4.0,bench_workload_from_ns,1030
+tmu-4.0,bench_workload_to_ns,7960
+tmu-4.0,cell_area_um2,4749.55
+tmu-4.0,core_area_um2,14032
+tmu-4.0,die_area_um2,15092
+tmu-4.0,excepted_endpoints,14056
+tmu-4.0,exceptions,9
+tmu-4.0,hold_slack_ns,0.008889
+tmu-4.0,max_delays_ns,11
+tmu-4.0,period_ns,1
+tmu-4.0,power_mw,37.9025
+tmu-4.0,setup_slack_ns,0.006804
+tmu-4.0,synth_cells,25554
+tmu-4.0,timed_endpoints,31640
+tmu-4.0,wire_length_um,202430
 tmu_1g2,bench_cycles,8245
 tmu_1g2,bench_gnt_to_res_cycles,12
 tmu_1g2,bench_req_to_tap_cycles,24
