@@ -52,7 +52,7 @@ export SRAM_CLOCK_GATES = 1
 # buffers, 235 of them on write data: the SRAM holds its write data 50 ps after its clock, and at FF the SRAMs are
 # clocked only 4.6 ps ahead of the write-data registers. Aimed 30 ps ahead (SRAM_CLOCK_LEAD = 30), they came 12.4
 # ps ahead with as many buffers. One BUFx2 behind each write-data register's clock leaf (SRAM_DATA_CLOCK_DELAY)
-# cut the SRAM inputs' buffers to 106 but moved them to the paths into those registers, 2,012 in all against
+# cut the SRAM inputs' buffers to 130 but moved them to the paths into those registers, 2,012 in all against
 # 1,965, with the skew at 64.4 ps; two and three raised the skew to 86.9 and 103.5 ps against the specification's
 # 80 ps.
 
