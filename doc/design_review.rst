@@ -580,3 +580,87 @@ row form's exactness in integers and its unchanged rounding, the register counts
 FIFO bound's model against the RTL's framing and stall, at most one LOD pair per cycle in every framing, the pins
 per edge, the SRAM row, the tap strip and the northwest block in the smaller outline, and insertion, skew, IR drop
 at the same strap pitch and power, which fewer flops only lower.
+
+Release 4.0 (specification section "Release 4.0: texel parity for the data-centre chip") is release 3.0 with two
+parity bits in every texel word, eight 256x34 SRAMs, an error log on APB and the interrupt ``irq_parity``, in an
+outline of its own. Its plan came with six review cases. The rows give what covers each, from the runs of
+``make signoff-4.0`` and the own checks on the layout of the RTL frozen at a46f826 (run record "Release 4.0").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - Release 3.0 signed off at 1.54% on ``VSS`` against 1.60%, with its worst point in the top rows 7.7 um
+       west of the SRAM row, where the plan put the parity cells, while the longer row narrows the block west of
+       it. The cells feeding that point would have had to draw over 3.8 mW for the drop to stay under the limit.
+     - high
+     - M5 strap pairs through the cell rows beside both ends of the row, found from the macros' positions, and
+       M8 pairs under the row and along the top edge, where the core's M5 straps stop short; the check and log
+       in a band under the row; the flow's own grid analysis at the first placement held to 1.50% per rail.
+     - ``make parity-ir`` at the first placement: 0.97% on ``VDD`` and 1.33% on ``VSS`` (release 3.0's grid and
+       placement: 1.64% and 1.87%, which the check fails). Sign-off on the routed layout: 0.88% and 0.97%, and
+       0.77% and 0.85% at release 3.0's worst point (1.51% and 1.54% there in release 3.0).
+     - closed
+   * - D2
+     - Registers at 0x40 and 0x44 would answer through the handshake where the locked bench expects an error
+       with no wait state, and a random write could arm an injection, so the locked bench and the lockstep
+       would fail on a correct design.
+     - high
+     - The registers sit at 0x60 to 0x68, which the locked bench never touches. Every other address keeps
+       release 3.0's answer.
+     - ``make parity-locked-bench``: release 3.0's bench, unchanged, passes its twelve runs on release 4.0's RTL
+       under sign-off's bench check (fails on a copy decoding at 0x40). ``make check-lockstep-4.0``: every port
+       but ``irq_parity`` equal to release 3.0's on the locked bench's runs, the lockstep's own cases and the own
+       bench's runs. Both in ``make signoff-4.0`` and CI.
+     - closed
+   * - D3
+     - One upset read by neighbouring samples sets error at the first tap and overflow at the next, so
+       overflow would be set after almost every single upset.
+     - high
+     - Overflow is set only by a tap in error whose slot differs from the logged location, and by an
+       acknowledge that leaves the count above 0.
+     - The own bench's case of one word read again and again (no overflow) against a second upset (overflow);
+       the shared-slot bench on release 4.0's RTL (260 taps of one refilled block); ``make parity-model``.
+     - closed
+   * - D4
+     - A write-1-to-clear that lands about 50 core cycles after the driver's read erases a tap in error logged
+       in between, which may never be reported again.
+     - high
+     - The write acknowledges a count: its bits [31:16] are subtracted, and error, overflow and location clear
+       only when the count reaches 0, otherwise overflow is set and the interrupt stays.
+     - The own bench's cases of a tap in error between the read and the acknowledge and of an acknowledge in
+       the edge of a tap in error; ``make parity-model`` (acknowledges leaving the count above 0 in every run).
+     - closed
+   * - D5
+     - "The next fill to be written" names the fill accepted at L - 1, whose data are registered at L, while the
+       logic injects the one after it. A read-modify-write of ``PAR_CONTROL`` would re-arm an injection, and a
+       plain write of the enable would cancel a pending one.
+     - medium
+     - Inject applies to the first fill whose write data are registered after L. Bit 1 arms on a 1, ignores a
+       0 and reads 0, with a read-only pending bit.
+     - The own bench's fills at L - 1, L and L + 1 on every bank and half, and its read-modify-write with an
+       injection pending (first draw's mutant 5 caught by it); ``make parity-model``.
+     - closed
+   * - D6
+     - The interrupt's output flop takes the synchronized APB reset, so it falls only at ``pclk`` edge 3 after
+       ``presetn`` falls, and the flag passes two synchronizer stages and the flop, so it rises at the third
+       edge, not the second.
+     - medium
+     - The specification gives the rise at the third ``pclk`` edge after the core's flag in simulation, one
+       later in silicon, and low from edge 3 after ``presetn`` falls.
+     - The own bench's checks of both edges; ``make parity-model``, which replays ``irq_parity`` against the
+       flag at every ``pclk`` edge.
+     - closed
+
+The review also found sound the die estimate, the SRAM row of 98.9 um, the pins on the north and south edges, the
+generation and check off the SRAM's read path, the power estimate and the bench's controller model, which never
+grants a word that was not filled. The SRAMs' clock and the hold buffers on their inputs, which the plan also named,
+are in the run record: the 244 buffers on the SRAM inputs (release 3.0: 237) are set by the SRAM's 50 ps hold
+against write-data registers clocked with it, and the trials that moved them are written there.

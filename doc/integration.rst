@@ -1738,6 +1738,248 @@ ps at FF (release 1.2: 148.7 to 571.5 and 80.5 to 301.4), and times every port w
 off and runs its own checks.
 
 
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0 with parity on its texel store for the data-centre chip. Every SRAM word carries two
+even-parity bits, every tap that is not flagged missing is checked on the word it reads, and the driver learns of an
+upset through three registers at 0x60 to 0x68 and the interrupt ``irq_parity``. At every other port it is release
+3.0's, cycle for cycle. It is a new part with an outline, LEF, pin positions and M9 straps of its own. The
+specification's section "Release 4.0: texel parity for the data-centre chip" and the interface's registers describe
+it, and the run record "Release 4.0" holds its sign-off. The figures below come from ``make signoff-4.0`` on the
+layout of the RTL frozen at a46f826 (SIGNOFF PASS with the record written), and from the own checks on the same
+database.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 4.0 against release 3.0
+   * - ports
+     - every port of release 3.0 on the same edge, in the same order, with the same layer and shape. Sign-off's
+       frozen check against release 3.0's final layout passed, with ``irq_parity`` the one port added
+   * - function
+     - release 3.0's at every port but ``irq_parity``, cycle for cycle, parity errors or not. The lockstep bench
+       compares both RTLs on every edge, and release 3.0's bench passes unchanged on release 4.0's RTL
+   * - latencies and throughput
+     - 24 cycles from request to tap and 12 from grant to result, 100% on the workload
+   * - port budgets outside the block
+     - the same in ps, counted from the block's own mean clock arrival, and 4 ns on ``pclk`` for ``irq_parity``
+   * - scan and resets
+     - the same 17 chains and scan ports, the same resets
+   * - limits
+     - release 3.0's: 1.0 ns at SS, hold at FF, insertion 350 ps and skew 80 ps, own IR drop 1.60% per rail,
+       40.0 mW on the workload, a die of at most 16,000 um2
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - release 4.0
+   * - outline
+     - die 147.096 x 102.600 um (15,092.1 um2, aspect 1.434), core 142.776 x 98.280 um with the same 2.16 um
+       margin (release 3.0: die 143.208 x 100.440 um)
+   * - LEF
+     - its own abstract of 147.096 x 102.600 um with 616 pins (614 signal and the two supplies). The view check
+       compares its pins with release 3.0's LEF by name, direction, use, layers, shapes and order along each edge,
+       with ``irq_parity`` on the south edge the one addition
+   * - ``irq_parity``
+     - an output on the south edge, on M5 with ``apb_pready``'s shape, at x = 47.772 um, right after the APB
+       group and before ``rst_n``. It leaves from a ``pclk`` flop, with a budget of 4 ns on ``pclk``
+   * - pin positions
+     - each group keeps its edge and order, respaced inside its own region of the new die
+       (``parity/pins_4_0.txt``). The SRAM row spans x = 24.46 to 123.34 um
+   * - M9 supply straps
+     - seven per rail, 1.6 um wide at a pitch of 21.6 um, at the same x as release 3.0's: ``VDD`` centred at
+       8.76 um and every 21.6 um to 138.36 um, each ``VSS`` strap 2.6 um west of its ``VDD`` strap, from y = 2.151
+       um to 100.449 um
+   * - power
+     - 37.90 mW on the workload at the typical corner, 30.91 mW of it in the SRAMs (release 3.0: 37.59 and 30.91).
+       Estimates, as for the releases before
+   * - current per rail
+     - about 54 mA at 0.7 V, as release 3.0
+   * - static IR drop inside the block
+     - 0.88% on ``VDD`` (6.1 mV) and 0.97% on ``VSS`` (6.8 mV), against the limit of 1.60%, with the worst points
+       at the SRAMs' supply pins. At release 3.0's worst point, in the top rows 7.6 um west of the SRAM row, the
+       drop is 0.77% and 0.85% (release 3.0: 1.51% and 1.54%). The grid has M5 pairs beside both ends of the row
+       and M8 pairs under it and along the top edge, on release 3.0's M9 straps
+   * - clock arrival
+     - ``clk`` reaches the registers about 12 ps later at SS and 7 ps later at FF than in release 3.0 (table below)
+   * - clock gates
+     - 108 on ``clk`` (release 3.0: 107)
+   * - spare cells
+     - 325 cells in 25 clusters, 36.1 um2: 300 spare gates and flops, all free, and 25 tie cells
+       (``doc/spare_cells_4_0.csv``, from ``make parity-spare-list``)
+   * - scan chains
+     - the same ports, with 6,022 flops: 16 chains of 371 or 372 on ``clk`` and one of 82 on ``pclk``, which
+       holds the ``irq_parity`` flop and its synchronizer
+   * - GDS, netlist, SPEF, routed database
+     - release 4.0's own
+
+.. list-table:: Mean clock arrival at the registers, whole sign-offs, ps
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - clock and corner
+     - release 3.0
+     - release 4.0
+     - against 3.0
+   * - ``clk``, SS
+     - 231.6
+     - 243.5
+     - +11.9
+   * - ``clk``, TT
+     - 171.7
+     - 180.4
+     - +8.7
+   * - ``clk``, FF
+     - 137.5
+     - 144.2
+     - +6.7
+   * - ``pclk``, SS
+     - 58.7
+     - 66.6
+     - +7.9
+   * - ``pclk``, FF
+     - 35.1
+     - 38.9
+     - +3.8
+
+A chip whose clock tree was balanced for release 3.0 must be balanced again for release 4.0. Sign-off holds the
+``clk`` port registers within 50 ps of the mean, and they lie within 13.6 ps at SS.
+
+The parity interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+``irq_parity`` is high while ``PAR_STATUS`` error and ``PAR_CONTROL`` enable are both set. It rises at the third
+``pclk`` edge after the core's flag (one edge later in silicon when the synchronizer's first stage misses), and is
+low from ``pclk`` edge 3 after ``presetn`` falls. A core reset alone leaves it and the log as they are. The output
+flop sits on the ``pclk`` scan chain, so ``irq_parity`` toggles in scan shift and capture. The chip must mask it
+in test, for example by gating it with its test mode signal before the interrupt controller.
+
+A driver serves the interrupt in this order:
+
+1. Read ``PAR_STATUS`` and ``PAR_LOCATION``. The location names the store slot and halves of the first tap in
+   error while the count was 0. Overflow says that the log also holds taps at other slots.
+2. Write ``PAR_STATUS`` with bit 0 set and the count it read in bits [31:16]. This acknowledges those taps only. If
+   more were logged after the read, the count stays above 0, overflow is set and the interrupt stays high, so the
+   driver reads again.
+3. To test the path, write ``PAR_CONTROL`` with bit 1 and the halves to invert. The first fill whose data are
+   registered after the write lands carries bad parity, and ``PAR_CONTROL`` bit 4 shows the injection pending
+   until then. A read-modify-write of ``PAR_CONTROL`` never arms a second injection, because bit 1 reads 0.
+
+Worst slack per stage
+~~~~~~~~~~~~~~~~~~~~~
+
+From ``make check-stages`` on release 4.0's routed database (``build/parity/flow/final.odb``), in function mode at
+1.0 ns, with the flow's extraction of the routed wires, as ``make signoff-4.0`` ran it. Slacks are in ps. The
+parity check and its registered error vector belong to the texel store's stage. The log, ``PAR_CONTROL`` and the
+flag sit beside the descriptor table, outside both pipelines.
+
+.. list-table:: Worst slack per stage, release 4.0
+   :header-rows: 1
+   :widths: 12 30 14 14 14 16
+
+   * - pipeline
+     - stage
+     - endpoints
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - address
+     - ``tmu_addr_ctrl``
+     - 270
+     - 103.5
+     - 35.9
+     - 12.0
+   * - address
+     - ``tmu_face_select``
+     - 256
+     - 205.6
+     - 36.0
+     - 11.6
+   * - address
+     - ``tmu_recip``
+     - 1,655
+     - 39.7
+     - 33.0
+     - 9.7
+   * - address
+     - ``tmu_project``
+     - 693
+     - 36.6
+     - 37.1
+     - 12.6
+   * - address
+     - ``tmu_quad_lod``
+     - 1,909
+     - 45.0
+     - 31.1
+     - 9.5
+   * - address
+     - ``tmu_tap_gen``
+     - 1,015
+     - 168.1
+     - 32.7
+     - 10.4
+   * - address
+     - outputs
+     - 122
+     - 223.5
+     - 64.2
+     - 23.7
+   * - filter
+     - ``tmu_store_arb``
+     - 456
+     - 77.8
+     - 34.3
+     - 10.7
+   * - filter
+     - ``tmu_texel_store``
+     - 1,662
+     - 190.1
+     - 37.7
+     - 12.4
+   * - filter
+     - ``tmu_filter``
+     - 1,487
+     - 30.8
+     - 32.0
+     - 10.2
+   * - filter
+     - ``tmu_result_fifo``
+     - 2,090
+     - 133.1
+     - 33.3
+     - 10.9
+   * - filter
+     - outputs
+     - 67
+     - 248.2
+     - 86.1
+     - 37.5
+
+Every stage meets setup and hold at 1.0 ns. Sign-off gives +40.5 ps on the worst function path and +6.8 ps in
+shift mode, on the scan enable's paths. The parity check adds 433 endpoints to the texel store's stage, all with
+more than 190 ps to spare.
+
+Views and rebuilding
+~~~~~~~~~~~~~~~~~~~~
+
+``make views-4.0`` (and ``make views``, which builds all seven) writes release 4.0's views into ``build/views-4.0``
+and checks them. On the layout of the freeze the views passed their checks: the Liberty gives a ``clk`` latency of
+258.8 ps at SS and 151.6 ps at FF, clock-to-output from 164.8 to 483.3 ps at SS and from 88.5 to 269.1 ps at FF, and
+times every port within 2.0 ps of the flat block. ``make parity-final`` rebuilds release 4.0's layout alone into
+``build/parity/flow``, and ``make signoff-4.0`` signs it off and runs its own checks.
+
 Hand-off views
 --------------
 
@@ -2106,6 +2348,13 @@ The committed files stand in these folders.
      - the 1.2 GHz grade (release 2.0): the make rules of its copy, its design file generator and pin list
    * - ``power/``
      - release 2.1: the patches of its copy (SRAM and descriptor clock gates) and its make rules
+   * - ``base/``
+     - release 1.2: the make rules of its copy
+   * - ``area/``
+     - release 3.0: the modules put over its copy, its pin list and its make rules
+   * - ``parity/``
+     - release 4.0: its new module, the patches of its RTL and bench, the 256x34 SRAM's model, its pin list and
+       make rules
    * - ``tb/``
      - the self-checking testbench and cell models for our own simulations
    * - ``model/``
