@@ -411,11 +411,61 @@ synthesis margin.
      - 13 tracks, 0 edges short
      - 0
      - 4,590
+   * - `Release 4.0, first placement and grid trials <release-4.0.rst>`_
+     - 2b2cd56, frozen at a46f826
+     - placement; the flow's IR analysis 0.97% and 1.33% with the committed grid, against 1.53% to 2.54% with less
+       (trials at four threads)
+     - +5.6 (ideal clocks)
+     - 0
+     - -5.0
+     - not recorded
+     - not routed
+     - 4,592
+   * - `Release 4.0, SRAM inputs' hold buffers, five trials <release-4.0.rst>`_
+     - 2b2cd56
+     - GDS each; 243 to 59 hold buffers on the SRAM inputs against 244, 1,965 to 2,091 in all, skew over 80 ps with
+       two and three delay buffers; the committed tree kept
+     - +25.2 to +32.4
+     - 0
+     - +8.2 to +9.0
+     - not recorded
+     - not judged
+     - not recorded
+   * - `Release 4.0, first routed layout <release-4.0.rst>`_
+     - d16b9f7 (RTL of 2b2cd56)
+     - GDS; SIGNOFF FAIL on slack (shift, -14.0 ps on scan_en to u_apb.hold_index[1]), goals (no own bench yet) and
+       record; 37.92 mW
+     - -14.0 (shift); func not kept
+     - -0.027 (shift)
+     - +8.2
+     - 5 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 4,805.6
+   * - `Release 4.0, lockstep on the own bench <release-4.0.rst>`_
+     - ce19262 (layout of a46f826)
+     - GDS; sign-off passed but record; own check failed: lockstep on the own bench's apb run at 6,468 ns
+     - +40.5 (func), +6.8 (shift)
+     - 0
+     - +8.9
+     - 4 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 4,749.6
+   * - `Release 4.0, texel parity for the data-centre chip <release-4.0.rst>`_
+     - 6f855cc, record committed as cc6ee0e (layout of a46f826)
+     - GDS; SIGNOFF PASS, figures recorded as tmu-4.0; own checks; IR drop 0.88% and 0.97%; 37.90 mW; die
+       15,092.1 um2; the release run of the seven layouts not yet made
+     - +40.5 (func), +6.8 (shift)
+     - 0
+     - +8.9
+     - 4 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 4,749.6
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of
 the kit's deck outside the classes that stock blocks break too. From the first route on the outline is frozen at a
-core of 151.416 by 104.220 um, except in release 3.0's rows, whose core is its own, 138.888 by 96.120 um.
+core of 151.416 by 104.220 um, except in release 3.0's rows, whose core is its own, 138.888 by 96.120 um, and release
+4.0's, 142.776 by 98.280 um.
 
 Release 3.0's commits before 3776ad4 that its rows name (591b943, 407492a, 55449b0 and 5417a42) were made on an
 earlier machine that was replaced before they were kept, so they are not in this repository's history. Their files,
