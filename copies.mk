@@ -29,7 +29,7 @@ $(1)_MAKE = $$(MAKE) --no-print-directory FLOW_SETTINGS=$$($(1)_SETTINGS) SYNTH_
 $(2)-source: $$($(1)_SOURCE)/design.json
 
 $$($(1)_DIR)/source.sha: FORCE
-	$$(call stamp,$$(shell find $$(ECO_COPIED) -type f | sort) $$($(1)_COPY_PATCHES) $$($(1)_MODULES) $$($(1)_LATE_PATCHES) $$($(1)_CELLS) eco/relocate.py \
+	$$(call stamp,$$(shell find $$(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) $$($(1)_COPY_PATCHES) $$($(1)_MODULES) $$($(1)_LATE_PATCHES) $$($(1)_CELLS) eco/relocate.py \
 	  grade/design_file.py scripts/design_files.py copies.mk $$($(1)_INCLUDE),$(1)_PERIOD_NS $(1)_SDC $(1)_SETTINGS)
 
 # Copy, patches, modules, the cases from the patched generator, and the design file pointed at the copy

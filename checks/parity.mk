@@ -19,7 +19,7 @@ parity-model:
 	@if [ "$(PARITY_MODEL_SOURCE)" = "$(PARITY_SOURCE)" ]; then $(MAKE) --no-print-directory parity-source; fi
 	@[ -f $(PARITY_MODEL_SOURCE)/rtl/tmu_parity_log.v ] || \
 	  { echo "parity-model: $(PARITY_MODEL_SOURCE) holds no parity log, so nothing was compared"; exit 1; }
-	@python3 $(PARITY_MODEL_PATH)/tmu_parity.py --self-test
+	@python3 -B $(PARITY_MODEL_PATH)/tmu_parity.py --self-test
 	@rm -rf $(PARITY_MODEL_DIR)
 	@mkdir -p $(PARITY_MODEL_DIR)
 	@{ ls $(PARITY_MODEL_SOURCE)/rtl/*.v $(PARITY_MODEL_SOURCE)/tb/cells/*.v; echo tests/parity/tmu_parity_tb.sv; } \
@@ -31,7 +31,7 @@ parity-model:
 	  if [ $$status -ne 0 ] || grep -q '^ERROR\|Error:' $$log; then \
 	    grep -m 3 -h '^ERROR\|Error' $$log; tail -2 $$log; echo "failed: $$log (simulation exit $$status)"; \
 	    failed=$$((failed + 1)); \
-	  elif ! python3 tests/parity/replay.py --model $(PARITY_MODEL_PATH) $$log; then \
+	  elif ! python3 -B tests/parity/replay.py --model $(PARITY_MODEL_PATH) $$log; then \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \

@@ -15,7 +15,7 @@ ECO_FLOW_DIR = $(ECO_DIR)/flow
 eco-source: $(ECO_SOURCE)/design.json
 
 $(ECO_DIR)/source.sha: FORCE
-	$(call stamp,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) eco/eco.mk)
+	$(call stamp,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES) eco/eco.mk)
 
 # Copy, patches, the cases from the patched generator, and the design's file list pointed at the copy
 $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
