@@ -453,7 +453,8 @@ synthesis margin.
    * - `Release 4.0, texel parity for the data-centre chip <release-4.0.rst>`_
      - 6f855cc, record committed as cc6ee0e (layout of a46f826)
      - GDS; SIGNOFF PASS, figures recorded as tmu-4.0; own checks; IR drop 0.88% and 0.97%; 37.90 mW; die
-       15,092.1 um2; the release run of the seven layouts not yet made
+       15,092.1 um2; ``make signoff`` of the seven layouts from a clean checkout of 76e7c73, SIGNOFF PASS for all
+       seven with the recorded figures, exit status 0 in 6,659 s; the release run not yet made
      - +40.5 (func), +6.8 (shift)
      - 0
      - +8.9

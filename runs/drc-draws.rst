@@ -1530,3 +1530,123 @@ columns 2 to 12 and rows 6 to 10:
 
 The other seven are (0, 8), (0, 9) and (0, 10) in the northwest corner, (11, 4) in the middle of the address path,
 and (14, 5), (14, 6) and (14, 7) on the east edge by the tap pins. These windows stay unchecked by the deck.
+
+Release 4.0
+-----------
+
+The same sixteen draws, with seeds 2 to 17 at two threads each and three at a time, ran on release 4.0's final
+layout, the layout of the RTL frozen at a46f826 as the closing ``make signoff-4.0`` at 6f855cc built it, with the
+inputs that ``make signoff-4.0`` gives the whole sign-off::
+
+    signoff run signoff/tmu_4_0.toml --only drc --seed N -j 2 -D source=build/parity/source \
+      -D layout=build/parity/flow/final.def -D gds=build/parity/flow/final.gds -D synth=build/parity/synth/tmu.v \
+      -D start=build/area/flow/final.def --out FOLDER
+
+Each took 10 to 14 minutes beside a ``make signoff`` of the seven layouts. The default draw is the closing run's.
+Release 4.0's die is 147.096 x 102.600 um, which sign-off cuts into 15 by 11 windows, 165 in all. Every draw passed
+the drc check with 3 of 3 items, and none had a marker outside the rules that stock blocks break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - DRC check
+     - Markers, all in stock rules
+     - Rules with markers
+     - Windows not in an earlier draw
+   * - default
+     - pass
+     - 12,208
+     - 13
+     - 36
+   * - seed 2
+     - pass
+     - 12,306
+     - 12
+     - 27
+   * - seed 3
+     - pass
+     - 11,923
+     - 16
+     - 14
+   * - seed 4
+     - pass
+     - 10,923
+     - 13
+     - 11
+   * - seed 5
+     - pass
+     - 12,903
+     - 12
+     - 7
+   * - seed 6
+     - pass
+     - 12,878
+     - 16
+     - 3
+   * - seed 7
+     - pass
+     - 11,775
+     - 16
+     - 5
+   * - seed 8
+     - pass
+     - 12,441
+     - 13
+     - 4
+   * - seed 9
+     - pass
+     - 11,519
+     - 13
+     - 2
+   * - seed 10
+     - pass
+     - 10,923
+     - 15
+     - 5
+   * - seed 11
+     - pass
+     - 12,599
+     - 13
+     - 1
+   * - seed 12
+     - pass
+     - 12,801
+     - 12
+     - 6
+   * - seed 13
+     - pass
+     - 12,485
+     - 13
+     - 1
+   * - seed 14
+     - pass
+     - 11,776
+     - 12
+     - 2
+   * - seed 15
+     - pass
+     - 12,765
+     - 13
+     - 1
+   * - seed 16
+     - pass
+     - 13,051
+     - 13
+     - 2
+   * - seed 17
+     - pass
+     - 12,449
+     - 15
+     - 0
+
+``make drc-windows`` counted 127 of the 165 windows checked together. GATE.S.1 (55 markers), LIG.SDT.S.8 (14) and
+V1.S.4 (20) show up only in seeds 3, 6, 7, 10 and 17, in windows that the default draw did not reach, as in release
+3.0. Sign-off counts them among the rules that stock blocks break too.
+
+The 38 windows that no draw reached, by column and row: 29 lie over the SRAM row, which spans columns 2 to 12 and
+rows 6 to 10 ((3, 7), (3, 9), (3, 10), (4, 7) to (4, 10), (5, 7) to (5, 10), (6, 7), (6, 8), (6, 10), (7, 8) to
+(7, 10), (8, 7) to (8, 9), (9, 7), (9, 10), (10, 6) to (10, 8), (10, 10), (11, 7), (11, 8) and (12, 6)). The other
+nine are (0, 9) and (0, 10) in the northwest corner, (3, 0), (4, 0), (8, 0) and (14, 0) along the south edge,
+(11, 4) in the middle of the address path, and (14, 5) and (14, 7) on the east edge by the tap pins. These windows
+stay unchecked by the deck.

@@ -353,6 +353,32 @@ The survivor, entry 9 of the descriptor table out of its reset, is caught by our
 (``tests/mutants/README.rst``). A first draw with release 3.0's bench also left mutants 5 and 22 in the log, which
 the own bench catches.
 
+Seven layouts from a clean checkout
+-----------------------------------
+
+``make signoff`` from a clean checkout of 76e7c73 beside the project, so that the lock was compared, rebuilt the
+seven layouts and ran every sign-off, own check and compare in 6,659 s with exit status 0::
+
+    SIGNOFF PASS tmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release 1.0 (319876c) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-1.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release 1.1 (98d8782) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release 2.0 (41aa715) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-2.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release 2.1 (89fcc8c) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-1.2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release 1.2 (861e99d) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-3.0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release 3.0 (3776ad4) rebuilt: DEF and GDS equal to this checkout's
+    SIGNOFF PASS tmu-4.0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed on all seven, release 4.0's with the rows of cc6ee0e, so the clean checkout's layout gave
+the recorded figures again, and its final DEF and picture are byte-equal to the closing run's. Releases 1.0 to 3.0
+rebuilt equal to their release commits with the flow scripts that release 4.0 changed. Both ring-bound proofs
+passed (release 3.0's and release 4.0's copies), and every own check passed on every layout. This was not the
+release run: it held the sign-offs to the ordinary bars, not ``--release``, and built no views.
+
 Views
 -----
 
@@ -367,7 +393,9 @@ flat block at every port, and a trial top routing to its pins. The LEF pin check
 What was not run
 ----------------
 
-- The release run of the seven layouts, which holds every sign-off at the release bars and compares releases 1.0
-  to 3.0 with their release commits in one go, was not made in this session.
-- Sixteen more DRC draws were not made on release 4.0. Sign-off's own DRC ran on 36 of the die's 165 windows.
+- The release run of the seven layouts (``make release`` from a clean checkout), which holds every sign-off at the
+  release bars and builds and checks every view, has not been made.
+- Sign-off's own DRC ran on 36 of the die's 165 windows. Sixteen more draws reached 127, each without a marker
+  outside the rules that stock blocks break too (``drc-draws.rst``), and 38 stay unchecked, 29 of them over the
+  SRAM row.
 - The scan enable keeps +6.8 ps in shift mode, against release 3.0's +20.3 ps.
