@@ -499,12 +499,12 @@ What the neighbours must keep
 
 The unit relies on the rules listed in ``doc/interface.rst`` (Rules for the neighbours). In short,
 the front end sends each quad whole, in order and with one descriptor index, and takes results in
-request order. The controller grants in tap-request order and returns the tap request's fractions and
-missing bits with each grant. It offers a grant only after the fills of its lines were accepted, and
-offers a fill that replaces a line only after every grant reading the old line was accepted in an
-earlier cycle. It is reset with ``rst_n``. The APB master follows the APB protocol and allows any
-number of wait states. ``scan_en`` is low in functional mode, and both resets stay deasserted during
-scan shift and capture.
+request order without waiting for ``req_ready``. The controller grants in tap-request order and
+returns the tap request's fractions and missing bits with each grant. It offers a grant only after
+the fills of its lines were accepted, and offers a fill that replaces a line only after every grant
+reading the old line was accepted in an earlier cycle. It is reset with ``rst_n``. The APB master
+follows the APB protocol and allows any number of wait states. ``scan_en`` is low in functional
+mode, and both resets stay deasserted during scan shift and capture.
 
 
 Power and IR drop
@@ -1861,9 +1861,10 @@ The parity interrupt
 
 ``irq_parity`` is high while ``PAR_STATUS`` error and ``PAR_CONTROL`` enable are both set. It rises at the third
 ``pclk`` edge after the core's flag (one edge later in silicon when the synchronizer's first stage misses), and is
-low from ``pclk`` edge 3 after ``presetn`` falls. A core reset alone leaves it and the log as they are. The output
-flop sits on the ``pclk`` scan chain, so ``irq_parity`` toggles in scan shift and capture. The chip must mask it
-in test, for example by gating it with its test mode signal before the interrupt controller.
+low from ``pclk`` edge 3 after ``presetn`` falls, within the limit on ``clk`` that the interface document gives
+under "Resets". A core reset alone leaves it and the log as they are. The output flop sits on the ``pclk`` scan
+chain, so ``irq_parity`` toggles in scan shift and capture. The chip must mask it in test, for example by gating it
+with its test mode signal before the interrupt controller.
 
 A driver serves the interrupt in this order:
 

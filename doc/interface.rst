@@ -277,7 +277,9 @@ high. We number cycles by their closing edge. Each valid, ready and data output 
 a flip-flop, and no ready depends on a valid in the same cycle. Once the unit raises ``tap_valid``
 or ``res_valid`` it keeps it high, with the data unchanged, until the transfer. The unit looks at
 its inputs only at the closing edge of a transfer, so a neighbour may raise or drop a valid, and
-change the data, in any cycle in which no transfer happens.
+change the data, in any cycle in which no transfer happens. Inputs on ``clk`` change only before its
+falling edge, as the port budgets give, because the clock gate's simulation model takes its enable
+at that edge.
 
 While ``res_valid`` is low, ``res_rgba`` keeps the value it had in the cycle before, because its
 register loads only at an edge after which ``res_valid`` is high. The one exception is the edge at
@@ -448,7 +450,9 @@ transfer to a descriptor goes to the core domain through a four-phase request an
 ``apb_pready`` stays low until the acknowledge returns and is then high for one cycle, with
 ``apb_prdata`` holding the entry for a read. A write lands in the table in one ``clk`` cycle before
 the acknowledge returns, so a quad whose first request is accepted after the write completes uses
-the new entry.
+the new entry. This order needs a ``clk`` period shorter than three ``pclk`` periods (30 ns with
+``pclk`` at 100 MHz) and ``clk`` running from edge T, at which the core takes the transfer, to edge
+T + 1. Otherwise the transfer can complete before its entry or parity register changes at T + 1.
 
 When the handshake is idle, the slave starts it at the ``pclk`` edge that ends the setup phase, and
 the core takes the transfer at the third ``clk`` edge after that ``pclk`` edge. A write changes its
@@ -456,10 +460,10 @@ entry at the fourth, so a quad whose first request is accepted at that edge or e
 entry, and one accepted at a later edge uses the new one. These counts assume that the first
 synchronizer flop takes the request at the first ``clk`` edge after it rises, as in simulation. In
 silicon a ``clk`` edge close to the ``pclk`` edge can leave it to the next edge, and the write then
-lands one edge later. With ``clk`` at 1 GHz a transfer typically completes after three wait states, and one
-that follows another closely waits a few ``pclk`` cycles more while the handshake returns to idle.
-The master must allow any number of wait states. A descriptor transfer needs ``clk`` running, and
-with ``clk`` stopped it waits.
+lands one edge later. With ``clk`` at 1 GHz a transfer from an idle handshake completes after three
+wait states, and one whose setup phase starts at the completion of another handshake transfer has
+four. The master must allow any number of wait states. A descriptor transfer needs ``clk`` running,
+and with ``clk`` stopped before edge T it waits.
 
 A descriptor transfer that the master ends without a completion is abandoned. The master ends it by
 dropping ``apb_psel`` or by starting a new setup phase (``apb_penable`` low after the access phase),
@@ -476,11 +480,11 @@ which a descriptor entry would change. Transfers to the parity registers complet
 ``apb_pslverr`` low.
 
 A transfer to any other address, and in release 1.1 a refused descriptor write, does not reach the
-core. It completes with ``apb_pslverr`` high and ``apb_prdata`` 0. When the slave is idle, it
-completes in its first access cycle, with no wait state. Otherwise it waits like any other transfer.
-Behind the handshake of an abandoned transfer it is taken at the first ``pclk`` edge after that
-handshake has ended, and it completes at the next edge. Behind the slave's reset it is taken at
-``pclk`` edge 6 after ``presetn`` rises and completes at edge 7 (see Resets below).
+core. It completes with ``apb_pslverr`` high and ``apb_prdata`` 0. An error transfer waits only
+behind an abandoned transfer's handshake or the slave's reset, and otherwise completes in its first
+access cycle. Behind the handshake of an abandoned transfer it is taken at the first ``pclk`` edge
+after that handshake has ended, and it completes at the next edge. Behind the slave's reset it is
+taken at ``pclk`` edge 6 after ``presetn`` rises and completes at edge 7 (see Resets below).
 
 
 Parity log (release 4.0)
@@ -552,15 +556,16 @@ neither arms a second injection nor cancels the pending one. Inject does not dep
 taps that later read an injected word are in error in the inverted halves.
 
 Interrupt. A core flag loads error AND enable, as they stand after each ``clk`` edge, at the next
-edge, so it rises one edge after the edge at which error or enable becomes 1 and falls one edge after
-either becomes 0. ``irq_parity`` is this flag passed through a two-flop synchronizer on ``pclk`` and
-an output flop. It rises at the third ``pclk`` edge after the flag rises and falls at the third
-``pclk`` edge after the flag falls. As for the APB handshake, these counts hold in simulation, and in
-silicon either change can come one ``pclk`` edge later. For example, with enable set, a tap in error
-of a grant accepted at G is counted at G + 5, the flag rises at G + 6, and ``irq_parity`` rises at the
-third ``pclk`` edge after that ``clk`` edge. The output flop takes the synchronized APB reset, as
-``apb_pready`` does, so ``irq_parity`` is low from ``pclk`` edge 3 after ``presetn`` falls. It sits
-on the ``pclk`` scan chain and toggles during scan shift.
+edge, so it rises one edge after the edge at which error or enable becomes 1 and falls one edge
+after either becomes 0. ``irq_parity`` is this flag passed through a two-flop synchronizer on
+``pclk`` and an output flop. It rises at the third ``pclk`` edge after the flag rises and falls at
+the third ``pclk`` edge after the flag falls. As for the APB handshake, these counts hold in
+simulation, and in silicon either change can come one ``pclk`` edge later. For example, with enable
+set, a tap in error of a grant accepted at G is counted at G + 5, the flag rises at G + 6, and
+``irq_parity`` rises at the third ``pclk`` edge after that ``clk`` edge. The output flop takes the
+synchronized APB reset, as ``apb_pready`` does, so ``irq_parity`` is low from ``pclk`` edge 3 after
+``presetn`` falls, within the limit on ``clk`` given under Resets. It sits on the ``pclk`` scan
+chain and toggles during scan shift.
 
 .. list-table:: Where parity events meet in one cycle
    :header-rows: 1
@@ -740,8 +745,8 @@ Where requests meet
    * - a descriptor write while samples are in flight
      - each quad uses the old or the new entry whole. A quad whose first request is accepted before
        the write's setup phase uses the old entry, one accepted after the write completes uses the
-       new one, and once a quad has used the new entry all later quads do. The edge at which the
-       write lands is given under APB transfers.
+       new one (within the limit on ``clk`` given under APB transfers), and once a quad has used the
+       new entry all later quads do. The edge at which the write lands is given under APB transfers.
    * - ``presetn`` while samples are in flight
      - each quad uses the old entry or the all-zero entry whole, and the pipelines run on
    * - a quad with a position missing, for example 0, 2, 3
@@ -765,9 +770,10 @@ them.
 
 1. The front end sends each quad whole, positions 0, 1, 2 and 3 in that order, with one
    ``req_desc``. It may leave idle cycles between requests.
-2. The front end takes results in request order, since they carry no tag. When ``rst_n`` is
-   asserted it discards all requests whose results have not been transferred, including those
-   accepted at edges 1 to 3 after ``rst_n`` falls.
+2. The front end takes results in request order, since they carry no tag. It takes results
+   without waiting for ``req_ready``. When ``rst_n`` is asserted it discards all requests whose
+   results have not been transferred, including those accepted at edges 1 to 3 after ``rst_n``
+   falls.
 3. The controller returns one grant for each tap request, in tap-request order. It holds a sample
    that misses and all samples behind it. ``gnt_frac_x``, ``gnt_frac_y`` and ``gnt_missing`` are
    copies of the tap request's fields.
@@ -821,12 +827,12 @@ A pulse shorter than a cycle counts the same way, so even the shortest pulse res
 three edges. At edge 3 after ``rst_n`` falls the unit drops everything it holds: requests, samples,
 tap requests in the skid, grants, fills not yet written and results. The reset reaches the ready
 flops only at that edge, so requests, grants and fills accepted at edges 1 to 3 after ``rst_n``
-falls are dropped with the rest. A fill is written whole or not at
-all. One that has reached the bank address registers by edge 3 is written, and one still in the
-fill skid is lost. A core reset leaves the texel store, the descriptor table and
-the APB side as they are. An APB transfer in progress completes normally, and APB transfers during a
-core reset complete as usual, provided ``clk`` runs. The first request after the reset opens a new
-quad, and all 16 result entries are free.
+falls are dropped with the rest. A fill is written whole or not at all. A fill whose write data were
+registered at edge 2 or earlier is written, and one registered at edge 3 or still in the fill skid
+is lost. A core reset leaves the texel store, the descriptor table and the APB side as they are. An
+APB transfer in progress completes normally, and APB transfers during a core reset complete as
+usual, provided ``clk`` runs. The first request after the reset opens a new quad, and all 16 result
+entries are free.
 
 .. list-table:: APB reset (``presetn``), edges of ``pclk`` and then ``clk``
    :header-rows: 1
@@ -840,6 +846,7 @@ quad, and all 16 result entries are free.
      - the APB slave takes the reset. ``apb_pready`` is low from here on.
    * - the synchronized APB reset falls, ``clk`` edge 3
      - the descriptor table and the core half of the handshake take the reset. All entries read 0.
+       A quad whose first request is accepted at this edge uses the old entry.
    * - ``presetn`` rises, ``pclk`` edge 5
      - the synchronized APB reset reads 1
    * - ``presetn`` rises, ``pclk`` edge 6
@@ -870,8 +877,11 @@ APB reset with the descriptor table, at ``clk`` edge 3 after the synchronized AP
 leave it at ``clk`` edge 6 after it rises. Taps in error that would be counted at the edges from 3
 after the fall to 5 after the rise are not counted, and a pending injection is dropped.
 ``irq_parity`` is low from ``pclk`` edge 3 after ``presetn`` falls until a tap in error is counted
-with enable set again. The texel store keeps its words, so an injected or upset word is still in
-error when it is read after the reset.
+with enable set again. This needs three ``clk`` periods to be shorter than two ``pclk`` periods
+(``clk`` above 150 MHz with ``pclk`` at 100 MHz). With a slower or stopped ``clk``, ``irq_parity``
+can be high again from ``pclk`` edge 6 after ``presetn`` rises until ``clk`` has cleared the flag.
+The texel store keeps its words, so an injected or upset word is still in error when it is read
+after the reset.
 
 A core reset alone keeps the log, ``PAR_CONTROL`` and ``irq_parity``. The check pipeline takes the
 core reset at edge 3 after ``rst_n`` falls. Taps that reach the log by that edge are counted, and

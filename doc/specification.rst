@@ -256,7 +256,7 @@ that distance, and the quad takes the coarse level it needs. The level follows f
 
     if N = 0:   level = lo
     e          = floor(log2 N)                     position of the leading one
-    f3         = the three bits of N below the leading one (bits e-1 to e-3, 0 where e < 3)
+    f3         = bits e-1 to e-3 of N, a bit below bit 0 counting as 0
     lambda     = 8*e + f3 - 128                    1/16 level, signed
     lambda_b   = lambda + bias                     bias sign-extended, 1/16 level
     hi         = min(max_level, L)
@@ -592,11 +592,12 @@ and so for all samples at a level of one texel. A grant needs
 
     slots = max over banks of (number of distinct slots of the read taps in that bank),  at least 1
 
-read slots. Grants from the address pipeline need 1 to 3. A grant with four read taps in one bank
-would need 4, and the store serves it, but the address pipeline never produces one. The conflict
-count is worked out from ``gnt_slot`` at the pin, and ``gnt_ready`` stays low for the grant's
-``slots - 1`` replay slots, so a grant does not wait behind another grant's replays. At most one
-fill can go ahead of a grant's reads.
+read slots. In each slot every bank reads the word of its lowest-numbered tap still to be read, and
+that read serves every such tap with the same slot. Grants from the address pipeline need 1 to 3. A
+grant with four read taps in one bank would need 4, and the store serves it, but the address
+pipeline never produces one. The conflict count is worked out from ``gnt_slot`` at the pin, and
+``gnt_ready`` stays low for the grant's ``slots - 1`` replay slots, so a grant does not wait behind
+another grant's replays. At most one fill can go ahead of a grant's reads.
 
 Example. At the 1x1 level each sample reads texel (0, 0) of three lines, and its fourth tap is the
 corner. With lines 4, 6 and 9 and BANKS = 8, lines 4 and 6 both use bank 0 with words 8 and 12, and
@@ -2362,9 +2363,10 @@ Interrupt and resets
 A core flag is loaded with error AND enable at every ``clk`` edge. It crosses into ``pclk`` through a
 ``tmu_sync`` and an output flop that takes the synchronized APB reset, as ``apb_pready`` does. So
 ``irq_parity`` rises at the third ``pclk`` edge after the flag rises in simulation, one edge later in
-silicon when the first stage misses, and it is low from ``pclk`` edge 3 after ``presetn`` falls. The
-flop is on the ``pclk`` scan chain, so the output toggles during scan shift and the integrator masks
-it in test. The crossing is the only new one and is listed in the sign-off configuration.
+silicon when the first stage misses, and it is low from ``pclk`` edge 3 after ``presetn`` falls, within
+the limit on ``clk`` that the interface document gives under "Resets". The flop is on the ``pclk`` scan
+chain, so the output toggles during scan shift and the integrator masks it in test. The crossing is the
+only new one and is listed in the sign-off configuration.
 
 The log, ``PAR_CONTROL`` and the flag are configuration and take the APB reset in the core domain
 (the descriptor table's reset), so an APB reset alone clears them, drops a pending injection and
@@ -2848,8 +2850,8 @@ that needs the fill.
 - The conflict count is taken at the pins, and credits count results still in the pipeline.
 - ``fill_ready`` falls while a fill waits behind an older grant's read slots.
 - A result goes straight into the FIFO's head register only when no entry waits.
-- At a core reset a fill already in the bank address registers is written, and one still in the
-  fill skid is lost.
+- At a core reset a fill whose write data were registered at edge 2 or earlier is written, and one
+  registered at edge 3 or still in the fill skid is lost.
 
 The models leave out a good deal, so that each runs in minutes. The store pipeline model has 3 taps
 instead of 4, 2 banks (one of 3 words, one of a single word), a 3-entry result FIFO instead of 16,

@@ -461,6 +461,16 @@ synthesis margin.
      - 4 edges over the adjusted capacity, all with free tracks
      - 0
      - 4,749.6
+   * - `Release 4.0, sign-off again on a replaced machine <release-4.0.rst>`_
+     - c02dede (layout of a46f826)
+     - GDS; SIGNOFF PASS, 30 passed with the record compared; sign-off's mean latency 243.5 ps and register skew
+       31.5 ps at SS; exit status 0 in 881 s
+     - +40.5 (func), +6.8 (shift)
+     - 0
+     - +8.9
+     - not read again
+     - 0
+     - 4,749.6
 
 Up to placement the overflow in the table is the global placer's. From the clock tree on it is the global router's,
 over the tracks that detailed routing can use, and slacks after routing are sign-off's. DRC counts the markers of

@@ -338,6 +338,17 @@ list and the area tables.
      - 100% detected, 0 false
      -
 
+Sign-off's own clock figures at SS, which its record rows do not keep, come from ``make signoff-4.0`` of c02dede
+on a replaced machine, with an empty ``build/``. Its record check passed against the rows of cc6ee0e, so it rebuilt
+the closing run's layout::
+
+    SIGNOFF PASS tmu-4.0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff-4.0 exit status 0, 881 s
+    clock_latency_ns 0.24354   clock_skew_ns 0.031523   (report.json, figures)
+
+Sign-off's mean latency and register skew are 243.5 and 31.5 ps (release 3.0: 231.6 and 29.1). The own clock check
+in the same run gave 279.8 ps insertion and 48.3 ps skew at SS, the 8 SRAMs behind clock gates included.
+
 The IR figures at the same point come from ``scripts/ir_point.py`` on both sign-off runs' node voltages::
 
     python3 scripts/ir_point.py build/be/signoff-3.0 18.0 97.7
