@@ -439,7 +439,7 @@ A write to ``PAR_LOCATION`` is taken like any other parity register write and ch
 write to ``PAR_STATUS`` with bit 0 clear changes nothing either. The descriptor rule applies to
 descriptor writes only, so no write to a parity register is refused. Every address outside 0x00
 to 0x3C and 0x60 to 0x68, for example 0x40, 0x44, 0x6C, 0x7C or 0x80, keeps the rule of release 3.0
-and completes with ``apb_pslverr`` high in its first access cycle, with ``apb_prdata`` 0.
+and completes as an error transfer (see APB transfers).
 
 
 APB transfers
